@@ -1,0 +1,30 @@
+# Partition sign-off configuration
+include = "signoff/vsc_slice.limits.toml"
+design = "designs/vsc_slice.json"
+
+[files]
+synth = "build/slice/synth/vsc_slice.v"
+def = "build/slice/final/vsc_slice.def"
+gds = "build/slice/final/vsc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vsc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vsc_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chained in the layout"

@@ -1,0 +1,47 @@
+# Top-level sign-off configuration
+include = "signoff/vsc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/synth/vsc_top.v"
+def = "build/top/final/vsc_top.def"
+gds = "build/top/final/vsc_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vsc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vsc_top.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "vsc_slice"
+lef = "build/slice/views/vsc_slice.lef"
+gds = "build/slice/final/vsc_slice.gds"
+lib = { slow = "build/slice/views/vsc_slice_SS.lib", typical = "build/slice/views/vsc_slice_TT.lib", fast = "build/slice/views/vsc_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chained in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the ports and released through synchronizers"
