@@ -237,6 +237,57 @@ registered address to the registered word, takes one cycle, and includes the
 2:1 buffer select, which is registered with the address. The choice of one of
 the four samples in the word follows the tap register.
 
+Memories
+~~~~~~~~
+
+The block holds 200 macros, 48 in each partition and 8 in the top. The
+withdrawn 128x64 two-clock 1R1W appears nowhere: the technology set-up builds a
+run-time copy of the kit without it, and every flow step reads that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro or cell
+     - Size (um)
+     - Per lane
+     - Block
+     - Contents of one lane
+   * - Level 0
+     - fakeregfile_64x64 (1R1W)
+     - 8.36 x 28
+     - 16
+     - 128
+     - 2 buffers of 2,048 samples, 65,536 bits, which fill the macros
+   * - Level 1
+     - fakeregfile_32x46 (1R1W)
+     - 6.08 x 16.8
+     - 8
+     - 64
+     - 2 buffers of 256 samples (4 x 4 x 16), 8,192 of the 11,776 bits
+   * - Level 2
+     - flops
+     -
+     - 1,024 flops
+     - 8,192 flops
+     - 2 buffers of 32 samples (2 x 2 x 8) of 16 bits
+   * - Header queue
+     - fakeram7_256x32 (1RW)
+     - 8.36 x 42
+     - 1, in the top
+     - 8
+     - eight headers of 32 words
+   * - Header staging
+     - flops
+     -
+     -
+     - 1,024 flops
+     - 32 words of 32 bits in the router, shared by all lanes
+
+A partition's 48 macros cover 9,125 um2 (32 x 234.1 plus 16 x 102.1) and the
+top's eight cover 2,809 um2. The macros' Liberty views are typical only, so
+every figure that rests on their timing or power is an estimate.
+
 Throughput and latency
 ----------------------
 
@@ -246,7 +297,80 @@ keeps the block busy at ``min(8, V / 264)`` voxels per cycle. The next brick's
 first voxel follows the last voxel of the current brick in the next cycle: its
 header is preloaded in the lane, and the buffer select travels with each
 voxel's address. The sustained rate is measured over several bricks per lane
-with every gap counted.
+with every gap counted. At eight voxels per cycle each of the four east ports
+carries one beat of two voxels in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Box
+     - V
+     - V / 264
+     - Voxels per cycle
+     - Set by
+   * - Far field
+     - 12 x 12 x 16
+     - 2,304
+     - 8.73
+     - 8
+     - the lanes
+   * - Near field
+     - a few voxels on a side
+     - about 190
+     - 0.72
+     - 0.72
+     - the input stream
+
+In the far field each lane receives a brick every 8 x 264 = 2,112 cycles and
+takes 2,304 cycles to convert it, so every lane stays busy and the stream
+waits at a frame's first beat while every lane holds two bricks. In the near
+field a lane converts its brick in about 190 cycles and then waits for its
+next brick.
+
+Volume rate
+~~~~~~~~~~~
+
+A volume of 512 x 512 x 384 holds N = 100,663,296 voxels, and at 60 volumes a
+second the block has 1.45 GHz / 60 = 24.17 million cycles for each. We assume
+far-field bricks of 2,304 voxels and near-field bricks of 190, and let ``s`` be
+the share of the volume's voxels that lies in near-field bricks. V counts the
+voxels of a brick's own box, so the overlap between bricks costs input beats
+but no voxels. Counting the two kinds of brick one after the other gives::
+
+    cycles = (1 - s) N / 8 + s N 264 / 190
+
+which is pessimistic, because in a mixed stream the lanes convert far-field
+bricks while the input feeds near-field ones. Reloads cost no lane cycles,
+since a lane loads one buffer while it converts from the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Near-field share ``s``
+     - Far-field bricks
+     - Near-field bricks
+     - Cycles a volume (million)
+     - Volumes per second
+   * - 0
+     - 43,691
+     - 0
+     - 12.58
+     - 115
+   * - 5% (planned)
+     - 41,506
+     - 26,490
+     - 18.95
+     - 76.5
+   * - 9.1%
+     - 39,715
+     - 48,212
+     - 24.17
+     - 60.0
+
+Eight lanes therefore meet 60 volumes a second while near-field bricks carry
+at most 9.1% of the voxels. At the planned 5% about a fifth of the cycles are
+spare.
 
 Latency is counted from the cycle in which the brick's last sample beat is
 accepted at the west port to the cycle in which its first output beat is
@@ -281,6 +405,8 @@ valid at an east port, for a brick that reaches an idle lane with
      - 3
    * - Total
      - 33
+   * - Margin to the limit of 40
+     - 7
 
 Flow control
 ------------
@@ -317,10 +443,13 @@ Header queue
 ~~~~~~~~~~~~
 
 Each lane has a 256x32 single-port queue that holds eight headers of 32
-words. A write from the staging buffer has priority over a read for the
-partition in the same cycle, and the read then waits a cycle. Reads never
-overtake writes of the same header: a header is sent to the partition only
-once all 31 of its words are written.
+words. A drain from the staging buffer goes before a read for the partition.
+A read does not start while a drain into the same queue is pending, and a
+drain that becomes ready while a read is under way waits for its end (at most
+31 cycles, which the staging buffer absorbs within the 256 sample beats). The
+two never meet on the macro, so a header always reaches the partition as 31
+consecutive words. Reads never overtake writes of the same header: a header is
+sent to the partition only once all 31 of its words are written.
 
 Deframer
 --------
@@ -335,7 +464,8 @@ sample beats:
   with ``tlast`` and sets ``STATUS.long_frame``.
 - A frame whose beat 263 lacks ``tlast`` is taken as long.
 
-A lane therefore always completes the buffer that it loads.
+A lane therefore always completes the buffer that it loads. While the deframer
+pads, ``s_axis_tready`` is low, so the next frame waits for the padding to end.
 
 After a core reset the deframer expects a header. The DMA must abandon the
 frame that it was sending whenever ``rst_n`` is asserted, and offer a header
@@ -370,7 +500,7 @@ writes.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x00FF0000
      - 0 ``short_frame`` (W1C), 1 ``long_frame`` (W1C), 15:8 ``lane_busy``
        (RO), 23:16 ``lane_free`` (RO)
    * - 0x000C
@@ -390,7 +520,9 @@ writes.
      - 0
      - voxels that left the east ports, wrapping
 
-The registers are in the ``clk`` domain and are reset by ``rst_n``.
+The registers are in the ``clk`` domain and are reset by ``rst_n``. The reset
+value of ``STATUS`` is the one read once every lane has left reset, with the
+W1C bits at 0 and every lane free.
 
 Clocks, resets and modes
 ------------------------
@@ -411,8 +543,36 @@ Clocks, resets and modes
      - 10 ns
      - register port, asynchronous to ``clk``
 
-The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
-(``scan_en`` = 1, ``test_mode`` = 1).
+The block is timed in two modes, ``func`` (``scan_en`` = 0, ``test_mode`` =
+0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``reg_clk``
+     - Port budgets
+   * - ``func``
+     - 0
+     - 0
+     - 689.6 ps
+     - 10 ns
+     - see Port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - 40% of the port's clock, in and out
+
+Both modes take 20 ps of setup and 8 ps of hold uncertainty, and a 5% derate,
+early and late, on cells and nets, with 10% on the macros, whose views are
+typical only. Capture cycles run at the shift period with ``scan_en`` low.
+Their paths are the functional ones, which ``func`` already times at
+689.6 ps.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously at the ports and
 released through two-stage synchronizers. Every other register is reset
@@ -448,6 +608,16 @@ Both resets together do both, and an access can start in the first
 ``reg_clk`` cycle after ``reg_rst_n`` is released; it completes once the core
 is out of reset.
 
+The core reset's 16 cycles cover the synchronizer (2), the distribution (2),
+the partition's input register (1), the opening of the lanes' clock gates (1)
+and the cycle in which every register takes its reset (1), more than twice
+over. The register reset's 4 cycles cover its synchronizer (2), the reset
+cycle (1) and one spare. The interface specification gives what each reset
+shows at the ports.
+
+Scan chains
+~~~~~~~~~~~
+
 Scan is full scan, all flops except the synchronizers' first stages. Chains
 never mix clocks: four chains in each partition, three ``clk`` chains and one
 ``reg_clk`` chain in the top. The top's ``scan_in[15:0]`` and
@@ -455,3 +625,530 @@ never mix clocks: four chains in each partition, three ``clk`` chains and one
 ``4p + 3`` to ``4p``), and bits 19 to 16 are the top's own. Each lane has one
 clock gate, with its test enable on ``scan_en``; the header queues and the top
 logic have their own gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Level
+     - Clock
+   * - 3:0
+     - ``u_slice0`` (its ``scan_in[3:0]``)
+     - ``clk``
+   * - 7:4
+     - ``u_slice1``
+     - ``clk``
+   * - 11:8
+     - ``u_slice2``
+     - ``clk``
+   * - 15:12
+     - ``u_slice3``
+     - ``clk``
+   * - 18:16
+     - top
+     - ``clk``
+   * - 19
+     - top
+     - ``reg_clk``
+
+The chains are stitched in the layout by placement, and each level balances
+the lengths of its ``clk`` chains. The RTL ties ``scan_out`` low. ASAP7's scan
+flop has an inverted output only, so a chain may invert what it shifts. The
+scan shift simulation shifts a pattern through every chain and checks that it
+comes out after the chain's length, inverted where the chain inverts.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's area follows from the estimates, at 62% utilization counted
+as cells and macros over the partition's area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 72,000 cells at about 0.13 um2
+     - 9,360
+   * - 32 level-0 macros, 8.36 x 28 um
+     - 7,491
+   * - 16 level-1 macros, 6.08 x 16.8 um
+     - 1,634
+   * - Total
+     - 18,485
+   * - Needed at 62%
+     - 29,815
+   * - Starting outline, 372 x 80 um
+     - 29,760 (62.1%)
+
+The height comes from the macros. Two rows of 28 um macros stand flush with
+the north and south edges and leave a band of 24 um between them. The flow
+takes 79.92 um, a whole number of 0.27 um rows and 0.048 um M4 tracks, and
+sets the width from the synthesized area at 62%. The starting width is 372 um,
+186 um a lane, with lane 0 in the west half and lane 1 in the east half.
+
+Each level-0 bank's two buffers form a facing pair, the west one mirrored (MY,
+pins east) and the east one unmirrored (R0, pins west), with the pins toward a
+shared channel. The channel holds the write fanout, the buffer select and the
+tap register, and carries about 210 wires between the pins and the band (tap
+data out, write data and mask in, addresses and enables). An 8 um channel
+gives about 220 M3 and 165 M5 tracks for them. Level-1 banks pair up the same
+way (banks 0 and 1, 2 and 3 in the north row, 4 and 5, 6 and 7 in the south
+row) with a 6 um channel, and stand flush with the edge, leaving 11.2 um
+toward the band. Pairs stand back to back along the row. Macros face only R0
+and MY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a row
+     - Width (um)
+   * - Four level-0 pairs (banks 0 to 3 north, 4 to 7 south), 2 x 8.36 + 8
+     - 98.88
+   * - Two level-1 pairs, 2 x 6.08 + 6
+     - 36.32
+   * - Row
+     - 135.20
+   * - Left of the lane's 186 um
+     - 50.80
+
+Of the 50.8 um left, 55% (about 28 um) goes to the pyramid builder at the
+lane's west end, where the samples arrive, and the rest (about 23 um) to the
+output FIFO at the east end. The coordinate unit and the interpolator fill the
+band between the rows. Lane 0's FIFO and lane 1's builder meet at the middle
+of the partition, so the clock pin there has no macro beside it. Every macro
+keeps a 1 um halo free of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - North, at the middle
+     - ``clk``
+     - 1
+   * - West
+     - ``rst_n``, ``smp_*``, ``hdr_*``, ``lane_free``, ``lane_busy``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 214
+   * - East
+     - ``vox_*``
+     - 68
+
+Pins on the west and east edges are on M4, the clock pin on M5. The 214 west
+pins take about 0.37 um each along 80 um, which is more than seven M4 tracks.
+
+Die
+~~~
+
+The die is a rectangle of 442 x 344 um (1.28:1), long side west to east. The
+four partitions stand in one column, ``u_slice0`` in the north to ``u_slice3``
+in the south, each between a west strip of 45 um and an east strip of 25 um.
+A 6 um channel runs north of each partition and holds that partition's clock
+drop, and ``u_slice3`` stands on the south edge. So the width is
+45 + 372 + 25 = 442 um and the height 4 x 80 + 4 x 6 = 344 um. Data flows west
+to east through each partition, so no top-level bus crosses one, and the top
+routes over a partition only on M7, north to south. The channels are plain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Holds
+   * - West strip
+     - 45 x 344
+     - Input ports, skid register, deframer and header staging at
+       mid-height. The router and the sample bus fanning north and south,
+       with a bus register beside each partition's west pins. Each
+       partition's two header queues side by side (16.7 x 42 um) beside it.
+       The register port at the north end.
+   * - Partitions
+     - 372 x 80 each
+     - Two lanes each
+   * - Channels
+     - 372 x 6, four
+     - Clock drop buffers, the strips' clock branches, power straps
+   * - East strip
+     - 25 x 344
+     - One collector slice beside each partition's east edge, with its output
+       port
+
+The top's cells (25,000 at about 0.13 um2, 3,250 um2) and its eight macros
+(2,809 um2) fill about a quarter of the strips. The strips are sized by the
+buses and pins rather than by area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West, at mid-height
+     - ``s_axis_*``
+     - 131
+   * - East, beside partition ``p``
+     - ``m<p>_axis_*``
+     - 68 each, 272
+   * - North, at the west end
+     - ``reg_clk``, ``reg_rst_n``, ``reg_*``
+     - 85
+   * - South
+     - ``clk`` at x = 231 um, and ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in`` and ``scan_out`` at the west end
+     - 44
+
+After the first synthesis the partition's area A becomes the measured cell
+area plus 9,125 um2, over 0.62. To keep the die near 1.3:1 its height H (um)
+then follows from (70 + A / H) = 1.3 (4 H + 24), that is::
+
+    H = (38.8 + sqrt(1,505 + 20.8 A)) / 10.4
+
+with the width A / H. The starting area gives H = 79.5, so 80 um stands. At
+90,000 cells, for example, A = 33,590 um2 and the partition becomes about 84 x
+399 um in a die of 469 x 361 um. H never goes below 80 um, and a taller
+partition widens the band between the rows.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+The placement check holds each level to these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Partition
+     - Top
+   * - Starting utilization
+     - 62%
+     - not set (strips sized by buses)
+   * - Macro orientation
+     - R0 and MY
+     - R0 and MY
+   * - Macro halo
+     - 1 um
+     - 1 um
+   * - Pin sides
+     - clock north middle, inputs and status west, voxel stream east
+     - as in the table above
+   * - Channels
+     - none inside
+     - plain, 6 um, at most 12 um
+   * - Routing layers
+     - M1 to M6
+     - M1 to M7 for signals, M8 and M9 for power only
+   * - Scan chains
+     - 4, on ``clk``
+     - 3 on ``clk``, 1 on ``reg_clk``
+
+Clock tree
+----------
+
+``clk`` enters at the south edge at x = 231 um, the line of the partitions'
+clock pins (the middle of a partition's north edge lies 45 + 186 um from the
+die's west edge, 10 um east of the die's middle). The top's trunk runs north
+on M7 along that line, over the partitions, and drops into each partition's
+north channel to a buffer beside the partition's clock pin. The strips take
+their branches along the channels. Each partition's own tree then spans half
+its width and its height, 186 + 80 um at most from the pin to a register,
+where a west pin would have meant 372 um to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at SS
+   * - Partition clock pin to its registers and macro clock pins
+     - 250 ps
+   * - Die clock pin to each partition's clock pin
+     - 200 ps
+   * - Die clock pin to the top's registers
+     - the sum, balanced to the partitions' registers
+   * - Port registers against the mean arrival of their level
+     - 30 ps
+
+A partition tree of about seven buffer levels at 25 to 35 ps a level, and a
+trunk of about 350 um on M7 with three or four repeaters, fit these. The
+partition's measured insertion goes into its timing views, and the top's tree
+is balanced against it. A top register and the partition register that it
+talks to then see the clock within 60 ps of each other, which the partition's
+port budgets allow for. Port budgets count from the mean clock arrival at a
+level's registers, so insertion itself takes nothing from them.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails, straps on M5 and M6 and M5 straps of
+its own over the macros. Its supply pins are its M6 straps. The top grid
+crosses them with M7 straps and carries M8 and M9 over the whole die, and the
+block is fed at a bump array on M9. There is one supply, VDD and VSS, at
+0.7 V typical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Logic
+     - Total
+   * - Partition
+     - 48 x 1.5 = 72 mW
+     - 98 mW
+     - 170 mW
+   * - Top
+     - 8 x 2 = 16 mW
+     - 54 mW
+     - 70 mW
+   * - Block
+     - 304 mW
+     - 446 mW
+     - 750 mW
+
+These are estimates at the typical corner and full activity, with 1.5 mW for
+each 1R1W and 2 mW for each 256x32. They give 1.07 A on each rail and
+4.9 W/mm2 over the die (5.7 W/mm2 inside a partition), a density of the 5 W/mm2
+class, several times that of ordinary logic. Both grids need dense straps, and
+the bump pitch is a real design choice.
+
+The static IR limit of 2.5% per rail is shared between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - From and to
+   * - Partition
+     - 0.75%
+     - 5.25 mV
+     - its M6 supply pins to the cells and macro pins
+   * - Top
+     - 1.75%
+     - 12.25 mV
+     - the bumps to the partitions' M6 pins and the strips' cells
+   * - Block
+     - 2.5%
+     - 17.5 mV
+     - each of VDD and VSS
+
+The bumps alternate VDD and VSS on a square array of pitch ``p``, so each
+bump of a net feeds an area of ``2 p^2`` and carries ``J 2 p^2``, with the
+current density J = 7.05 uA/um2. The drop in the M9 and M8 mesh between bumps
+grows with the same area, and we estimate it as ``0.25 J R 2 p^2``. R is the
+mesh's resistance for one net, 1.6 ohm per square, with each net's straps
+covering a quarter of M8 and of M9 at 0.4 ohm per square. That is the M7 value
+of the platform's RC settings, which bounds the thicker M8 and M9 from
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch (um)
+     - Bumps per net
+     - Current per bump (mA)
+     - Mesh drop (mV)
+   * - 20
+     - 187
+     - 5.7
+     - 2.3
+   * - 30
+     - 77
+     - 13.9
+     - 5.1
+   * - 40
+     - 44
+     - 24.4
+     - 9.0
+   * - 50
+     - 24
+     - 44.6
+     - 14.1
+
+We take 30 um, an array of 14 x 11 sites. The mesh then uses about 5 mV of the
+top's 12.25 mV and leaves about 7 mV for the via stacks, the M7 straps and the
+run of the partitions' M6 pins between M7 straps. At 40 um the mesh alone
+would take three quarters of the share. A bump's 14 mA crosses V8 cuts of
+about 6.3 ohm each, so each bump needs about 90 of them to keep that step
+under 1 mV. The kit's LEF gives M8 and M9 no resistance, so these figures are
+estimates, and the first power-grid run measures both shares. The partition's
+0.75% may turn out the tighter of the two.
+
+Port budgets
+------------
+
+The top's port budgets come from the requirements. Each counts from the mean
+clock arrival at the top's registers, and every port path meets one register
+placed beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Outside the block
+     - Inside, setup at SS
+   * - West
+     - ``s_axis_*``
+     - 310 ps in and out
+     - 359.6 ps
+   * - East
+     - ``m<p>_axis_*``
+     - 345 ps in and out
+     - 324.6 ps
+   * - North
+     - ``reg_*``, ``reg_rst_n``
+     - 4.0 ns (40% of ``reg_clk``)
+     - 5.98 ns
+   * - South
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 275.8 ps (40% of ``clk``), 4.0 ns for bit 19 of the scan ports
+     - 393.8 ps
+   * - Every port in ``shift``
+     -
+     - 4.0 ns (40% of 10 ns)
+     - 5.98 ns
+
+Inside is the period less the outside and the 20 ps uncertainty. A register
+beside the pin needs about 60 ps for an input and 150 ps for an output, so
+every edge has room.
+
+Partition ports are registered on both sides, so each boundary path runs from
+a register of one level to a register of the other. The partition's budgets
+give the outside 40% of the clock (275.8 ps) in and out and keep 393.8 ps
+inside. The figures below are at SS, with a clock-to-output of about 100 ps
+(the library's flop at 3 to 6 fF) and up to 60 ps between the two levels'
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside the partition
+     - Inside the partition
+   * - Top to partition (``smp_*``, ``hdr_data``, ``hdr_valid``,
+       ``vox_credit``, ``rst_n``)
+     - 100 clock-to-output + 30 wire + 60 skew = 190 of 275.8 ps
+     - 15 wire + 25 setup = 40 of 393.8 ps
+   * - Partition to top (``vox_*``, ``hdr_credit``, ``lane_free``,
+       ``lane_busy``)
+     - 15 wire + 25 setup + 60 skew = 100 of 275.8 ps
+     - 100 clock-to-output + 30 wire = 130 of 393.8 ps
+
+Each side keeps at least 85 ps, so either tree can drift by that much before
+the boundary fails. The budgets are refined from the measured insertion after
+the first clock tree, and flat timing across both levels checks the result.
+
+Verification
+------------
+
+The reference model is bit-exact to this specification and comes before the
+RTL. The top-level testbench is written from this specification and the
+interface specification, checks every voxel against the model, and tests the
+partition where it stands. Every run checks, besides its own purpose, that
+each voxel leaves exactly once and in box order within its ``tid``, that
+``tlast`` ends each brick within its ``tid``, that every stream holds its data
+while ``tvalid`` is high and ``tready`` low, and that no port transfers while
+its reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Prints
+   * - ``test=workload``
+     - Far-field bricks of 12 x 12 x 16, several a lane, ``tready`` high
+     - The rate, and 264 accepted beats a frame with no ``s_axis_tready`` drop
+       inside a frame. Gives the activity for power.
+     - ``FIGURE voxels_per_cycle``
+   * - ``test=latency``
+     - Bricks spaced so that each reaches an idle lane, every lane in turn
+     - Latency of each brick, at most 40 cycles
+     - ``FIGURE latency_cycles``
+   * - ``test=backpressure,seed=1``
+     - Random ``tready`` on every east port, then ``tready`` held high
+     - No beat lost or repeated, and full rate again with ``tready`` high
+     -
+   * - ``test=nearfield``
+     - Near-field bricks of about 190 voxels back to back
+     - The rate within 1% of V / 264
+     - ``FIGURE nearfield_voxels_per_cycle``
+   * - ``test=malformed``
+     - Short, long, header-only and unterminated frames, an empty box, each
+       followed by good bricks
+     - Padding with zero samples, dropped beats, ``STATUS`` bits, no output
+       for an empty box, the next bricks correct
+     -
+   * - ``test=edges``
+     - Boxes at each level's valid edge and beyond, footprints at each level
+       threshold, odd voxel counts, sizes 1 and 31, extreme samples and tags
+     - Clamping, pair and blend choice, the zero upper voxel of an odd box
+     -
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-traffic (loading, converting, beats held at the
+       east ports), a register access during it and in the first cycle after
+     - The reset table's behaviour, the held access, traffic after the reset
+     -
+   * - ``test=reset_reg``
+     - ``reg_rst_n`` alone in mid-traffic and mid-access, an access in the
+       first ``reg_clk`` cycle after it
+     - Core traffic undisturbed, ``reg_ack`` low at once, the new access
+       correct and never answered by the old acknowledgement
+     -
+   * - ``test=reset_min,seed=3``
+     - Both resets at their minimum length, alone and together, from a random
+       state, and in each cycle of a register transfer between the clocks
+     - Every register and port as after a long reset, and traffic after it
+     -
+   * - ``test=registers``
+     - Every address, read and written, while bricks flow
+     - Reset values, RW, RO and W1C behaviour, unmapped addresses, the
+       four-phase protocol, counters against the traffic
+     -
+   * - ``test=busy``
+     - More bricks than free lanes, and lanes disabled in ``CTRL``
+     - Lane choice (idle first, lowest number), the queueing order,
+       ``s_axis_tready`` low while no enabled lane can take a brick
+     -
+   * - ``test=restart``
+     - A core reset in mid-brick, then the DMA's restart with a header
+     - Nothing of the abandoned frame is taken as a header, the next bricks
+       correct
+     -
+
+``FIGURE voxels_per_cycle`` counts the voxels leaving the four east ports (two
+a beat, one for the last beat of an odd box) from the cycle in which the last
+lane to start delivers its first beat to the cycle in which the first lane to
+finish delivers its last, every cycle counted, and must reach 8.0.
+``FIGURE latency_cycles`` is the worst brick of the run that reached an idle
+lane with ``tready`` high, and must be at most 40. ``FIGURE
+nearfield_voxels_per_cycle`` counts the voxels from the first beat of the
+second brick to the last beat of the last brick, every cycle counted.
+
+Outside the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - The reference model's unit tests
+     - The arithmetic by hand-worked cases, the stepper against the closed form,
+       the geometry of a curved scan with the mixed terms, frames and formats
+   * - Four-state simulation after reset
+     - No control output is unknown after reset, with every lane idle
+   * - Scan shift simulation
+     - A pattern passes through each of the 20 chains at 10 ns
+   * - Flat timing
+     - Setup and hold across both levels, in both modes, at SS and FF
+   * - Sign-off at each level
+     - Bench on RTL and netlists, coverage, mutants, equivalence, crossings,
+       timing, placement, routing, power grid, IR, DRC and LVS

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it (R1 to R11). A second review of
+the specification found S1 to S3. Each fault below was fixed in the
+specification, and no requirement was eased. The last column says whether the
+covering test or run has been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - R1
+     - One input stream brings a brick every 264 cycles, so a brick of V voxels
+       gives at most V / 264 voxels per cycle. A near-field brick of about 190
+       voxels gives 0.72.
+     - High
+     - The rate is stated as min(8, V / 264), with far-field and near-field
+       cases and the volume rate (specification, Throughput and latency).
+     - ``test=workload`` (``FIGURE voxels_per_cycle``), ``test=nearfield``
+       (rate against V / 264)
+     - not run yet
+   * - R2
+     - Coarse levels are brick-local. A voxel at x = 6.0 on the pair (1, 2)
+       needs level-2 sample X = 2, from beams 8 to 11, outside the brick.
+     - High
+     - Valid regions per level, the box inside the coarsest level's region,
+       taps clamped to the nearest valid sample.
+     - The reference model's unit tests, ``test=edges``
+     - not run yet
+   * - R3
+     - A brick sent to a lane that is still converting waits about 1,900
+       cycles, far past 40.
+     - Medium
+     - The router picks an idle lane first, and the 40-cycle bound applies to
+       a brick that reaches one.
+     - ``test=latency`` (``FIGURE latency_cycles``), ``test=busy``
+     - not run yet
+   * - R4
+     - The single-port header queue takes one word a cycle, so a 32-word
+       header in 8 beats stalls the stream 24 cycles (288 cycles a brick).
+     - Medium
+     - A 32-word staging buffer drains into the queue during the sample
+       beats, and drains go before queue reads.
+     - ``test=workload`` (264 beats a frame, no ``s_axis_tready`` drop inside
+       a frame)
+     - not run yet
+   * - R5
+     - Two lanes share a stream, so ``tlast`` alone puts beats of two bricks
+       in one packet.
+     - Medium
+     - Each east port carries ``tid``, and ``tlast`` ends a brick within its
+       ``tid``.
+     - Every bench run checks framing per ``tid``
+     - not run yet
+   * - R6
+     - With ready registered on both sides of the boundary, a beat is lost
+       when ready falls and repeated when it rises. A credit loop through
+       four registers with a 2-entry slice halves the rate.
+     - High
+     - Credits on ``vox_*`` and ``hdr_*``, with the receiver holding the round
+       trip (8 beats in the collector).
+     - ``test=backpressure,seed=1``
+     - not run yet
+   * - R7
+     - With synchronous resets behind a synchronizer, ``s_axis_tready`` falls
+       two cycles after ``rst_n`` asserts, so beats are taken during reset,
+       and the port reopens before the lanes leave reset.
+     - High
+     - The asynchronously cleared first synchronizer stage gates each port
+       handshake, ``s_axis_tready`` waits for every lane to be free, and each
+       reset has a stated minimum length.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min,seed=3``
+     - not run yet
+   * - R8
+     - An idle lane's clock gate is closed in reset, so its synchronous reset
+       never reaches its registers.
+     - High
+     - The gate is forced open while the lane's reset is asserted.
+     - Four-state simulation after reset, with every lane idle
+     - not run yet
+   * - R9
+     - A header-only frame leaves a lane's loading buffer incomplete, and the
+       lane never swaps again.
+     - Medium
+     - The deframer enforces 8 + 256 beats (pads, drops, flags). An empty box
+       is defined.
+     - ``test=malformed``
+     - not run yet
+   * - R10
+     - A boundary register on ``scan_en`` makes the partition shift a cycle
+       late, losing a bit at the first shift.
+     - Medium
+     - ``clk``, ``scan_en`` and ``test_mode`` are not registered at the
+       boundary, and ``scan_en`` has a buffer tree.
+     - Scan shift simulation through every chain
+     - not run yet
+   * - R11
+     - With the partition's clock pin on its west edge, its east registers sit
+       372 um down the tree, and a 40% output budget leaves about 133 ps of
+       insertion.
+     - Medium
+     - The clock pin moves to the middle of the north edge, fed by an M7
+       trunk, and the partition's budgets follow from its insertion.
+     - Flat timing, sign-off port skew and slack at both levels
+     - not run yet
+   * - S1
+     - The header had no mixed second differences, so coordinates went wrong
+       away from the box axes. For u = atan(x / z) / 0.01 rad with the origin
+       at x = 0, z = 200, the voxel at x = 12, z = 224 stepped to 6.00 beams
+       against a true 5.35, an error of 0.65. With the mixed ``xz`` term the
+       error is 0.07.
+     - High
+     - Ten terms for each coordinate, 30 words, with the tag and box in word
+       0 and the origin in word 31.
+     - The reference model's geometry unit test, every bench run
+     - not run yet
+   * - S2
+     - After a core reset in mid-brick, the rest of the brick was taken as a
+       header.
+     - High
+     - The DMA abandons its frame when ``rst_n`` asserts, and its next beat is
+       a header (interface specification, Input stream).
+     - ``test=restart``, ``test=reset_core``
+     - not run yet
+   * - S3
+     - The rate, taken only while every lane converts, hid the gaps at brick
+       changes. Two lost cycles a change give 7.99, and a 32-word header read
+       over a 32-bit bus as well gives 7.88.
+     - Medium
+     - The next brick's first read follows the last with no empty cycle (the
+       header is preloaded, the buffer select travels with the address), and
+       the rate is measured over several bricks per lane with every gap
+       counted.
+     - ``test=workload``
+     - not run yet
+
+One budget stays open. Without the kit's resistance for M8 and M9 the IR split
+(0.75% in the partition, 1.75% in the top) could not be settled, and the
+partition's share may be the tighter one. The IR check of each level's
+sign-off covers it (not run yet).

@@ -1,0 +1,483 @@
+Turquoise-VSC interface specification
+=====================================
+
+``vsc_top`` takes bricks on one 128-bit AXI4-Stream at its west edge and
+returns voxels on four 64-bit AXI4-Streams at its east edge, one for each
+partition. Software reaches its registers through a request and acknowledge
+port on its own clock at the north edge. Clock, resets and scan enter at the
+south edge. The formats, the arithmetic and the register map stand in the
+specification.
+
+Ports of vsc_top
+----------------
+
+The budget is the share of the period left to the logic outside the block,
+counted from the mean clock arrival at the block's registers, in and out
+alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+     - Budget outside
+   * - ``clk``
+     - 1
+     - in
+     -
+     - Core clock, 689.6 ps in ``func``, 10 ns in ``shift``
+     -
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``
+     - Core reset, active low, asserted asynchronously
+     - 40% of ``clk``
+   * - ``s_axis_tdata``
+     - 128
+     - in
+     - ``clk``
+     - Header or sample beat
+     - 310 ps
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - Beat offered
+     - 310 ps
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - Last beat of a frame (beat 263)
+     - 310 ps
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - Block takes the beat
+     - 310 ps
+   * - ``m<p>_axis_tdata``
+     - 64
+     - out
+     - ``clk``
+     - Output beat of partition ``p`` (0 to 3)
+     - 345 ps
+   * - ``m<p>_axis_tid``
+     - 1
+     - out
+     - ``clk``
+     - Lane within the partition (0 west, 1 east)
+     - 345 ps
+   * - ``m<p>_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - Beat offered
+     - 345 ps
+   * - ``m<p>_axis_tlast``
+     - 1
+     - out
+     - ``clk``
+     - Last beat of a brick within its ``tid``
+     - 345 ps
+   * - ``m<p>_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - Volume writer takes the beat
+     - 345 ps
+   * - ``reg_clk``
+     - 1
+     - in
+     -
+     - Register clock, 10 ns, asynchronous to ``clk``
+     -
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - ``reg_clk``
+     - Register port reset, active low, asserted asynchronously
+     - 4.0 ns
+   * - ``reg_req``
+     - 1
+     - in
+     - ``reg_clk``
+     - Access requested
+     - 4.0 ns
+   * - ``reg_we``
+     - 1
+     - in
+     - ``reg_clk``
+     - Write (1) or read (0)
+     - 4.0 ns
+   * - ``reg_addr``
+     - 16
+     - in
+     - ``reg_clk``
+     - Byte address of a 32-bit register
+     - 4.0 ns
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``reg_clk``
+     - Write data
+     - 4.0 ns
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+     - 4.0 ns
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``reg_clk``
+     - Access done
+     - 4.0 ns
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``
+     - Scan shift enable, 0 in ``func``
+     - 40% of ``clk``
+   * - ``test_mode``
+     - 1
+     - in
+     - ``clk``
+     - Scan test, 0 in ``func``
+     - 40% of ``clk``
+   * - ``scan_in``
+     - 20
+     - in
+     - ``clk``, bit 19 ``reg_clk``
+     - Chain inputs, bits 15:0 to the partitions (``4p + 3`` to ``4p`` for
+       partition ``p``), 19:16 the top's
+     - 40% of the clock
+   * - ``scan_out``
+     - 20
+     - out
+     - ``clk``, bit 19 ``reg_clk``
+     - Chain outputs, numbered as ``scan_in``
+     - 40% of the clock
+
+In ``shift`` every port gets 40% of 10 ns. Partition ``p`` is ``u_slice<p>``,
+counted from the north, and drives ``m<p>_axis_*``. Its lanes are the block's
+lanes ``2p`` and ``2p + 1``.
+
+Input stream
+------------
+
+A frame is one brick, 8 header beats and then 256 sample beats, with
+``s_axis_tlast`` on beat 263. The specification gives the beat layout and the
+header words (Brick and header formats) and the handling of frames of any
+other length (Deframer). There is no ``tkeep``, ``tstrb``, ``tid`` or
+``tuser``. Every byte of a beat is valid.
+
+A beat moves at a rising edge of ``clk`` at which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. The DMA keeps ``tdata`` and ``tlast`` stable
+while ``tvalid`` is high and ``tready`` low, and does not withdraw an offered
+beat unless ``rst_n`` asserts. ``s_axis_tready`` comes from a register and does not wait for
+``tvalid``. It is low:
+
+- while ``rst_n`` is low, and after it until every lane reports free (at most
+  32 cycles after the release)
+- at a frame's first header beat, while no enabled lane can take a brick
+- while the deframer pads a short frame
+
+Within a frame of the right length ``s_axis_tready`` stays high from its first
+beat to its last, so a DMA that offers beats back to back moves a frame in 264
+cycles.
+
+After a core reset the block expects a header. The DMA abandons the frame that
+it was sending whenever ``rst_n`` is asserted, and offers the first header
+beat of a new frame as its next beat once ``s_axis_tready`` is high. Beats of
+the abandoned frame that the block took before the reset are lost with it.
+
+Output streams
+--------------
+
+Each east port carries the beats of its partition's two lanes, two voxels a
+beat, in the format of the specification (Output beats). ``m<p>_axis_tid``
+names the lane, and ``m<p>_axis_tlast`` marks the last beat of a brick within
+its ``tid``. The beats of the two lanes interleave in any order, and the
+beats of one ``tid`` come in box order. A brick with an empty box produces no
+beat. The four ports run independently, so there is no order between them.
+
+A beat moves at a rising edge of ``clk`` at which ``tvalid`` and ``tready``
+are both high. The block keeps ``tdata``, ``tid`` and ``tlast`` stable while
+``tvalid`` is high and ``tready`` low, and does not withdraw an offered beat
+except by a core reset. ``tvalid`` does not wait for ``tready``.
+
+The volume writer may hold ``tready`` low for any number of cycles. Flow
+control inside the block is by credits, so a low ``tready`` stops the lanes
+from issuing voxels without losing or repeating any. With ``tready`` high the
+port carries one beat a cycle, and after a stall it returns to that rate
+within 32 cycles. Full rate needs ``tready`` high in every cycle, since each
+port carries one beat a cycle at eight voxels per cycle. A port held low long
+enough also stops the input. The lanes of that partition then stop freeing
+buffers, and ``s_axis_tready`` falls at the next frame that no enabled lane
+can take.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. Every port signal
+changes after a rising edge of ``reg_clk`` and is sampled on one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Requester
+     - Block
+   * - 1
+     - With ``reg_req`` and ``reg_ack`` both low, drives ``reg_we``,
+       ``reg_addr`` and, for a write, ``reg_wdata``, and raises ``reg_req`` in
+       the same cycle. Holds all four stable until step 3.
+     -
+   * - 2
+     -
+     - Makes the access in the ``clk`` domain and raises ``reg_ack``. After a
+       read, ``reg_rdata`` is valid from the cycle in which ``reg_ack`` rises
+       until it falls.
+   * - 3
+     - Sees ``reg_ack`` high, takes ``reg_rdata`` after a read, and drops
+       ``reg_req``.
+     -
+   * - 4
+     -
+     - Sees ``reg_req`` low and drops ``reg_ack``.
+   * - 5
+     - Sees ``reg_ack`` low. Only now may a new request start at step 1.
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing, with the core out of reset
+     - Value
+   * - ``reg_req`` rising to ``reg_ack`` rising
+     - at most 8 ``reg_clk`` cycles
+   * - ``reg_req`` falling to ``reg_ack`` falling
+     - at most 8 ``reg_clk`` cycles
+   * - Budget at the port, each way
+     - 4.0 ns (40% of ``reg_clk``)
+
+The requester does not drop ``reg_req`` before ``reg_ack`` rises, and an
+access cannot be cancelled except by ``reg_rst_n``. Addresses are byte
+addresses of 32-bit registers. The map, the fields and the reset values stand
+in the specification (Registers). An address outside the map reads as 0 and
+ignores writes, and a write to a read-only register is ignored. Reads have no
+side effects, and a 32-bit register is read whole from one ``clk`` cycle.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer.
+From the moment a reset asserts, no port behind it accepts or offers a
+transfer. At every clock edge at which the reset is low, the port's handshake
+output is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Seen at the ports
+   * - ``rst_n`` alone
+     - 16 cycles of a running ``clk``
+     - ``s_axis_tready`` and every ``m<p>_axis_tvalid`` fall at once. Bricks
+       in flight and beats held at the east ports are lost, and a brick cut
+       off this way has no ``tlast``. After the release ``s_axis_tready``
+       stays low until every lane is free. The registers return to their reset
+       values. A register access that meets the reset is held and completes
+       after it. The register port itself is not disturbed.
+   * - ``reg_rst_n`` alone
+     - 4 cycles of a running ``reg_clk``
+     - ``reg_ack`` falls at once. An access in progress is abandoned, and a
+       write may or may not have taken effect. The streams and the registers'
+       contents are not disturbed.
+   * - Both together
+     - each its own
+     - Both of the above. An access may start in the first ``reg_clk`` cycle
+       after ``reg_rst_n`` is released, and completes once the core is out of
+       reset.
+
+A request may start in the first ``reg_clk`` cycle after ``reg_rst_n`` is
+released, and a beat may be offered in the first ``clk`` cycle after
+``rst_n`` is released. Each is then taken as soon as the logic behind the port
+is ready, and never answered by anything from before the reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A header's staging drain and a read of the same lane's header queue
+     - The drain goes first. A read does not start while a drain into that
+       queue is pending, and a drain that becomes ready during a read waits
+       for the read's end. The partition receives each header as 31
+       consecutive words.
+   * - A read of a header that is still being written
+     - Never. A header is read only once all 31 words are written.
+   * - A register access while ``rst_n`` is low
+     - Held, and completed after the reset. A write then acts on the reset
+       values, and a read returns values from after the reset.
+   * - ``rst_n`` and ``reg_rst_n`` together
+     - As in the reset table. An access started after ``reg_rst_n`` ends
+       completes once the core is out of reset.
+   * - ``reg_rst_n`` during an access
+     - The access is abandoned. A new request never completes on the old
+       acknowledgement. It waits until the core side has closed the old
+       access.
+   * - ``tready`` low on an east port
+     - Credits stop the partition, no beat is lost and none is sent twice.
+   * - A ``STATUS`` W1C bit set by hardware and cleared by a write in the same
+       cycle
+     - Set wins, and the bit reads 1.
+   * - A counter read while it counts
+     - The value before or after the increment, both legal. All 32 bits come
+       from one cycle.
+   * - Two lanes of a partition finishing together
+     - The order between the two ``tid`` values is free. Each ``tid``'s beats
+       stay in order.
+   * - A ``CTRL.lane_enable`` write while the router picks a lane
+     - The pick uses the old or the new value. A brick already routed to a
+       lane that is then disabled completes there.
+   * - A frame's first beat while no enabled lane can take a brick
+     - ``s_axis_tready`` stays low until a lane can.
+
+Ports of vsc_slice
+------------------
+
+The partition registers every data and handshake port at its boundary, so the
+top sees each of them one register away. ``clk``, ``scan_en`` and
+``test_mode`` are not registered. Every port is on ``clk``. The budgets are the
+outside's share, counted from the partition's mean clock arrival, and in
+``shift`` every port gets 40% of 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+     - Budget outside
+   * - ``clk``
+     - 1
+     - in
+     - Clock, at the middle of the north edge
+     -
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset from the top's distribution, active low, low for at
+       least 16 cycles whenever the top's ``rst_n`` is
+     - 275.8 ps
+   * - ``smp_data``
+     - 128
+     - in
+     - Sample beat, shared by the lanes
+     - 275.8 ps
+   * - ``smp_valid``
+     - ``LANES``
+     - in
+     - Sample beat for lane ``l`` in bit ``l``, at most one bit high
+     - 275.8 ps
+   * - ``smp_last``
+     - 1
+     - in
+     - With ``smp_valid``, the brick's 256th sample beat
+     - 275.8 ps
+   * - ``hdr_data``
+     - ``32 * LANES``
+     - in
+     - Header word for lane ``l`` in bits ``32l + 31`` to ``32l``
+     - 275.8 ps
+   * - ``hdr_valid``
+     - ``LANES``
+     - in
+     - Header word for lane ``l`` in bit ``l``
+     - 275.8 ps
+   * - ``hdr_credit``
+     - ``LANES``
+     - out
+     - One-cycle pulse in bit ``l`` when lane ``l``'s preload slot empties
+     - 275.8 ps
+   * - ``lane_free``
+     - ``LANES``
+     - out
+     - Lane ``l`` can take a brick, holding fewer than two. Low in reset.
+     - 275.8 ps
+   * - ``lane_busy``
+     - ``LANES``
+     - out
+     - Lane ``l`` holds a brick or has voxels in flight
+     - 275.8 ps
+   * - ``vox_data``
+     - 64
+     - out
+     - Output beat, as at the east port
+     - 275.8 ps
+   * - ``vox_id``
+     - 1
+     - out
+     - Lane of the beat, becomes ``m<p>_axis_tid``
+     - 275.8 ps
+   * - ``vox_valid``
+     - 1
+     - out
+     - A beat
+     - 275.8 ps
+   * - ``vox_last``
+     - 1
+     - out
+     - Last beat of a brick within its ``vox_id``
+     - 275.8 ps
+   * - ``vox_credit``
+     - 1
+     - in
+     - One-cycle pulse for each beat that leaves the top's collector
+     - 275.8 ps
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable, through a buffer tree
+     - 40% of the clock
+   * - ``test_mode``
+     - 1
+     - in
+     - Scan test, through a buffer tree
+     - 40% of the clock
+   * - ``scan_in``
+     - 4
+     - in
+     - Chain inputs
+     - 40% of the clock
+   * - ``scan_out``
+     - 4
+     - out
+     - Chain outputs
+     - 40% of the clock
+
+Boundary flow control
+~~~~~~~~~~~~~~~~~~~~~
+
+Neither direction has a ready signal, since both sides register their
+boundary. The partition may send a voxel beat only while it holds a credit. It
+starts with 8 after reset, spends one for each beat with ``vox_valid`` and
+gains one for each ``vox_credit`` pulse. The top may send a lane's header only
+while it holds that lane's credit. It starts with one for each lane, spends it
+on the header's 31 words (words 0 to 30, in order, in consecutive cycles with
+``hdr_valid``) and regains it with the lane's ``hdr_credit`` pulse. The router
+sends sample beats only to a lane that it picked while ``lane_free`` was high,
+one beat a cycle at most, and never a lane's third brick. Header word 31 stays
+in the top.
