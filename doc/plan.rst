@@ -151,7 +151,9 @@ level-0 grid. The coordinate on level L, with 8 fraction bits, is::
     level 1:  c8 = (c - 2^19) >> 13
     level 2:  c8 = (c - 3 * 2^19) >> 14
 
-It is clamped to ``0 <= c8 <= 256 (N - 1) - 1``, where N is the level's size
+The subtraction is done in 33 bits, without wrapping, so a coordinate near
+-2^31 clamps low at every level. The result is clamped to
+``0 <= c8 <= 256 (N - 1) - 1``, where N is the level's size
 along that axis (8, 4, 2 for ``u`` and ``v``; 32, 16, 8 for ``w``). Then the
 lower corner is ``c8 >> 8`` (0 to N - 2) and the fraction ``f = c8 & 255``.
 A coordinate at or past the last sample therefore reads the last sample with a
@@ -159,8 +161,11 @@ weight of 255/256, and the error is at most 1/256 of the last step.
 
 The valid region of a level is where no clamp acts: for ``u`` and ``v`` from 0
 to 7 (level 0), 0.5 to 6.5 (level 1) and 1.5 to 5.5 (level 2); for ``w`` from 0
-to 31, 0.5 to 30.5 and 1.5 to 29.5. A header's box must lie inside the valid
-region of the coarsest level that its voxels use, and the DMA overlaps bricks
+to 31, 0.5 to 30.5 and 1.5 to 29.5. The lower edge is inside the region, and at
+the upper edge the clamp already acts (weight 255/256 on the last sample). A
+header's box must lie inside the valid region of the coarsest level that its
+voxels use, where level L + 1 counts as used only when ``t`` is above 0, and
+the DMA overlaps bricks
 by enough beams and samples to make that possible. Outside it the result is
 the clamped one above, never an error.
 
@@ -176,7 +181,9 @@ of level L from the corner ``(x0, y0, z0)`` and fractions ``fu``, ``fv``,
     r       = lerp(q[0], q[1], fw)
 
 and the voxel is ``lerp(r_L, r_(L+1), t)``. Every lerp result lies between its
-two inputs, so all values stay 16-bit unsigned.
+two inputs, so all values stay 16-bit unsigned. The product ``f * (b - a)``
+needs 26 signed bits, and the shift floors, so the lerp is not symmetric:
+``lerp(0, 65535, 255)`` is 65279 and ``lerp(65535, 0, 255)`` is 256.
 
 Output beats
 ~~~~~~~~~~~~
@@ -459,10 +466,15 @@ sample beats:
 
 - A frame whose ``tlast`` comes early is padded: the missing sample beats are
   written as zero samples, ``STATUS.short_frame`` is set, and a header-only
-  frame is padded in the same way.
+  frame is padded in the same way. Header words that a frame lacks, when
+  ``tlast`` comes within the header, read as zero.
 - A frame with beats past the 264th drops them up to and including the beat
   with ``tlast`` and sets ``STATUS.long_frame``.
-- A frame whose beat 263 lacks ``tlast`` is taken as long.
+- A frame whose beat 263 lacks ``tlast`` is taken as long. Its brick closes at
+  beat 263 and converts normally, and everything up to and including the next
+  ``tlast`` is dropped, which in practice loses the next frame whole.
+
+Both status bits stay set until software clears them.
 
 A lane therefore always completes the buffer that it loads. While the deframer
 pads, ``s_axis_tready`` is low, so the next frame waits for the padding to end.
