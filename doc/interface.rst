@@ -148,7 +148,8 @@ alike.
      - 1
      - in
      - ``clk``
-     - Scan test, 0 in ``func``
+     - Scan test, 0 in ``func``. While high, the reset ports drive the
+       synchronous resets directly and every clock gate stays open.
      - 40% of ``clk``
    * - ``scan_in``
      - 20
@@ -442,6 +443,12 @@ outside's share, counted from the partition's mean clock arrival, and in
      - out
      - Last beat of a brick within its ``vox_id``
      - 275.8 ps
+   * - ``vox_single``
+     - 1
+     - out
+     - The beat carries one voxel (the odd last voxel of a brick), so that
+       the top counts voxels exactly
+     - 275.8 ps
    * - ``vox_credit``
      - 1
      - in
@@ -455,7 +462,8 @@ outside's share, counted from the partition's mean clock arrival, and in
    * - ``test_mode``
      - 1
      - in
-     - Scan test, through a buffer tree
+     - Scan test, through a buffer tree. While high, the lanes' clock gates
+       stay open.
      - 40% of the clock
    * - ``scan_in``
      - 4
