@@ -3,6 +3,9 @@
 // register. The deframer counts beats of each frame (8 header, 256 sample),
 // pads a frame that ends early with zero beats while holding the input,
 // drops the beats of a long frame up to its tlast, and flags either case.
+// A second count at the port holds a frame's first beat until a lane can
+// take the frame and any padding has ended, so that the input never stops
+// inside a frame that the router has to wait for.
 module vsc_deframer (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,6 +17,7 @@ module vsc_deframer (
   output logic          s_axis_tready,
 
   input  logic          lanes_ready,
+  input  logic          frame_open,
 
   output logic          beat_valid,
   output logic [127:0]  beat_data,
@@ -47,6 +51,14 @@ module vsc_deframer (
   logic [8:0]    count;
   logic          emit;
   logic          out_free;
+  logic [8:0]    port_count;
+  logic          port_drop;
+  logic          port_short;
+  logic [8:0]    port_count_next;
+  logic          port_drop_next;
+  logic          port_short_next;
+  logic          pad_done;
+  logic          frame_wait;
 
   // Input port
   assign s_axis_tready = ready_q && reset_first_n;
@@ -67,7 +79,44 @@ module vsc_deframer (
       skid_valid <= skid_valid_next;
       if (lanes_ready)
         started <= 1'b1;
-      ready_q <= (started || lanes_ready) && !skid_valid_next;
+      ready_q <= (started || lanes_ready) && !skid_valid_next && !frame_wait;
+    end
+  end
+
+  // Frame position at the port
+  assign pad_done = emit && mode == PAD && count == LAST_BEAT;
+
+  always_comb begin
+    port_count_next = port_count;
+    port_drop_next = port_drop;
+    port_short_next = port_short && !pad_done;
+    if (accept) begin
+      if (port_drop) begin
+        port_drop_next = !s_axis_tlast;
+      end else if (s_axis_tlast) begin
+        port_count_next = 9'd0;
+        if (port_count != LAST_BEAT)
+          port_short_next = 1'b1;
+      end else if (port_count == LAST_BEAT) begin
+        port_count_next = 9'd0;
+        port_drop_next = 1'b1;
+      end else begin
+        port_count_next = port_count + 9'd1;
+      end
+    end
+  end
+
+  assign frame_wait = port_count_next == 9'd0 && !port_drop_next && (port_short_next || !frame_open);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_count <= 9'd0;
+      port_drop <= 1'b0;
+      port_short <= 1'b0;
+    end else begin
+      port_count <= port_count_next;
+      port_drop <= port_drop_next;
+      port_short <= port_short_next;
     end
   end
 

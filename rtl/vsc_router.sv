@@ -16,6 +16,7 @@ module vsc_router #(
   input  logic [127:0]              beat_data,
   input  logic [8:0]                beat_count,
   output logic                      beat_ready,
+  output logic                      frame_open,
 
   input  logic [LANES-1:0]          lane_enable,
   input  logic [LANES-1:0]          lane_free,
@@ -88,7 +89,8 @@ module vsc_router #(
   assign first_header = beat_count == 9'd0;
   assign header_beat = beat_count < 9'd8;
   assign sample_beat = !header_beat;
-  assign beat_ready = !first_header || (choice_valid && !draining);
+  assign frame_open = choice_valid && !draining;
+  assign beat_ready = !first_header || frame_open;
   assign take = beat_valid && beat_ready;
 
   always_ff @(posedge clk) begin

@@ -68,6 +68,7 @@ module vsc_top (
   logic                        reg_sync_n;
 
   logic                        lanes_ready;
+  logic                        frame_open;
   logic                        beat_valid;
   logic [127:0]                beat_data;
   logic [8:0]                  beat_count;
@@ -152,6 +153,7 @@ module vsc_top (
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
     .lanes_ready   (lanes_ready),
+    .frame_open    (frame_open),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_count    (beat_count),
@@ -169,6 +171,7 @@ module vsc_top (
     .beat_data   (beat_data),
     .beat_count  (beat_count),
     .beat_ready  (beat_ready),
+    .frame_open  (frame_open),
     .lane_enable (lane_enable),
     .lane_free   (lane_free),
     .lane_busy   (lane_busy),
