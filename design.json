@@ -77,7 +77,8 @@
       "+test=registers",
       "+test=busy",
       "+test=restart"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeregfile_64x64",
