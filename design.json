@@ -83,7 +83,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_32x46",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "vsc_slice"
   ],
   "flow": {
     "config": "Makefile",

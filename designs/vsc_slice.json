@@ -82,7 +82,8 @@
   },
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "fakeram7_256x32"
   ],
   "flow": {
     "config": "Makefile",

@@ -203,35 +203,103 @@ module vsc_top (
     );
   end
 
-  // Partitions and east strip
   assign m_axis_tready = {m3_axis_tready, m2_axis_tready, m1_axis_tready, m0_axis_tready};
 
-  for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
-    vsc_slice #(
-      .LANES (2)
-    ) u_slice (
-      .clk        (clk),
-      .rst_n      (reset_slice_n[part]),
-      .smp_data   (smp_data[128*part +: 128]),
-      .smp_valid  (smp_valid[2*part +: 2]),
-      .smp_last   (smp_last[part]),
-      .hdr_data   (hdr_data[64*part +: 64]),
-      .hdr_valid  (hdr_valid[2*part +: 2]),
-      .hdr_credit (hdr_credit[2*part +: 2]),
-      .lane_free  (lane_free[2*part +: 2]),
-      .lane_busy  (lane_busy[2*part +: 2]),
-      .vox_data   (vox_data[64*part +: 64]),
-      .vox_id     (vox_id[part]),
-      .vox_valid  (vox_valid[part]),
-      .vox_last   (vox_last[part]),
-      .vox_single (vox_single[part]),
-      .vox_credit (vox_credit[part]),
-      .scan_en    (scan_en),
-      .test_mode  (test_mode),
-      .scan_in    (scan_in[4*part +: 4]),
-      .scan_out   (scan_out[4*part +: 4])
-    );
+  // Partitions, north to south
+  vsc_slice u_slice0 (
+    .clk        (clk),
+    .rst_n      (reset_slice_n[0]),
+    .smp_data   (smp_data[127:0]),
+    .smp_valid  (smp_valid[1:0]),
+    .smp_last   (smp_last[0]),
+    .hdr_data   (hdr_data[63:0]),
+    .hdr_valid  (hdr_valid[1:0]),
+    .hdr_credit (hdr_credit[1:0]),
+    .lane_free  (lane_free[1:0]),
+    .lane_busy  (lane_busy[1:0]),
+    .vox_data   (vox_data[63:0]),
+    .vox_id     (vox_id[0]),
+    .vox_valid  (vox_valid[0]),
+    .vox_last   (vox_last[0]),
+    .vox_single (vox_single[0]),
+    .vox_credit (vox_credit[0]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0])
+  );
 
+  vsc_slice u_slice1 (
+    .clk        (clk),
+    .rst_n      (reset_slice_n[1]),
+    .smp_data   (smp_data[255:128]),
+    .smp_valid  (smp_valid[3:2]),
+    .smp_last   (smp_last[1]),
+    .hdr_data   (hdr_data[127:64]),
+    .hdr_valid  (hdr_valid[3:2]),
+    .hdr_credit (hdr_credit[3:2]),
+    .lane_free  (lane_free[3:2]),
+    .lane_busy  (lane_busy[3:2]),
+    .vox_data   (vox_data[127:64]),
+    .vox_id     (vox_id[1]),
+    .vox_valid  (vox_valid[1]),
+    .vox_last   (vox_last[1]),
+    .vox_single (vox_single[1]),
+    .vox_credit (vox_credit[1]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[7:4]),
+    .scan_out   (scan_out[7:4])
+  );
+
+  vsc_slice u_slice2 (
+    .clk        (clk),
+    .rst_n      (reset_slice_n[2]),
+    .smp_data   (smp_data[383:256]),
+    .smp_valid  (smp_valid[5:4]),
+    .smp_last   (smp_last[2]),
+    .hdr_data   (hdr_data[191:128]),
+    .hdr_valid  (hdr_valid[5:4]),
+    .hdr_credit (hdr_credit[5:4]),
+    .lane_free  (lane_free[5:4]),
+    .lane_busy  (lane_busy[5:4]),
+    .vox_data   (vox_data[191:128]),
+    .vox_id     (vox_id[2]),
+    .vox_valid  (vox_valid[2]),
+    .vox_last   (vox_last[2]),
+    .vox_single (vox_single[2]),
+    .vox_credit (vox_credit[2]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[11:8]),
+    .scan_out   (scan_out[11:8])
+  );
+
+  vsc_slice u_slice3 (
+    .clk        (clk),
+    .rst_n      (reset_slice_n[3]),
+    .smp_data   (smp_data[511:384]),
+    .smp_valid  (smp_valid[7:6]),
+    .smp_last   (smp_last[3]),
+    .hdr_data   (hdr_data[255:192]),
+    .hdr_valid  (hdr_valid[7:6]),
+    .hdr_credit (hdr_credit[7:6]),
+    .lane_free  (lane_free[7:6]),
+    .lane_busy  (lane_busy[7:6]),
+    .vox_data   (vox_data[255:192]),
+    .vox_id     (vox_id[3]),
+    .vox_valid  (vox_valid[3]),
+    .vox_last   (vox_last[3]),
+    .vox_single (vox_single[3]),
+    .vox_credit (vox_credit[3]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[15:12]),
+    .scan_out   (scan_out[15:12])
+  );
+
+  // East strip
+  for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
     vsc_collector u_collector (
       .clk           (clk),
       .rst_n         (reset_east_n),
