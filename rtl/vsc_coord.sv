@@ -460,8 +460,11 @@ module vsc_coord (
   // Output tags change only at a brick's first voxel, after its buffer's previous brick
   // has left the issue point, so voxels still in the interpolator keep theirs.
   always_ff @(posedge clk) begin
-    if (issue && pending_first) begin
-      buffer_tag[16*issue_buffer +: 16] <= step_tag[issue_buffer];
+    if (issue && pending_first && issue_buffer) begin
+      buffer_tag[31:16] <= step_tag[1];
+    end
+    if (issue && pending_first && !issue_buffer) begin
+      buffer_tag[15:0] <= step_tag[0];
     end
   end
 
