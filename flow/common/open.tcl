@@ -1,0 +1,6 @@
+# Previous stage, constraints and wire values
+
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FILE)
+source $kit/setRC.tcl

@@ -1,0 +1,4 @@
+# Database and DEF of this stage
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

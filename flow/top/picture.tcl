@@ -1,0 +1,32 @@
+# Pictures of a top-level layout from its DEF
+
+set kit $::env(KIT_DIR)/asap7
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $kit/lef/$macro.lef
+}
+read_lef $::env(SLICE_LEF)
+read_def $::env(PICTURE_DEF)
+
+# Cells and blocks
+save_image -width 2400 \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
+
+# Power grid below M8 and pins, north-west corner
+set stem [file rootname $::env(PICTURE_PNG)]
+set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+save_image -width 1600 -area [list 0 [expr {$die_top - 100}] 100 $die_top] \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Power true} \
+  -display_option {Nets/Ground true} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  ${stem}_grid.png

@@ -1,0 +1,51 @@
+# vsc_top layout settings, by stage
+
+# Floorplan
+# Partitions stack north to south in one column between the strips, each with a channel
+# above it. Their origins sit on the 0.27 um rows and the 0.048 um M4 and M5 tracks, so
+# channels hold whole rows and the partitions' pins meet the top's tracks.
+set west_strip 45.0
+set east_strip 25.0
+set channel 6.0
+set slice_master vsc_slice
+set queue_master fakeram7_256x32
+set queue_channel 12.0
+set clock_port clk
+set clock_room 12.0
+set x_step 0.432
+set y_step 2.16
+
+# Grid and taps
+# Rows keep 1.08 um from the blocks at the sides and 0.54 um above and below.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo {1.08 0.54}
+set bump_pitch 30.0
+
+# Pins
+set stream_pitch 0.192
+set voxel_pitch 0.384
+set north_south_pitch 0.48
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+set clock_pin_layer M7
+set reset_port rst_n
+
+# Scan
+# Only the synchronizers' first stages stay out of the chains. Chain 19 takes the reg_clk
+# flops and 16 to 18 the clk flops of the top. Partition p takes port bits 4p to 4p + 3.
+set scan_enable_port scan_en
+set scan_keep_out {*.first_n$* *.first_stage$*}
+set scan_chains {
+  {clk scan_in[16] scan_out[16]}
+  {clk scan_in[17] scan_out[17]}
+  {clk scan_in[18] scan_out[18]}
+  {reg_clk scan_in[19] scan_out[19]}
+}
+set scan_blocks [list $slice_master 4]
+
+# Placement
+set gating_first_stages {*.first_n$*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
