@@ -222,6 +222,25 @@ module vsc_lane (
     .voxel_last          (voxel_last)
   );
 
+  // FIFO input register
+  // The interpolator's last sum and the FIFO can sit far apart in the lane's half of the
+  // partition, so the voxel is registered before the push. Credits are taken at issue, so
+  // the extra stage needs no change to the credit count.
+  logic        push_valid;
+  logic [32:0] push_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= voxel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data <= {voxel_last, buffer_tag[16*voxel_buffer +: 16], voxel};
+  end
+
   // Output FIFO
   vsc_lane_fifo #(
     .DEPTH (FIFO_DEPTH),
@@ -229,8 +248,8 @@ module vsc_lane (
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (voxel_valid),
-    .push_data ({voxel_last, buffer_tag[16*voxel_buffer +: 16], voxel}),
+    .push      (push_valid),
+    .push_data (push_data),
     .out_valid (out_valid),
     .out_data  ({out_last, out_tag, out_voxel}),
     .out_ready (out_ready)
