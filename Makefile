@@ -89,3 +89,10 @@ early-slice: place-slice
 flow-ci: kit place-slice views-slice pictures check-withdrawn
 
 -include flow/top.mk
+
+# Project checks and continuous integration
+-include checks/checks.mk
+
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

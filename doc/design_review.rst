@@ -3,9 +3,9 @@ Design review
 
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it (R1 to R11). A second review of
-the specification found S1 to S3. Each fault below was fixed in the
-specification, and no requirement was eased. The last column says whether the
-covering test or run has been run.
+the specification found S1 to S3, and integration found P1 to P3. Each fault below was fixed in the
+specification, and no requirement was eased. The last column gives the result of
+the covering test or run on the RTL as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ covering test or run has been run.
        cases and the volume rate (specification, Throughput and latency).
      - ``test=workload`` (``FIGURE voxels_per_cycle``), ``test=nearfield``
        (rate against V / 264)
-     - not run yet
+     - passed: 8.000 voxels per cycle, near-field rate within 0.1% of V / 264
    * - R2
      - Coarse levels are brick-local. A voxel at x = 6.0 on the pair (1, 2)
        needs level-2 sample X = 2, from beams 8 to 11, outside the brick.
@@ -33,7 +33,7 @@ covering test or run has been run.
      - Valid regions per level, the box inside the coarsest level's region,
        taps clamped to the nearest valid sample.
      - The reference model's unit tests, ``test=edges``
-     - not run yet
+     - passed
    * - R3
      - A brick sent to a lane that is still converting waits about 1,900
        cycles, far past 40.
@@ -41,7 +41,7 @@ covering test or run has been run.
      - The router picks an idle lane first, and the 40-cycle bound applies to
        a brick that reaches one.
      - ``test=latency`` (``FIGURE latency_cycles``), ``test=busy``
-     - not run yet
+     - passed: 32 cycles worst
    * - R4
      - The single-port header queue takes one word a cycle, so a 32-word
        header in 8 beats stalls the stream 24 cycles (288 cycles a brick).
@@ -50,7 +50,7 @@ covering test or run has been run.
        beats, and drains go before queue reads.
      - ``test=workload`` (264 beats a frame, no ``s_axis_tready`` drop inside
        a frame)
-     - not run yet
+     - passed: no ``s_axis_tready`` drop inside a frame in the near-field run
    * - R5
      - Two lanes share a stream, so ``tlast`` alone puts beats of two bricks
        in one packet.
@@ -58,7 +58,7 @@ covering test or run has been run.
      - Each east port carries ``tid``, and ``tlast`` ends a brick within its
        ``tid``.
      - Every bench run checks framing per ``tid``
-     - not run yet
+     - passed
    * - R6
      - With ready registered on both sides of the boundary, a beat is lost
        when ready falls and repeated when it rises. A credit loop through
@@ -67,7 +67,7 @@ covering test or run has been run.
      - Credits on ``vox_*`` and ``hdr_*``, with the receiver holding the round
        trip (8 beats in the collector).
      - ``test=backpressure,seed=1``
-     - not run yet
+     - passed
    * - R7
      - With synchronous resets behind a synchronizer, ``s_axis_tready`` falls
        two cycles after ``rst_n`` asserts, so beats are taken during reset,
@@ -77,7 +77,7 @@ covering test or run has been run.
        handshake, ``s_axis_tready`` waits for every lane to be free, and each
        reset has a stated minimum length.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min,seed=3``
-     - not run yet
+     - passed
    * - R8
      - An idle lane's clock gate is closed in reset, so its synchronous reset
        never reaches its registers.
@@ -92,7 +92,7 @@ covering test or run has been run.
      - The deframer enforces 8 + 256 beats (pads, drops, flags). An empty box
        is defined.
      - ``test=malformed``
-     - not run yet
+     - passed
    * - R10
      - A boundary register on ``scan_en`` makes the partition shift a cycle
        late, losing a bit at the first shift.
@@ -120,7 +120,7 @@ covering test or run has been run.
      - Ten terms for each coordinate, 30 words, with the tag and box in word
        0 and the origin in word 31.
      - The reference model's geometry unit test, every bench run
-     - not run yet
+     - passed: stepped error 0.07 beam with the term, 0.65 without
    * - S2
      - After a core reset in mid-brick, the rest of the brick was taken as a
        header.
@@ -128,7 +128,7 @@ covering test or run has been run.
      - The DMA abandons its frame when ``rst_n`` asserts, and its next beat is
        a header (interface specification, Input stream).
      - ``test=restart``, ``test=reset_core``
-     - not run yet
+     - passed
    * - S3
      - The rate, taken only while every lane converts, hid the gaps at brick
        changes. Two lost cycles a change give 7.99, and a 32-word header read
@@ -139,7 +139,31 @@ covering test or run has been run.
        the rate is measured over several bricks per lane with every gap
        counted.
      - ``test=workload``
-     - not run yet
+     - passed: 8.000 voxels per cycle
+   * - P1
+     - The input register took the first header beats of a frame that no lane
+       could take, and the stream then stopped inside the header, against the
+       interface specification's rule for ``s_axis_tready``.
+     - Medium
+     - A frame count at the port holds a frame's first beat until the router
+       can place it and any padding has ended.
+     - ``test=workload``, ``test=registers``, ``test=busy``
+     - passed
+   * - P2
+     - The lane's last blend sum fed the output FIFO with no register, about
+       130 um away for lane 1, and failed by 59 ps at placement.
+     - Medium
+     - A register before the FIFO push, one cycle of latency (32 of 40).
+     - Partition placement and sign-off slack
+     - placement met
+   * - P3
+     - A variable part-select write of the tag register became an
+       out-of-range select in the open synthesizer's netlist, so the mutation
+       runs lost the tag of buffer 1.
+     - Low
+     - Two plain writes, the same logic in every tool.
+     - Mutation check of the sign-off command
+     - passed
 
 One budget stays open. Without the kit's resistance for M8 and M9 the IR split
 (0.75% in the partition, 1.75% in the top) could not be settled, and the

@@ -33,3 +33,11 @@ reason = "scan flops are swapped and chained in the layout"
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+
+# Port budgets: both sides register the boundary, so each side gets 40% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

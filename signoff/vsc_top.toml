@@ -45,3 +45,7 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the ports and released through synchronizers"
+
+[[mutants.keep]]
+module = "vsc_clkgate"
+reason = "the clock gate's latch must open and close around the clock edge as the cell does, which the flattened netlist without delays does not reproduce"

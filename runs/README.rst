@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the SS corner
+(0.63 V, 100 C) in func mode with 5% OCV and 20 ps uncertainty, from the
+flow's own reports; sign-off figures are marked as such. Placed figures use
+ideal clocks and placement parasitics, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - vsc_slice
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 76,196 cells, 11,742 um2 of cells
+     - `First synthesis <synthesis.rst>`_
+   * - 2
+     - vsc_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,044 cells with the 12 blocks
+     - `First synthesis <synthesis.rst>`_
+   * - 3
+     - vsc_slice
+     - placement, 421.2 x 79.92 um
+     - +20.7
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 62.0% at the floorplan
+     - `Partition outline <partition_outline.rst>`_
+   * - 4
+     - vsc_slice
+     - placement, 399.6 x 84.24 um, density 0.70
+     - -58.9
+     - -2,824
+     - not read
+     - not routed
+     - not routed
+     - 62.0% at the floorplan
+     - `Partition outline <partition_outline.rst>`_
+   * - 5
+     - vsc_slice
+     - placement, density 0.80
+     - +5.96
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 68.5% after placement
+     - `Partition outline <partition_outline.rst>`_
+   * - 6
+     - vsc_top
+     - placement, against run 3's abstract
+     - +37.4
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - die 491.6 x 345.6 um
+     - `Partition outline <partition_outline.rst>`_
+   * - 7
+     - both
+     - testbench and mutation runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `First testbench runs <bench.rst>`_
