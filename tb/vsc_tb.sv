@@ -220,6 +220,11 @@ module vsc_tb;
   endfunction
 
   task automatic finish_run();
+    string counts;
+    counts = "";
+    for (int l = 0; l < Lanes; l++)
+      counts = {counts, $sformatf(" %0d", lane_bricks[l])};
+    $display("BENCH NOTE bricks converted on lanes 0 to 7:%s", counts);
     $display("BENCH NOTE %0d cycles, %0d voxels out, %0d core resets, %0d register resets", cycle, voxels_total, core_resets, reg_resets);
     if (error_count > MaxErrors)
       $display("BENCH NOTE %0d errors in all, the first %0d shown", error_count, MaxErrors);
@@ -388,6 +393,7 @@ module vsc_tb;
   int route_end [MaxRoutes];
   logic [7:0] route_mask [MaxRoutes];
   bit route_unsure [MaxRoutes];
+  int route_steer [MaxRoutes];
 
   int lane_open [Lanes];
   int lane_last_route [Lanes];
@@ -494,6 +500,7 @@ module vsc_tb;
         route_end[n] = -1;
         route_mask[n] = lane_mask;
         route_unsure[n] = lane_mask_unsure;
+        route_steer[n] = -1;
       end
       if (brick_state[f] == Pending)
         pending_count = pending_count - 1;
@@ -1316,6 +1323,25 @@ module vsc_tb;
     if (measured == 0)
       fail("no brick measured the rate after the back-pressure");
     check_counters(2'b00, "after the back-pressure run");
+
+    // random tready again, each brick steered to the two lanes of one partition in turn, so
+    // that every partition's lanes share a stalled port
+    for (int p = 0; p < Ports; p++)
+      east_percent[p] = pick(random_east, 25, 90);
+    east_mode = ReadyRandom;
+    west_gap_percent = 15;
+    reg_write(AddrCtrl, 32'h03);
+    for (int f = 0; f < case_bricks; f++)
+      send_steered(f, (f + 1 < case_bricks) ? 8'h03 << (2 * ((f + 1) % Ports)) : 8'hFF);
+    wait_bricks(20000);
+    east_mode = ReadyHigh;
+    west_gap_percent = 0;
+
+    // each brick on a lane that CTRL enabled for it
+    for (int n = 0; n < route_count; n++)
+      if (route_epoch[n] == epoch && route_lane[n] >= 0 && route_mask[n] != 8'hFF && !route_mask[n][route_lane[n]])
+        fail($sformatf("%s left on lane %0d, which CTRL 0x%02h disabled", brick_name(route_brick[n]), route_lane[n], route_mask[n]));
+    check_counters(2'b00, "after the back-pressure on every partition");
   endtask
 
   // Near-field bricks: the input sets the rate, V/264, and never stalls
@@ -1370,8 +1396,12 @@ module vsc_tb;
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
     reg_expect(AddrStatus, 32'h3, 32'h0, "STATUS before the malformed frames");
     seen = 2'b00;
+    // each frame on its own lane, from lane 7 down
+    reg_write(AddrCtrl, 32'h80);
     for (int f = 0; f < case_bricks; f++) begin
-      send_frames(f, 1);
+      send_steered(f, (f + 1 < case_bricks) ? 8'h80 >> ((f + 1) % Lanes) : 8'hFF);
+      if (brick_route[f] >= 0 && brick_route[f] < MaxRoutes)
+        route_steer[brick_route[f]] = Lanes - 1 - f % Lanes;
       if (frame_kind[f] == FrameShort)
         seen[0] = 1'b1;
       if (frame_kind[f] == FrameLong)
@@ -1384,6 +1414,7 @@ module vsc_tb;
     if (seen != case_status)
       fail($sformatf("the frames give STATUS bits %02b, the model's meta says %02b", seen, case_status));
     wait_bricks(4000);
+    check_steering();
     check_counters(case_status, "after the malformed frames");
 
     // W1C, one bit at a time
@@ -1397,15 +1428,67 @@ module vsc_tb;
       fail("the malformed case does not set both STATUS bits");
   endtask
 
-  // Valid-region edges
+  // Sends frame f to the lanes enabled now, and once its first header beat is taken (so its
+  // lane is chosen) enables next_mask for the frame after it, while its samples still flow
+  task automatic send_steered(input int f, input logic [7:0] next_mask);
+    int routes_before;
+    routes_before = route_count;
+    fork
+      send_frames(f, 1);
+      begin
+        wait (route_count != routes_before);
+        if (next_mask != lane_mask)
+          reg_write(AddrCtrl, {24'h0, next_mask});
+      end
+    join
+  endtask
+
+  // Sends frames first to first + count - 1, each brick alone on one lane, brick f on lane
+  // (f + turn) % 8 for each turn from 0 to turns - 1
+  task automatic send_rotated(input int first, input int count, input int turns);
+    int f;
+    int lane;
+    int next;
+    reg_write(AddrCtrl, {24'h0, 8'h01 << (first % Lanes)});
+    for (int n = 0; n < turns * count; n++) begin
+      f = first + n % count;
+      lane = (f + n / count) % Lanes;
+      next = (first + (n + 1) % count + (n + 1) / count) % Lanes;
+      send_steered(f, (n + 1 < turns * count) ? 8'h01 << next : 8'hFF);
+      if (brick_route[f] >= 0 && brick_route[f] < MaxRoutes)
+        route_steer[brick_route[f]] = lane;
+    end
+  endtask
+
+  // Every steered brick must leave on its lane
+  function automatic void check_steering();
+    int steered;
+    steered = 0;
+    for (int n = 0; n < route_count; n++) begin
+      if (route_steer[n] < 0 || brick_voxels[route_brick[n]] == 0)
+        continue;
+      steered = steered + 1;
+      if (route_lane[n] != route_steer[n])
+        fail($sformatf("%s was steered to lane %0d alone and left on lane %0d",
+                       brick_name(route_brick[n]), route_steer[n], route_lane[n]));
+    end
+    $display("BENCH NOTE steering: %0d bricks left on the one lane enabled for them", steered);
+  endfunction
+
+  // Valid-region edges, first with every lane enabled, then every brick on every lane
   task automatic run_edges();
     load_case("edges");
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     route_check_on = 1'b1;
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
     send_frames(0, case_bricks);
     wait_bricks(4000);
     check_counters(2'b00, "after the edge cases");
+
+    send_rotated(0, case_bricks, Lanes);
+    wait_bricks(4000);
+    check_steering();
+    check_counters(2'b00, "after the edge cases on every lane");
   endtask
 
   // Resets the core once the frame sent as number frame_number has had the given beats taken

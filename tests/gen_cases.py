@@ -296,6 +296,44 @@ def full_range(rng):
     return [synthetic(rng, (8, 8, 8), terms, "full-range samples", samples=samples)]
 
 
+def blend_sensitive(source):
+    """Voxels whose pair is (1, 2) at t = 255 and whose value would change at t = 253."""
+    header = source.header
+    levels = model.pyramid(source.samples)
+    count = 0
+    for i, j, k in zip(*model.box_indices(header.size)):
+        trace = model.voxel_trace(header, levels, int(i), int(j), int(k))
+        if trace.level == 1 and trace.blend == 255:
+            low, high = trace.samples
+            count += model.lerp(low, high, 253) != trace.value
+    return count
+
+
+def contrast_sweeps(rng):
+    """Samples of 0 and 65535 only, with the footprint growing along x from 1.5 to 8
+    steps, so that every row runs through the pairs (0, 1) and (1, 2) into t = 255.
+
+    The footprint comes from dz of one coordinate, which moves nothing in a box one
+    voxel deep. On these samples levels 1 and 2 differ by thousands, so a wrong blend
+    or level pair changes the voxels.
+    """
+    sources = []
+    for axis in range(3):
+        samples = (rng.integers(0, 2, size=model.BRICK_SHAPE) * 0xFFFF).astype(np.uint16)
+        terms = [[int(1.6 * ONE), int(3.8 / 15 * ONE)] + [0] * 8,
+                 [int(1.7 * ONE), 0, ONE // 2] + [0] * 7,
+                 [3 * ONE, 3 * ONE // 2, int(0.3 * ONE)] + [0] * 7]
+        sign = -1 if axis == 1 else 1
+        terms[axis][3] = sign * ONE
+        terms[axis][8] = sign * (7 * ONE // 15)
+        note = f"full-range samples, footprint to 8 steps in dz of {model.COORDINATE_NAMES[axis]}"
+        source = synthetic(rng, (16, 8, 1), terms, note, samples=samples)
+        if blend_sensitive(source) < 32:
+            raise RuntimeError(f"{note}: too few voxels tell t = 253 from t = 255")
+        sources.append(source)
+    return sources
+
+
 # Cases
 
 def frames_of(sources):
@@ -339,7 +377,7 @@ def case_reset(rng):
 
 def case_edges(rng):
     sources = (edge_sweeps(rng) + footprint_straddles(rng) + wrap_arounds(rng)
-               + large_boxes(rng) + full_range(rng))
+               + large_boxes(rng) + full_range(rng) + contrast_sweeps(rng))
     empty = geometric(rng, "far", (6, 7, 9), 1)
     empty.header.size = (0, 7, 9)
     empty.note = "empty box, size_x 0"
