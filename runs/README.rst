@@ -89,3 +89,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - n/a
      - n/a
      - `First testbench runs <bench.rst>`_
+   * - 8
+     - vsc_top
+     - mutation runs, two draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Mutation runs <mutants.rst>`_
