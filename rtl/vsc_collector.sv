@@ -115,11 +115,22 @@ module vsc_collector (
       out_valid <= in_valid || !buffer_empty;
   end
 
+  // The beat's control bits are reset, so that no control output is unknown
+  // after reset even though tvalid is low.
+  always_ff @(posedge collector_clk) begin
+    if (!rst_n)
+      {out_single, m_axis_tlast, m_axis_tid} <= 3'd0;
+    else if (pop)
+      {out_single, m_axis_tlast, m_axis_tid} <= head[66:64];
+    else if (out_free && in_valid)
+      {out_single, m_axis_tlast, m_axis_tid} <= in_beat[66:64];
+  end
+
   always_ff @(posedge collector_clk) begin
     if (pop)
-      {out_single, m_axis_tlast, m_axis_tid, m_axis_tdata} <= head;
+      m_axis_tdata <= head[63:0];
     else if (out_free && in_valid)
-      {out_single, m_axis_tlast, m_axis_tid, m_axis_tdata} <= in_beat;
+      m_axis_tdata <= in_beat[63:0];
   end
 
   // Credits and counts, on the free-running clock
