@@ -7,6 +7,7 @@ PNR_RUN      = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM         := poppy
 EQUIV       := eqcheck
 VIEWER_RUN  := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+GDS_RUN     := klayout -zz -r
 
 .PHONY: tool-versions
 tool-versions:
@@ -22,3 +23,6 @@ check-tools:
 	@for tool in gatesyn laypnr poppy eqcheck openroad yosys verilator signoff python3; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# The simulator's four-state run of a file list, a top and a seed
+SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3)
