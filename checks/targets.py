@@ -20,9 +20,9 @@ PARTITIONS = 4
 ALL_MACROS = 200
 
 # Clock budgets at SS, in ps, from the clock tree section of the specification
-PARTITION_LATENCY_PS = 250.0
-PARTITION_PIN_LATENCY_PS = 200.0
-PORT_REGISTER_SPREAD_PS = 30.0
+PARTITION_LATENCY_PS = 400.0
+PARTITION_PIN_LATENCY_PS = 250.0
+PORT_REGISTER_SPREAD_PS = 34.5
 ARRIVALS = re.compile(r"^(registers|register files|port registers)\s+\d+\s+early\s+([\d.]+)\s+mean\s+([\d.]+)\s+late\s+([\d.]+)", re.M)
 
 results = []

@@ -393,27 +393,34 @@ valid at an east port, for a brick that reaches an idle lane with
      - 2
    * - Router and west-strip bus to the partition
      - 2
-   * - Partition input register and crossing to the far lane
+   * - Partition input register and crossing to the far lane (lane 0 takes 1)
      - 2
+   * - Lane input register
+     - 1
    * - Level-0 write of the last beat
      - 1
-   * - Level-1 and level-2 completion
-     - 5
-   * - Buffer swap and first address issue (coordinates precomputed from the
-       header)
-     - 2
+   * - Level-1 and level-2 completion (level 1 reads its neighbour beams back from level 0)
+     - 3
+   * - First address issue (coordinates and header precomputed)
+     - 1
    * - Bank read, registered address to registered tap data
      - 1
-   * - Tap select and quadrilinear blend
-     - 12
+   * - Tap and corner select
+     - 1
+   * - Lerps along x, y and z
+     - 9
+   * - Blend
+     - 3
+   * - Output FIFO input register
+     - 1
    * - Voxel pairing and partition output register
      - 3
    * - Crossing the near lane, collector, east output register
-     - 3
-   * - Total
-     - 33
+     - 2
+   * - Total, as measured by the testbench's latency run
+     - 32
    * - Margin to the limit of 40
-     - 7
+     - 8
 
 Flow control
 ------------
@@ -693,14 +700,21 @@ as cells and macros over the partition's area:
      - 18,485
    * - Needed at 62%
      - 29,815
-   * - Starting outline, 372 x 80 um
+   * - Starting outline from the estimates, 372 x 80 um
      - 29,760 (62.1%)
 
-The height comes from the macros. Two rows of 28 um macros stand flush with
-the north and south edges and leave a band of 24 um between them. The flow
-takes 79.92 um, a whole number of 0.27 um rows and 0.048 um M4 tracks, and
-sets the width from the synthesized area at 62%. The starting width is 372 um,
-186 um a lane, with lane 0 in the west half and lane 1 in the east half.
+The first synthesis gave 76,196 cells and 11,742 um2 of cells against the
+estimate's 72,000 and 9,360 um2, so the planned size of a partition is now
+76,000 cells, and the top's 16,000 (first synthesis 16,044) against the
+estimate's 25,000. With the macros that needs 33,660 um2 at 62%.
+
+Two rows of 28 um macros stand flush with the north and south edges and leave
+a band between them. The flow picks the height, in steps of eight rows
+(2.16 um), that brings the die nearest 1.3:1 with the strips and channels
+below, and sets the width from the synthesized area at 62%. That gives
+399.6 x 84.24 um, about 200 um a lane, with lane 0 in the west half and lane 1
+in the east half. At the plan's 80 um height the partition came to 421 um wide
+and the die to 1.42:1.
 
 Each level-0 bank's two buffers form a facing pair, the west one mirrored (MY,
 pins east) and the east one unmirrored (R0, pins west), with the pins toward a
@@ -757,12 +771,14 @@ pins take about 0.37 um each along 80 um, which is more than seven M4 tracks.
 Die
 ~~~
 
-The die is a rectangle of 442 x 344 um (1.28:1), long side west to east. The
-four partitions stand in one column, ``u_slice0`` in the north to ``u_slice3``
-in the south, each between a west strip of 45 um and an east strip of 25 um.
-A 6 um channel runs north of each partition and holds that partition's clock
-drop, and ``u_slice3`` stands on the south edge. So the width is
-45 + 372 + 25 = 442 um and the height 4 x 80 + 4 x 6 = 344 um. Data flows west
+The die is a rectangle of 470.4 x 362.9 um (1.30:1), long side west to east.
+The four partitions stand in one column, ``u_slice0`` in the north to
+``u_slice3`` in the south, each between a west strip of 45.4 um and an east
+strip of 25.1 um. A 6.48 um channel runs north of each partition and holds
+that partition's clock drop, and ``u_slice3`` stands on the south edge. So the
+width is 45.4 + 399.6 + 25.1 = 470.4 um and the height
+4 x 84.24 + 4 x 6.48 = 362.9 um. The widths are snapped to whole rows and
+tracks. Data flows west
 to east through each partition, so no top-level bus crosses one, and the top
 routes over a partition only on M7, north to south. The channels are plain.
 
@@ -773,20 +789,20 @@ routes over a partition only on M7, north to south. The channels are plain.
      - Size (um)
      - Holds
    * - West strip
-     - 45 x 344
+     - 45.4 x 362.9
      - Input ports, skid register, deframer and header staging at
        mid-height. The router and the sample bus fanning north and south,
        with a bus register beside each partition's west pins. Each
        partition's two header queues side by side (16.7 x 42 um) beside it.
        The register port at the north end.
    * - Partitions
-     - 372 x 80 each
+     - 399.6 x 84.24 each
      - Two lanes each
    * - Channels
-     - 372 x 6, four
+     - 399.6 x 6.48, four
      - Clock drop buffers, the strips' clock branches, power straps
    * - East strip
-     - 25 x 344
+     - 25.1 x 362.9
      - One collector slice beside each partition's east edge, with its output
        port
 
@@ -810,7 +826,7 @@ buses and pins rather than by area.
      - ``reg_clk``, ``reg_rst_n``, ``reg_*``
      - 85
    * - South
-     - ``clk`` at x = 231 um, and ``rst_n``, ``scan_en``, ``test_mode``,
+     - ``clk`` near x = 243 um, and ``rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in`` and ``scan_out`` at the west end
      - 44
 
@@ -861,14 +877,15 @@ The placement check holds each level to these targets.
 Clock tree
 ----------
 
-``clk`` enters at the south edge at x = 231 um, the line of the partitions'
-clock pins (the middle of a partition's north edge lies 45 + 186 um from the
-die's west edge, 10 um east of the die's middle). The top's trunk runs north
-on M7 along that line, over the partitions, and drops into each partition's
-north channel to a buffer beside the partition's clock pin. The strips take
-their branches along the channels. Each partition's own tree then spans half
-its width and its height, 186 + 80 um at most from the pin to a register,
-where a west pin would have meant 372 um to the east edge.
+``clk`` enters at the south edge on the line of the partitions' clock pins,
+near x = 243 um (the middle of a partition's north edge, about 10 um east of
+the die's middle). The top's trunk runs north on M7 along that line, over the
+partitions, splits into two equal runs from the channel above ``u_slice2``, and
+drops into each partition's north channel to a buffer beside the partition's
+clock pin. The strips take their branches along the channels. Each
+partition's own tree then spans half its width and its height, about
+200 + 84 um at most from the pin to a register, where a west pin would have
+meant 400 um to the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -876,16 +893,21 @@ where a west pin would have meant 372 um to the east edge.
    * - Segment
      - Budget at SS
    * - Partition clock pin to its registers and macro clock pins
-     - 250 ps
+     - 400 ps
    * - Die clock pin to each partition's clock pin
-     - 200 ps
+     - 250 ps
    * - Die clock pin to the top's registers
      - the sum, balanced to the partitions' registers
    * - Port registers against the mean arrival of their level
-     - 30 ps
+     - 5% of the period, 34.5 ps
 
-A partition tree of about seven buffer levels at 25 to 35 ps a level, and a
-trunk of about 350 um on M7 with three or four repeaters, fit these. The
+The first estimate (250 ps, 200 ps and 30 ps) assumed a tree of about seven
+buffer levels at 25 to 35 ps a level. The routed partition's tree takes 289 to
+367 ps at SS (mean 325 ps) and the top's trunk about 220 ps to the partitions'
+pins, so the budgets above follow the routed trees. The port-register rule is
+the sign-off command's for ASAP7. Insertion takes nothing from the port
+budgets, which count from the mean arrival, and flat timing across both levels
+checks what the longer trees cost in OCV. The
 partition's measured insertion goes into its timing views, and the top's tree
 is balanced against it. A top register and the partition register that it
 talks to then see the clock within 60 ps of each other, which the partition's

@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = "signoff/vsc_top.limits.toml"
+include = ["signoff/vsc_top.limits.toml", "signoff/vsc_top.bumps.toml"]
 design = "design.json"
 patience = 3
 
