@@ -58,7 +58,8 @@ read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
