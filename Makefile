@@ -10,7 +10,8 @@ SYNTH_THREADS := 8
 PNR_THREADS := 8
 SYNTH_EFFORT := high
 
-.PHONY: all kit check-withdrawn synth-slice place-slice views-slice pictures early-slice flow-ci
+.PHONY: all kit check-withdrawn synth-slice place-slice route-slice final-slice gds-slice clock-slice views-slice \
+  views-slice-placed pictures pictures-routed early-slice flow-ci
 all: flow-ci
 
 # Kit copy without the withdrawn register file
@@ -40,7 +41,7 @@ synth-slice: kit
 
 # Layout stages, each reading the database of the one before
 SLICE_SCRIPTS := flow/slice/settings.tcl flow/common/libraries.tcl flow/common/open.tcl flow/common/save.tcl \
-  flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
+  flow/common/timing.tcl flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
 SLICE_ENV = FLOW_DIR=$(CURDIR)/flow KIT_DIR=$(KIT_DIR) DESIGN=vsc_slice MACROS="$(SLICE_MACROS)" \
   SDC_FILE=$(abspath $(SLICE_SDC)) NETLIST=$(abspath $(SLICE_NETLIST)) REPORT_DIR=$(abspath $(SLICE_DIR)/reports)
 
@@ -65,16 +66,86 @@ place-slice: synth-slice
 	@cat $(SLICE_DIR)/reports/floorplan.txt $(SLICE_DIR)/reports/place_wns.txt $(SLICE_DIR)/reports/place_tns.txt
 	python3 flow/common/cell_mix.py $(SLICE_DIR)/8_place.def --json $(SLICE_DIR)/reports/place_cells.json --max-slvt-pct 32
 
-# Abstract and slow timing view for the top, from the placed partition for now
-SLICE_VIEWS = $(SLICE_DIR)/views
-views-slice: place-slice
-	@$(REDO) --stamp $(SLICE_VIEWS)/views.stamp --log $(SLICE_DIR)/logs/views.log \
-	  --inputs flow/slice/views.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_DIR)/8_place.odb \
-	  --outputs $(SLICE_VIEWS)/vsc_slice.lef $(SLICE_VIEWS)/vsc_slice_SS.lib --settings PNR_THREADS=$(PNR_THREADS) -- \
-	  env $(SLICE_ENV) STAGE_IN=$(abspath $(SLICE_DIR)/8_place.odb) VIEW_DIR=$(abspath $(SLICE_VIEWS)) \
-	    $(PNR_RUN) flow/slice/views.tcl
+# Clock tree, global and detailed route
+route-slice: place-slice
+	$(call slice_stage,9_cts,$(SLICE_DIR)/8_place.odb)
+	$(call slice_stage,10_groute,$(SLICE_DIR)/9_cts.odb)
+	$(call slice_stage,11_droute,$(SLICE_DIR)/10_groute.odb)
+	@cat $(SLICE_DIR)/reports/9_cts_timing.txt $(SLICE_DIR)/reports/10_groute_timing.txt
 
-# Pictures of the placed partition
+# Repair on extracted wires, final database, DEF, netlist and parasitics
+SLICE_FINAL = $(SLICE_DIR)/final
+final-slice: route-slice
+	@$(REDO) --stamp $(SLICE_FINAL)/final.stamp --log $(SLICE_DIR)/logs/12_final.log \
+	  --inputs flow/slice/12_final.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_DIR)/11_droute.odb \
+	  --outputs $(foreach suffix,odb def v spef,$(SLICE_FINAL)/vsc_slice.$(suffix)) --settings PNR_THREADS=$(PNR_THREADS) -- \
+	  env $(SLICE_ENV) STAGE_IN=$(abspath $(SLICE_DIR)/11_droute.odb) STAGE_OUT=$(abspath $(SLICE_DIR)/12_final) \
+	    FINAL_DIR=$(abspath $(SLICE_FINAL)) $(PNR_RUN) flow/slice/12_final.tcl
+	@cat $(SLICE_DIR)/reports/12_final_timing.txt $(SLICE_DIR)/reports/12_final_checks.txt
+
+# GDS: the cells' layouts merged into the routed DEF; the register files have
+# none and stay black boxes
+SLICE_LEFS = $(KIT_DIR)/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_DIR)/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/asap7/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,L R SL,$(KIT_DIR)/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-slice: final-slice
+	@$(REDO) --stamp $(SLICE_FINAL)/gds.stamp --log $(SLICE_DIR)/logs/gds.log \
+	  --inputs flow/common/gds_merge.py $(SLICE_FINAL)/vsc_slice.def $(BUILD)/kit/manifest.json \
+	  --outputs $(SLICE_FINAL)/vsc_slice.gds -- \
+	  $(GDS_RUN) flow/common/gds_merge.py -rd design_def=$(abspath $(SLICE_FINAL)/vsc_slice.def) \
+	    -rd lyt=$(KIT_DIR)/asap7/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" -rd gds="$(CELL_GDS)" \
+	    -rd allow_empty='fakeregfile_.*' -rd out=$(abspath $(SLICE_FINAL)/vsc_slice.gds)
+
+# Clock latency, skew and slew at each corner, after the tree and on the
+# routed partition's parasitics
+CORNERS := SS TT FF
+CLOCK_REPORTS = $(SLICE_DIR)/reports/clock
+clock-slice: final-slice
+	@mkdir -p $(CLOCK_REPORTS)
+	@$(foreach corner,$(CORNERS),$(REDO) --stamp $(CLOCK_REPORTS)/9_cts_$(corner).stamp \
+	  --inputs flow/slice/clock_report.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_DIR)/9_cts.odb \
+	  --outputs $(CLOCK_REPORTS)/9_cts_$(corner).txt -- \
+	  env $(SLICE_ENV) LIB_CORNER=$(corner) CLOCK_STAGE=9_cts STAGE_IN=$(abspath $(SLICE_DIR)/9_cts.odb) \
+	    CLOCK_REPORT=$(abspath $(CLOCK_REPORTS)/9_cts_$(corner).txt) $(PNR_RUN) flow/slice/clock_report.tcl >/dev/null &&) true
+	@$(foreach corner,$(CORNERS),$(REDO) --stamp $(CLOCK_REPORTS)/final_$(corner).stamp \
+	  --inputs flow/slice/clock_report.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_FINAL)/vsc_slice.odb \
+	  --outputs $(CLOCK_REPORTS)/final_$(corner).txt -- \
+	  env $(SLICE_ENV) LIB_CORNER=$(corner) CLOCK_STAGE=final STAGE_IN=$(abspath $(SLICE_FINAL)/vsc_slice.odb) \
+	    SPEF_FILE=$(abspath $(SLICE_FINAL)/vsc_slice.spef) \
+	    CLOCK_REPORT=$(abspath $(CLOCK_REPORTS)/final_$(corner).txt) $(PNR_RUN) flow/slice/clock_report.tcl >/dev/null &&) true
+	@cat $(foreach stage,9_cts final,$(foreach corner,$(CORNERS),$(CLOCK_REPORTS)/$(stage)_$(corner).txt)) \
+	  > $(SLICE_DIR)/reports/clock.txt
+	@cat $(SLICE_DIR)/reports/clock.txt
+
+# Abstract and timing views for the top, one session a corner, since with
+# several corners loaded every view gets the slow clock-to-output. They come
+# from the routed partition and its parasitics; views-slice-placed writes them
+# from the placed partition under the same names, for an early start.
+SLICE_VIEWS = $(SLICE_DIR)/views
+views-slice: final-slice
+	@mkdir -p $(SLICE_VIEWS)
+	@$(foreach corner,$(CORNERS),$(REDO) --stamp $(SLICE_VIEWS)/routed_$(corner).stamp --log $(SLICE_DIR)/logs/views_$(corner).log \
+	  --inputs flow/slice/views.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_FINAL)/vsc_slice.odb $(SLICE_FINAL)/vsc_slice.spef \
+	  --outputs $(SLICE_VIEWS)/vsc_slice_$(corner).lib $(SLICE_VIEWS)/vsc_slice.lef \
+	  --settings PNR_THREADS=$(PNR_THREADS) -- \
+	  env $(SLICE_ENV) LIB_CORNER=$(corner) $(if $(filter SS,$(corner)),VIEW_LEF=1) \
+	    STAGE_IN=$(abspath $(SLICE_FINAL)/vsc_slice.odb) SPEF_FILE=$(abspath $(SLICE_FINAL)/vsc_slice.spef) \
+	    VIEW_DIR=$(abspath $(SLICE_VIEWS)) $(PNR_RUN) flow/slice/views.tcl &&) true
+	@rm -f $(SLICE_VIEWS)/placed_*.stamp
+
+views-slice-placed: place-slice
+	@mkdir -p $(SLICE_VIEWS)
+	@$(foreach corner,$(CORNERS),$(REDO) --stamp $(SLICE_VIEWS)/placed_$(corner).stamp --log $(SLICE_DIR)/logs/views_$(corner).log \
+	  --inputs flow/slice/views.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_DIR)/8_place.odb \
+	  --outputs $(SLICE_VIEWS)/vsc_slice_$(corner).lib $(SLICE_VIEWS)/vsc_slice.lef \
+	  --settings PNR_THREADS=$(PNR_THREADS) -- \
+	  env $(SLICE_ENV) LIB_CORNER=$(corner) $(if $(filter SS,$(corner)),VIEW_LEF=1) \
+	    STAGE_IN=$(abspath $(SLICE_DIR)/8_place.odb) \
+	    VIEW_DIR=$(abspath $(SLICE_VIEWS)) $(PNR_RUN) flow/slice/views.tcl &&) true
+	@rm -f $(SLICE_VIEWS)/routed_*.stamp
+
+# Pictures of the placed and the routed partition
 PICTURE_DIR = $(BUILD)/pictures
 pictures: place-slice
 	@$(REDO) --stamp $(PICTURE_DIR)/vsc_slice_placed.stamp --inputs flow/common/picture.tcl $(SLICE_DIR)/8_place.def \
@@ -82,11 +153,22 @@ pictures: place-slice
 	  env KIT_DIR=$(KIT_DIR) MACROS="$(SLICE_MACROS)" PICTURE_DEF=$(SLICE_DIR)/8_place.def \
 	    PICTURE_PNG=$(PICTURE_DIR)/vsc_slice_placed.png $(VIEWER_RUN) flow/common/picture.tcl
 
+pictures-routed: final-slice
+	@$(REDO) --stamp $(PICTURE_DIR)/vsc_slice_routed.stamp --inputs flow/common/picture.tcl $(SLICE_FINAL)/vsc_slice.def \
+	  --outputs $(PICTURE_DIR)/vsc_slice_routed.png -- \
+	  env KIT_DIR=$(KIT_DIR) MACROS="$(SLICE_MACROS)" PICTURE_DEF=$(SLICE_FINAL)/vsc_slice.def \
+	    PICTURE_PNG=$(PICTURE_DIR)/vsc_slice_routed.png $(VIEWER_RUN) flow/common/picture.tcl
+
 # Sign-off's early checks on the placed partition
 early-slice: place-slice
 	signoff run signoff/vsc_slice.toml --early $(SLICE_DIR)/8_place.def
 
-flow-ci: kit place-slice views-slice pictures check-withdrawn
+include tools/equiv.mk
+
+# The partition at full size through detailed routing, its final DEF and GDS,
+# the early checks and the equivalence of the final netlist with the RTL
+flow-ci: kit place-slice route-slice final-slice gds-slice clock-slice views-slice pictures pictures-routed \
+  check-withdrawn early-slice equiv-slice
 
 -include flow/top.mk
 

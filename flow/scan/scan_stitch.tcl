@@ -173,8 +173,10 @@ foreach root [dict keys $domains] {
 }
 
 # Chains, ordered north to south by their input port
-# A clock's chains are shared out over the regions in proportion to their flops, so that no
-# chain hops between the strips at the top. Flops between regions join the nearest one.
+# A clock's bands are shared out over the regions in proportion to their flops, and the walk
+# through all bands is then cut into chains of equal length. So each chain stays within one
+# region but for at most one hop between the strips at the top. Flops between regions join
+# the nearest one.
 set report [open $scan_report w]
 puts $report "# scan_in scan_out clock length, then the flops from scan_in to scan_out (QN to SI, inverting)"
 set region_bounds [lmap region $scan_regions {lmap x $region {ord::microns_to_dbu $x}}]
@@ -216,7 +218,7 @@ dict for {root chains} $chains_by_clock {
     set regions 0
   }
 
-  # Largest remainder, at least one chain a region
+  # Bands by largest remainder, at least one a region
   set total [llength [dict get $domains $root]]
   set spare [expr {[llength $chains] - [llength $regions]}]
   set shares {}
@@ -236,9 +238,16 @@ dict for {root chains} $chains_by_clock {
     incr given
   }
 
-  set bands {}
+  set order {}
   foreach region $regions {
-    lappend bands {*}[scan_bands [dict get $members $region] [dict get $shares $region]]
+    foreach band [scan_bands [dict get $members $region] [dict get $shares $region]] {
+      lappend order {*}$band
+    }
+  }
+  set bands {}
+  set count [llength $chains]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend bands [lrange $order [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
   }
   foreach chain $chains band $bands {
     lassign $chain clock scan_in scan_out
@@ -333,7 +342,8 @@ while {[llength $loads] > $fanout} {
     set group [lrange $order $first [expr {$first + $fanout - 1}]]
     set name "scan_enable_tree_${level}_[llength $next]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # The net's name differs from its buffer's, which a Verilog netlist can't share.
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

@@ -51,14 +51,14 @@ set level0_north [expr {floor(($die_top - $level0_height) / $track_step + 1e-9) 
 set level1_north [expr {floor(($die_top - $level1_height) / $track_step + 1e-9) * $track_step}]
 
 # A mirrored buffer (MY, pins east), the shared channel, then an unmirrored one
-# (R0, pins west). Pairs abut back to back along the row.
+# (R0, pins west). Pairs stand back to back along the row.
 proc place_pair {left right x y width channel} {
   place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
   set right_x [expr {$x + $width + $channel}]
   place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
   $left setPlacementStatus LOCKED
   $right setPlacementStatus LOCKED
-  return [expr {ceil(($right_x + $width) / $::site_width - 1e-9) * $::site_width}]
+  return [expr {ceil(($right_x + $width + $::macro_pair_gap) / $::site_width - 1e-9) * $::site_width}]
 }
 
 # Rows of each lane, west half then east half

@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/common/open.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+
+# A buffer at each data port, so that a port's load and slew don't depend on
+# how far its register stands from the pin
+buffer_ports
 repair_design
 repair_timing -setup
 

@@ -20,6 +20,10 @@ set level0_channel 8.0
 set level1_channel 6.0
 set west_share 0.55
 set macro_halo {1.0 1.0}
+# Back-to-back pairs keep this gap at least, because their M1 to M3
+# obstructions run the full height of the edge: the 12 nm left over from the
+# site grid broke the spacing rule on all three layers.
+set macro_pair_gap 0.05
 
 # Pins
 set pin_layer_west_east M4
@@ -31,7 +35,10 @@ set east_ports {vox_*}
 # Grid and taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set strap_pitch_m5 5.4
+# M5 strap pairs every 2.7 um: at 5.4 um the rows between a level-0 pair,
+# where the register files' clock buffers and tap registers sit, dropped 1.8%
+# through the thin M1 rails and single-cut via stacks.
+set strap_pitch_m5 2.7
 set strap_pitch_m6 5.4
 set macro_strap_pitch 2.4
 set supply_pin_layer M6
@@ -49,3 +56,31 @@ set scan_chains {
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.80
+
+# Clock tree
+# Estimates take the M5 values for clock wires, where the tree is routed, in
+# place of the platform's far higher default. Skew is bounded, or the tree
+# builder spends it on timing, and the slew aim holds the clock pins under the
+# 60 ps limit at SS already.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 50
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+
+# Repair after the tree
+# Sign-off reads hold at FF some 5 ps worse than the flow, and flat timing
+# inside the top another 4 to 6 ps, so hold is repaired with a margin.
+set setup_margin 5
+set hold_margin 12
+
+# Clock reports
+set clock_slew_limit 60
+set port_register_inputs {rst_n smp_* hdr_data* hdr_valid* vox_credit}
+set port_register_outputs {hdr_credit* lane_free* lane_busy* vox_data* vox_id vox_valid vox_last vox_single}
+
+# Detailed route
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -30,3 +30,14 @@ save_image -width 1600 -area [list 0 [expr {$die_top - 100}] 100 $die_top] \
   -display_option {Layers/M8 false} \
   -display_option {Layers/M9 false} \
   ${stem}_grid.png
+
+# Clock nets alone, where the layout is routed
+save_image -width 2400 \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Clock true} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  ${stem}_clock.png

@@ -20,7 +20,27 @@ set y_step 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo {1.08 0.54}
-set bump_pitch 30.0
+
+# Power grid and bumps
+# Pitches are per net, VDD and VSS straps alternating at half of them. M7 takes 0.544 um at
+# most. M8 and M9 straps under 1 um need 0.5 um of spacing, wider ones 1 um.
+set m7_width 0.544
+set m7_pitch 5.4
+set m8_width 1.6
+set m8_pitch 5.4
+set m8_offset 0.9
+set m9_width 1.6
+set m9_pitch 5.4
+set m9_offset 0.9
+set v6_cut_pitch {0.078 0.078}
+set v8_cut_pitch {0.114 0.114}
+set bump_pitch 27.0
+set bump_pad 16.0
+set bump_feed_step 2.0
+
+# IR estimate
+set bump_feed_size 0.1
+set queue_power_mw 2.0
 
 # Pins
 set stream_pitch 0.192
@@ -49,3 +69,25 @@ set gating_first_stages {*.first_n$*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# Clock tree
+# The trunk, drops and branches are LVT cells for sharp edges on the long M7 runs. Groups
+# (a partition with its insertion, and the strip registers beside it) are delayed to within
+# the tolerance of the latest one.
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_drop_cell BUFx24_ASAP7_75t_L
+set clock_branch_cell BUFx12f_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trunk_layer M7
+set clock_max_slew 60
+set clock_balance_tolerance 12
+# Hold buffers for a larger margin land on the shared enable paths from m*_axis_tready and
+# cost those paths their setup slack.
+set hold_margin 6
+set route_setup_margin 10
+set route_hold_margin 3
+
+# Routing and fill
+# Each flavour has its own fillers, since a gap takes the implant of the cells beside it.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
