@@ -17,6 +17,8 @@ all: flow-ci
 # Kit copy without the withdrawn register file
 kit:
 	python3 flow/kit/setup_kit.py --out $(BUILD)/kit
+	python3 flow/kit/macro_power.py --lib-dir $(BUILD)/kit/asap7/lib/NLDM --out $(BUILD)/kit/power \
+	  fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32
 
 check-withdrawn:
 	python3 flow/kit/check_withdrawn.py $(BUILD)
@@ -175,6 +177,19 @@ flow-ci: kit place-slice route-slice final-slice gds-slice clock-slice views-sli
 # Project checks and continuous integration
 -include checks/checks.mk
 
-.PHONY: ci
+.PHONY: ci signoff doc-images
 ci:
 	python3 scripts/ci.py
+
+# Both levels from a clean checkout to GDS, then sign-off one level at a time and the own checks
+signoff: flow-ci gds-top
+	status=0; \
+	signoff run signoff/vsc_slice.toml -j 4 || status=1; \
+	signoff run signoff/vsc_top.toml -j 4 || status=1; \
+	$(MAKE) checks-signoff || status=1; \
+	exit $$status
+
+# Small pictures for the documents, from the routed layouts
+doc-images: pictures-routed pictures-top-routed
+	convert $(PICTURE_DIR)/vsc_top_routed.png -resize 800x doc/images/vsc_top.png
+	convert $(PICTURE_DIR)/vsc_slice_routed.png -resize 800x doc/images/vsc_slice.png

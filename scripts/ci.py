@@ -12,7 +12,8 @@ STEPS = [
                       "-j", "6", "--out", "build/signoff/ci_top"]),
     ("partition function", ["signoff", "run", "signoff/vsc_slice.toml", "--only", "lock,design,bench",
                             "--out", "build/signoff/ci_slice"]),
-    ("flow", ["make", "flow-ci"]),
+    ("partition flow", ["make", "flow-ci"]),
+    ("top flow", ["make", "flow-ci-top"]),
     ("own checks", ["make", "checks-ci"]),
 ]
 

@@ -15,13 +15,17 @@ sdc = ["flow/sdc/vsc_slice.sdc"]
 name = "shift"
 sdc = ["flow/sdc/vsc_slice.sdc"]
 
+# The SRAMs' power is the specification's assumption alone (1.5 mW a register file,
+# 2 mW a header queue, from the locked limits): their views here carry no power of their own.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { slow = "build/kit/power/fakeregfile_64x64.lib", typical = "build/kit/power/fakeregfile_64x64.lib", fast = "build/kit/power/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+lib = { slow = "build/kit/power/fakeregfile_32x46.lib", typical = "build/kit/power/fakeregfile_32x46.lib", fast = "build/kit/power/fakeregfile_32x46.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -33,6 +37,7 @@ reason = "scan flops are swapped and chained in the layout"
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+lib = { slow = "build/kit/power/fakeram7_256x32.lib", typical = "build/kit/power/fakeram7_256x32.lib", fast = "build/kit/power/fakeram7_256x32.lib" }
 
 # Port budgets: both sides register the boundary, so each side gets 40% of the period
 [[timing.port]]

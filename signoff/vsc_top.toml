@@ -16,17 +16,22 @@ sdc = ["flow/sdc/vsc_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/vsc_top.sdc"]
 
+# The SRAMs' power is the specification's assumption alone (1.5 mW a register file,
+# 2 mW a header queue, from the locked limits): their views here carry no power of their own.
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+lib = { slow = "build/kit/power/fakeram7_256x32.lib", typical = "build/kit/power/fakeram7_256x32.lib", fast = "build/kit/power/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { slow = "build/kit/power/fakeregfile_64x64.lib", typical = "build/kit/power/fakeregfile_64x64.lib", fast = "build/kit/power/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+lib = { slow = "build/kit/power/fakeregfile_32x46.lib", typical = "build/kit/power/fakeregfile_32x46.lib", fast = "build/kit/power/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "vsc_slice"
