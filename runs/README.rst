@@ -99,3 +99,24 @@ ideal clocks and placement parasitics, so they are estimates.
      - n/a
      - n/a
      - `Mutation runs <mutants.rst>`_
+   * - 9
+     - vsc_slice
+     - routed, first full sign-off
+     - +14.8 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     - 0
+     - 0
+     - 23,660 um2, 70.5%
+     - `Partition clock tree, routing and first sign-off <partition_route.rst>`_
+   * - 10
+     - vsc_slice
+     - sign-off of IR drop, three grids and power models
+     - +16.7 (sign-off)
+     - 0
+     - +13.0 at FF (sign-off)
+     - 0
+     - 0
+     - 23,652 um2
+     - `Partition IR drop <partition_ir.rst>`_
+

@@ -35,7 +35,7 @@ lib = { slow = "build/kit/power/fakeregfile_32x46.lib", typical = "build/kit/pow
 
 [[macro]]
 name = "vsc_slice"
-lef = "build/slice/views/vsc_slice.lef"
+lef = "build/top/views/vsc_slice.lef"
 gds = "build/slice/final/vsc_slice.gds"
 lib = { slow = "build/slice/views/vsc_slice_SS.lib", typical = "build/slice/views/vsc_slice_TT.lib", fast = "build/slice/views/vsc_slice_FF.lib" }
 
