@@ -24,6 +24,7 @@ set row_halo {1.08 0.54}
 # Power grid and bumps
 # Pitches are per net, VDD and VSS straps alternating at half of them. M7 takes 0.544 um at
 # most. M8 and M9 straps under 1 um need 0.5 um of spacing, wider ones 1 um.
+set m5_pitch 3.6
 set m7_width 0.544
 set m7_pitch 5.4
 set m8_width 1.6
