@@ -1,14 +1,16 @@
-# Equivalence of the partition's final netlist with its RTL, in functional mode
+# Equivalence of each level's final netlist with its RTL, in functional mode
 
-EQUIV_DIR = $(SLICE_DIR)/equiv
-EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
-  $(firstword $(sort $(wildcard $(KIT_DIR)/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib))))) \
-  $(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/asap7/lib/NLDM/$(macro).lib)
+EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+  $(firstword $(sort $(wildcard $(KIT_DIR)/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib)))))
 EQUIV_WALL_S := 3000
 comma := ,
 empty :=
 space := $(empty) $(empty)
-EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))')))
+equiv_lib_list = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(1),'$(realpath $(lib))')))
+
+# Partition
+EQUIV_DIR = $(SLICE_DIR)/equiv
+EQUIV_LIBS = $(EQUIV_CELL_LIBS) $(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/asap7/lib/NLDM/$(macro).lib)
 
 # The checker refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs in in/. Scan is compared with
@@ -26,7 +28,7 @@ equiv-slice: final-slice
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'vsc_slice'"; \
 	  echo "verilog_design2_top: 'vsc_slice'"; \
-	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	  echo "liberty_files: [$(call equiv_lib_list,$(EQUIV_LIBS))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -39,3 +41,39 @@ equiv-slice: final-slice
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equiv-slice: eqcheck exit $$status"; exit $$status
+
+# Top level
+EQUIV_TOP_DIR = $(TOP_DIR)/equiv
+EQUIV_TOP_LIBS = $(EQUIV_CELL_LIBS) $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/asap7/lib/NLDM/$(macro).lib) $(SLICE_LIB)
+
+# The partitions are black boxes on both sides, compared at their pins, and
+# their timing view defines them for the checker. A box file from the
+# reference would clash with that view, and without a definition the synthesis
+# stages cannot guide the check. With two clocks the control rule must be off,
+# so glitches on clocks and clears and the crossings between clk and reg_clk go
+# unchecked here.
+.PHONY: equiv-top
+equiv-top: final-top
+	@rm -rf $(EQUIV_TOP_DIR) && mkdir -p $(EQUIV_TOP_DIR)/in
+	gatesyn ref --top vsc_top $(foreach lib,$(EQUIV_TOP_LIBS),--lib $(realpath $(lib))) --blackbox vsc_slice \
+	  --remove-port scan_out -o $(EQUIV_TOP_DIR)/in/ref.v --findings $(EQUIV_TOP_DIR)/in/findings.txt $(TOP_RTL) \
+	  > $(EQUIV_TOP_DIR)/ref.log 2>&1
+	python3 flow/common/strip_ports.py $(TOP_DIR)/final/vsc_top.v --top vsc_top --ports scan_out -o $(EQUIV_TOP_DIR)/in/net.v
+	cp -r $(TOP_DIR)/synth/stages $(EQUIV_TOP_DIR)/in/stages
+	@{ echo "input_paths: ['in/ref.v', 'in/net.v']"; \
+	  echo "verilog_design1_top: 'vsc_top'"; \
+	  echo "verilog_design2_top: 'vsc_top'"; \
+	  echo "liberty_files: [$(call equiv_lib_list,$(EQUIV_TOP_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'reg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_TOP_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_TOP_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "equiv-top: eqcheck exit $$status"; exit $$status
