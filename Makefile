@@ -10,8 +10,8 @@ SYNTH_THREADS := 8
 PNR_THREADS := 8
 SYNTH_EFFORT := high
 
-.PHONY: all kit check-withdrawn synth-slice place-slice route-slice final-slice gds-slice clock-slice views-slice \
-  views-slice-placed pictures pictures-routed early-slice flow-ci
+.PHONY: all kit check-withdrawn synth-slice place-slice route-slice final-slice check-final-slice gds-slice clock-slice \
+  views-slice views-slice-placed pictures pictures-routed early-slice flow-ci
 all: flow-ci
 
 # Kit copy without the withdrawn register file
@@ -84,6 +84,23 @@ final-slice: route-slice
 	  env $(SLICE_ENV) STAGE_IN=$(abspath $(SLICE_DIR)/11_droute.odb) STAGE_OUT=$(abspath $(SLICE_DIR)/12_final) \
 	    FINAL_DIR=$(abspath $(SLICE_FINAL)) $(PNR_RUN) flow/slice/12_final.tcl
 	@cat $(SLICE_DIR)/reports/12_final_timing.txt $(SLICE_DIR)/reports/12_final_checks.txt
+
+# Final layout checks for continuous integration. A read-only script counts
+# placement faults, illegal macros, supply pins off their nets and signal nets
+# without wires, and the gate fails on these, on router violations and on
+# negative slack at SS and FF, unless signoff/pending lists the check
+# (vsc_slice:placement, macros, grid, routing or slack, with a figure's name as
+# an optional item). The gate was seen to fail on a copy of the counts with
+# unrouted_nets 3 and on a timing table with a negative hold slack, and the
+# script to count each fault of a database with a moved cell, two overlapping
+# partitions, a loose supply pin and three nets stripped of their wires.
+check-final-slice: final-slice
+	@$(REDO) --stamp $(SLICE_FINAL)/checks.stamp --log $(SLICE_DIR)/logs/final_checks.log \
+	  --inputs flow/common/final_checks.tcl flow/common/libraries.tcl $(SLICE_FINAL)/vsc_slice.odb \
+	  --outputs $(SLICE_DIR)/reports/final_checks.txt -- \
+	  env $(SLICE_ENV) STAGE_IN=$(abspath $(SLICE_FINAL)/vsc_slice.odb) $(PNR_RUN) flow/common/final_checks.tcl
+	python3 flow/common/final_gate.py --level vsc_slice --corner SS --corner FF $(SLICE_DIR)/reports/final_checks.txt \
+	  $(SLICE_DIR)/reports/12_final_checks.txt $(SLICE_DIR)/reports/12_final_timing.txt
 
 # GDS: the cells' layouts merged into the routed DEF; the register files have
 # none and stay black boxes
@@ -167,10 +184,11 @@ early-slice: place-slice
 
 include tools/equiv.mk
 
-# The partition at full size through detailed routing, its final DEF and GDS,
-# the early checks and the equivalence of the final netlist with the RTL
-flow-ci: kit place-slice route-slice final-slice gds-slice clock-slice views-slice pictures pictures-routed \
-  check-withdrawn early-slice equiv-slice
+# The partition at full size through detailed routing, the checks of its final
+# layout, its final DEF and GDS, the early checks and the equivalence of the
+# final netlist with the RTL
+flow-ci: kit place-slice route-slice final-slice check-final-slice gds-slice clock-slice views-slice pictures \
+  pictures-routed check-withdrawn early-slice equiv-slice
 
 -include flow/top.mk
 

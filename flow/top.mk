@@ -22,7 +22,8 @@ TOP_RTL := $(shell python3 -c "import json; top = json.load(open('design.json'))
   part = set(json.load(open('designs/vsc_slice.json'))['files']); \
   print(' '.join(f for f in top if f not in part or f.endswith(('/vsc_clkgate.sv', '/vsc_slice.sv'))))")
 
-.PHONY: abstract-top ir-top synth-top place-top check-top pictures-top cts-top route-top final-top gds-top early-top flow-ci-top
+.PHONY: abstract-top ir-top synth-top place-top check-top pictures-top cts-top route-top final-top check-final-top gds-top \
+  early-top flow-ci-top
 
 abstract-top: $(TOP_NEEDS)
 	$(REDO) --stamp $(TOP_DIR)/abstract.stamp --inputs flow/top/clip_abstract.py $(SLICE_LEF) \
@@ -138,10 +139,20 @@ early-top: place-top
 	signoff run signoff/vsc_top.toml --early $(TOP_DIR)/7_place.def -j $(TOP_THREADS)
 
 # The top's part of continuous integration: floorplan targets, early checks, and the flow
-# through detailed routing, which must end with no router violation and no negative slack
-flow-ci-top: check-top early-top final-top
-	awk '$$1 == "router_violations" && $$2 > 0 { print "route: " $$2 " router violations"; failed = 1 } \
-	  $$1 ~ /_wns_ps$$/ && $$2 < 0 { print "timing: " $$1 " " $$2; failed = 1 } END { exit failed }' \
+# through detailed routing with the checks of its final layout, and the equivalence of
+# its final netlist with the RTL
+flow-ci-top: check-top early-top final-top check-final-top equiv-top
+
+# The partition's final layout checks on the top (see check-final-slice), with keys
+# vsc_top:CHECK. The top's summary gives the router's violations, the wiring check's
+# faults and the worst setup and hold slack over the slow and the fast corner.
+check-final-top: private PNR_THREADS := $(TOP_THREADS)
+check-final-top: final-top
+	$(REDO) --stamp $(TOP_DIR)/final_checks.stamp --log $(TOP_DIR)/logs/final_checks.log \
+	  --inputs flow/common/final_checks.tcl flow/common/libraries.tcl $(SLICE_LIB) $(TOP_DIR)/final/vsc_top.odb \
+	  --outputs $(TOP_DIR)/reports/final_checks.txt -- \
+	  env $(TOP_ENV) STAGE_IN=$(abspath $(TOP_DIR)/final/vsc_top.odb) $(PNR_RUN) flow/common/final_checks.tcl
+	python3 flow/common/final_gate.py --level vsc_top $(TOP_DIR)/reports/final_checks.txt \
 	  $(TOP_DIR)/reports/final_summary.txt
 
 # Floorplan, pins, layers and chains of the placed top against their targets
