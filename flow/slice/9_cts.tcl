@@ -81,6 +81,36 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers [dict create]
+
+# These buffers draw the most current of any cell, about 65 uA each, and the
+# channels beside the register files are fed by one M5 strap pair. Placed at
+# the row ends, the thin rails between them and the strap dropped 6.3 mV
+# against a budget of 5.25, so each buffer is centred on the strap pair
+# nearest its clock pin.
+proc strap_centres {block net_name} {
+  set centres {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  return $centres
+}
+set vdd_straps [strap_centres $block VDD]
+set vss_straps [strap_centres $block VSS]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_spots {}
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 foreach entry $macro_clocks {
   lassign $entry inst iterm gate
   if {[dict exists $macro_buffers [$inst getName]]} {
@@ -106,13 +136,78 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  set width [[$buffer getMaster] getWidth]
   if {abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin])} {
     set x [expr {[$macro_box xMax] + round(1.5 * $dbu)}]
+    set low [expr {[$macro_box xMax] + round(1.0 * $dbu) + $width / 2}]
+    set high [expr {[$macro_box xMax] + round(5.0 * $dbu)}]
   } else {
-    set x [expr {[$macro_box xMin] - round(1.5 * $dbu) - [[$buffer getMaster] getWidth]}]
+    set x [expr {[$macro_box xMin] - round(1.5 * $dbu) - $width}]
+    set low [expr {[$macro_box xMin] - round(5.0 * $dbu)}]
+    set high [expr {[$macro_box xMin] - round(1.0 * $dbu) - $width / 2}]
   }
-  $buffer setLocation $x $pin_y
+  set nearest ""
+  foreach strap $vdd_straps {
+    lassign $strap strap_x strap_low strap_high
+    if {$strap_x < $low || $strap_x > $high || $pin_y < $strap_low || $pin_y > $strap_high} {
+      continue
+    }
+    set partner ""
+    foreach other $vss_straps {
+      lassign $other other_x other_low other_high
+      if {$pin_y >= $other_low && $pin_y <= $other_high
+          && ($partner eq "" || abs($other_x - $strap_x) < abs($partner - $strap_x))} {
+        set partner $other_x
+      }
+    }
+    set centre [expr {($strap_x + $partner) / 2}]
+    if {$nearest eq "" || abs($centre - $pin_x) < abs($nearest - $pin_x)} {
+      set nearest $centre
+    }
+  }
+  if {$nearest ne ""} {
+    set x [expr {($nearest - $width / 2) / $site_width * $site_width}]
+  } else {
+    puts "9_cts: no strap pair beside [$inst getName], buffer at the row end"
+  }
+
+  # The register files of a facing pair have their clock pins at one height.
+  # Their buffers would then share a rail, so the second goes two rows down.
+  set y [expr {$pin_y / $row_height * $row_height}]
+  foreach spot $buffer_spots {
+    lassign $spot other_x other_y
+    if {abs($other_x - $x) < $width && abs($other_y - $y) < 2 * $row_height} {
+      set y [expr {$other_y - 2 * $row_height}]
+    }
+  }
+  lappend buffer_spots [list $x $y]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set fixed_here 1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width} {
+      $buffer setOrient [$row getOrient]
+      $buffer setLocation $x $y
+      set shift [expr {$y - [[$buffer getBBox] yMin]}]
+      $buffer setLocation $x [expr {$y + $shift}]
+      set fixed_here 0
+    }
+  }
+
+  # Held where it stands unless a tap, a macro or another buffer is in the
+  # way, which the legalizer then resolves
+  set box [$buffer getBBox]
+  foreach other_box $fixed_boxes {
+    lassign $other_box x_low y_low x_high y_high
+    if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} {
+      set fixed_here 1
+    }
+  }
+  if {!$fixed_here} {
+    $buffer setPlacementStatus FIRM
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   dict set macro_buffers [$inst getName] $net
 }
 global_connect

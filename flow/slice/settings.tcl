@@ -39,7 +39,10 @@ set tap_distance 25
 # where the register files' clock buffers and tap registers sit, dropped 1.8%
 # through the thin M1 rails and single-cut via stacks.
 set strap_pitch_m5 2.7
-set strap_pitch_m6 5.4
+# M6 pairs every 2.7 um too: with the register files at their assumed power,
+# the drop still reached 0.94% at the clock buffers that drive the register
+# files at the macro rows' ends, and M6 is where the top's M7 feeds the grid.
+set strap_pitch_m6 2.7
 set macro_strap_pitch 2.4
 set supply_pin_layer M6
 
