@@ -106,7 +106,7 @@ final-top: route-top
 # Static IR drop of the top grid, fed at the bumps, with each partition drawing the power that
 # its sign-off measured on the workload at the typical corner
 SLICE_LIB_TYPICAL ?= $(SLICE_DIR)/views/vsc_slice_TT.lib
-SLICE_POWER_MW ?= 508
+SLICE_POWER_MW ?= 145
 ir-top: private PNR_THREADS := $(TOP_THREADS)
 ir-top: final-top
 	$(REDO) --stamp $(TOP_DIR)/ir.stamp --log $(TOP_DIR)/logs/ir_estimate.log \

@@ -86,7 +86,9 @@ set clock_balance_tolerance 12
 # Hold buffers for a larger margin land on the shared enable paths from m*_axis_tready and
 # cost those paths their setup slack.
 set hold_margin 6
-set route_setup_margin 10
+# Filler placement and the last detailed route took 15 ps of setup from the
+# collectors' tready paths after the routed repair had met its 10 ps margin.
+set route_setup_margin 25
 set route_hold_margin 3
 
 # Routing and fill
