@@ -148,8 +148,8 @@ alike.
      - 1
      - in
      - ``clk``
-     - Scan test, 0 in ``func``. While high, the reset ports drive the
-       synchronous resets directly and every clock gate stays open.
+     - Scan test, 0 in ``func``. While high, every clock gate stays open.
+       The resets pass their synchronizers in test mode too.
      - 40% of ``clk``
    * - ``scan_in``
      - 20

@@ -496,7 +496,8 @@ Registers
 The register port is a four-phase request and acknowledge interface on
 ``reg_clk``. See the interface specification for the port timing. Addresses
 are byte addresses of 32-bit registers; other addresses read as 0 and ignore
-writes.
+writes. No register has a writable field above bit 7, so bits 31:8 of every
+write are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -595,10 +596,11 @@ Their paths are the functional ones, which ``func`` already times at
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously at the ports and
 released through two-stage synchronizers. Every other register is reset
-synchronously. The first stage of each synchronizer is cleared asynchronously
-and gates the port handshakes (``s_axis_tready``, ``m<p>_axis_tvalid``,
-``reg_ack``) directly, so no port accepts a transfer from the moment its reset
-asserts. The core reset reaches the partitions through two register stages
+synchronously. Both stages of each synchronizer are cleared asynchronously,
+and its output gates the port handshakes (``s_axis_tready``,
+``m<p>_axis_tvalid``, ``reg_ack``) directly, so no port accepts a transfer
+from the moment its reset asserts. The first stage feeds nothing but the
+second, so only the second stage's output reaches logic at the release. The core reset reaches the partitions through two register stages
 and the partition's input register. Each lane's clock gate is forced open
 while the lane's reset is asserted.
 
@@ -637,7 +639,8 @@ shows at the ports.
 Scan chains
 ~~~~~~~~~~~
 
-Scan is full scan, all flops except the synchronizers' first stages. Chains
+Scan is full scan, all flops except the two stages of each reset
+synchronizer, which carry the asynchronous clear. Chains
 never mix clocks: four chains in each partition, three ``clk`` chains and one
 ``reg_clk`` chain in the top. The top's ``scan_in[15:0]`` and
 ``scan_out[15:0]`` feed the partitions' chains (partition ``p`` takes bits

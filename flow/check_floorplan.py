@@ -365,7 +365,7 @@ def main():
     keep_out = re.findall(r"\S+", settings.get("scan_keep_out", "{}").strip("{}"))
     strays = [name for name in plain if not comps[name]["master"].startswith(FIRST_STAGE)
               and not any(fnmatch.fnmatchcase(name, p) for p in keep_out)]
-    result.check(not strays, f"{len(strays)} flops outside scan that are no synchronizer first stage, such as {strays[:3]}")
+    result.check(not strays, f"{len(strays)} flops outside scan that are no reset synchronizer stage, such as {strays[:3]}")
 
     on_chain = Counter()
     chains_by_clock = Counter()

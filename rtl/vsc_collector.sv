@@ -7,7 +7,7 @@
 module vsc_collector (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        reset_first_n,
+  input  logic        reset_sync_n,
   input  logic        scan_en,
 
   input  logic [63:0] vox_data,
@@ -68,7 +68,7 @@ module vsc_collector (
   // Port handshake
   // A beat that leaves while the reset has closed the port is lost with the
   // rest of the traffic, so we keep the reset gate off the internal handshake.
-  assign m_axis_tvalid = out_valid && reset_first_n;
+  assign m_axis_tvalid = out_valid && reset_sync_n;
   assign leave = out_valid && m_axis_tready;
   assign out_free = !out_valid || leave;
 

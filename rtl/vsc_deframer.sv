@@ -9,7 +9,7 @@
 module vsc_deframer (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          reset_first_n,
+  input  logic          reset_sync_n,
 
   input  logic [127:0]  s_axis_tdata,
   input  logic          s_axis_tvalid,
@@ -61,7 +61,7 @@ module vsc_deframer (
   logic          frame_wait;
 
   // Input port
-  assign s_axis_tready = ready_q && reset_first_n;
+  assign s_axis_tready = ready_q && reset_sync_n;
   assign accept = s_axis_tvalid && s_axis_tready;
 
   // Skid register

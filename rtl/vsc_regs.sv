@@ -9,7 +9,6 @@ module vsc_regs #(
 ) (
   input  logic                      reg_clk,
   input  logic                      reg_rst_n,
-  input  logic                      reg_reset_first_n,
   input  logic                      reg_req,
   input  logic                      reg_we,
   input  logic [15:0]               reg_addr,
@@ -75,7 +74,7 @@ module vsc_regs #(
   logic [31:0]      register_value [6];
 
   // Register side handshake
-  assign reg_ack = ack_q && reg_reset_first_n;
+  assign reg_ack = ack_q && reg_rst_n;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin

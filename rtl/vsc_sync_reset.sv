@@ -2,28 +2,21 @@
 module vsc_sync_reset (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
-  output logic first_n,
   output logic sync_n
 );
 
-  // The first stage is the only register with an asynchronous clear. Its
-  // output also gates the port handshakes, so they close as the reset asserts.
+  // Both stages clear at once, so the output also closes the port handshakes
+  // as the reset asserts. Only the first stage may go metastable at release.
+  logic first_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       first_n <= 1'b0;
-    else
+      sync_n <= 1'b0;
+    end else begin
       first_n <= 1'b1;
+      sync_n <= first_n;
+    end
   end
-
-  logic second_n;
-
-  always_ff @(posedge clk) begin
-    second_n <= first_n;
-  end
-
-  // In test mode the reset port drives the synchronous reset directly, so
-  // that a tester controls it during capture.
-  assign sync_n = test_mode ? rst_n : second_n;
 
 endmodule

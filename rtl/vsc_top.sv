@@ -55,16 +55,13 @@ module vsc_top (
   localparam int PARTITIONS = 4;
   localparam int LANES = 2 * PARTITIONS;
 
-  logic                        core_first_n;
   logic                        core_sync_n;
-  logic                        east_first_n;
   logic                        east_sync_n;
   logic                        reset_stage_n;
   logic                        reset_east_stage_n;
   logic                        reset_west_n;
   logic                        reset_east_n;
   logic [PARTITIONS-1:0]       reset_slice_n;
-  logic                        reg_first_n;
   logic                        reg_sync_n;
 
   logic                        lanes_ready;
@@ -109,29 +106,23 @@ module vsc_top (
 
   // Resets
   vsc_sync_reset u_core_reset (
-    .clk     (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .first_n (core_first_n),
-    .sync_n  (core_sync_n)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .sync_n (core_sync_n)
   );
 
   vsc_sync_reset u_reg_reset (
-    .clk     (reg_clk),
-    .rst_n     (reg_rst_n),
-    .test_mode (test_mode),
-    .first_n (reg_first_n),
-    .sync_n  (reg_sync_n)
+    .clk    (reg_clk),
+    .rst_n  (reg_rst_n),
+    .sync_n (reg_sync_n)
   );
 
-  // The east strip has its own synchronizer, so that its first stage sits
-  // beside the output ports that it gates.
+  // The east strip has its own synchronizer, so that its output sits beside
+  // the output ports that it gates.
   vsc_sync_reset u_east_reset (
-    .clk     (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .first_n (east_first_n),
-    .sync_n  (east_sync_n)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .sync_n (east_sync_n)
   );
 
   // Core reset distribution, one second-stage copy for each strip and partition
@@ -147,7 +138,7 @@ module vsc_top (
   vsc_deframer u_deframer (
     .clk           (clk),
     .rst_n         (reset_west_n),
-    .reset_first_n (core_first_n),
+    .reset_sync_n  (core_sync_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -303,7 +294,7 @@ module vsc_top (
     vsc_collector u_collector (
       .clk           (clk),
       .rst_n         (reset_east_n),
-      .reset_first_n (east_first_n),
+      .reset_sync_n  (east_sync_n),
       .scan_en       (scan_en),
       .vox_data      (vox_data[64*part +: 64]),
       .vox_id        (vox_id[part]),
@@ -344,7 +335,6 @@ module vsc_top (
   ) u_regs (
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_sync_n),
-    .reg_reset_first_n (reg_first_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

@@ -121,8 +121,8 @@ if {$mode eq "flow"} {
 
 # Asynchronous resets
 # rst_n and reg_rst_n assert asynchronously and are released through synchronizers. Up to the
-# first stages' clear pins, their port delays above only place them in a clock domain, and
-# hold is dropped because the release is resynchronized. rst_n clears two first stages at
+# synchronizers' clear pins, their port delays above only place them in a clock domain, and
+# hold is dropped because the release is resynchronized. rst_n clears two synchronizers at
 # opposite edges of the die, the core's beside s_axis_tready and the east strip's beside the
 # m*_axis_tvalid ports, which no single pin reaches within one period after its port delay.
 # We bound it to two core periods, well inside the 16 cycles that the reset lasts at least,
@@ -132,21 +132,6 @@ set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rs
 set_false_path -hold -from [get_ports rst_n] -to $clear_pins
 set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n] -to $clear_pins
 set_false_path -hold -from [get_ports reg_rst_n] -to $clear_pins
-
-# Reset bypass in test mode
-# The reset synchronizers pass their port straight to the synchronous reset while test_mode is
-# 1, so that a tester drives it in step with the clock, and the resets reach no other data
-# pin. With test_mode at 0 these paths are false, but synthesis folds the bypass into gates
-# with a consensus term whose arc from the port stays live under case analysis, so we cut them.
-if {$mode ne "shift"} {
-  set bypass_ends {}
-  foreach pin [all_registers -data_pins] {
-    if {$pin ni $clear_pins} {
-      lappend bypass_ends $pin
-    }
-  }
-  set_false_path -from [get_ports {rst_n reg_rst_n}] -to $bypass_ends
-}
 
 # Crossings between clk and reg_clk
 # The register handshake passes request and acknowledge through two-stage synchronizers and

@@ -65,7 +65,7 @@ place_row $register north $pin_layer_north_south 2.0 $north_south_pitch
 # Clock and reset stand over the southern partition, whose obstructions end at M6, so they
 # are drawn on M7. The clock takes the gap in the M7 straps below the partitions' clock pins,
 # where its trunk runs north, and the reset the gap 5.4 um to the west, about halfway between
-# the core's and the east strip's first stages.
+# the core's and the east strip's synchronizers.
 set test [port_names {scan_en test_mode scan_in* scan_out*}]
 place_row $test south $pin_layer_north_south 12.0 $north_south_pitch
 foreach inst [$block getInsts] {

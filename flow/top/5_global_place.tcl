@@ -39,13 +39,13 @@ proc gated_ports {net} {
   return $ports
 }
 
-# Reset first stages beside the handshakes they gate
-# A first stage drives both its port handshakes and its second stage, which sits with the
-# reset distribution. Placement would pull it halfway between, so a region holds it at the
-# middle of the ports that it reaches, where its paths to them are shortest.
+# Reset synchronizers beside the handshakes they gate
+# A synchronizer's output drives both its port handshakes and the reset distribution.
+# Placement would pull it halfway between, so a region holds it at the middle of the ports
+# that it reaches, where its paths to them are shortest.
 set margin [ord::microns_to_dbu 6.0]
 foreach inst [$block getInsts] {
-  if {![string match $gating_first_stages [$inst getName]]} {
+  if {![string match $gating_reset_stages [$inst getName]]} {
     continue
   }
   set ports [gated_ports [[$inst findITerm QN] getNet]]
