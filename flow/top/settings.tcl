@@ -53,10 +53,10 @@ set clock_pin_layer M7
 set reset_port rst_n
 
 # Scan
-# Only the synchronizers' first stages stay out of the chains. Chain 19 takes the reg_clk
+# Only the reset synchronizers' two stages stay out of the chains. Chain 19 takes the reg_clk
 # flops and 16 to 18 the clk flops of the top. Partition p takes port bits 4p to 4p + 3.
 set scan_enable_port scan_en
-set scan_keep_out {*.first_n$* *.first_stage$*}
+set scan_keep_out {*.first_n$* *_reset.sync_n$* *.first_stage$*}
 set scan_chains {
   {clk scan_in[16] scan_out[16]}
   {clk scan_in[17] scan_out[17]}
@@ -66,7 +66,7 @@ set scan_chains {
 set scan_blocks [list $slice_master 4]
 
 # Placement
-set gating_first_stages {*.first_n$*}
+set gating_reset_stages {*_reset.sync_n$*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
@@ -86,10 +86,11 @@ set clock_balance_tolerance 12
 # Hold buffers for a larger margin land on the shared enable paths from m*_axis_tready and
 # cost those paths their setup slack.
 set hold_margin 6
-# Filler placement and the last detailed route took 15 ps of setup from the
-# collectors' tready paths after the routed repair had met its 10 ps margin.
+# The collectors' tready paths must take between about 110 and 200 ps at SS,
+# and the final extraction has read up to 15 ps of setup and 4 ps of hold away
+# from the routed repair's own figures, so both margins sit inside that window.
 set route_setup_margin 25
-set route_hold_margin 3
+set route_hold_margin 8
 
 # Routing and fill
 # Each flavour has its own fillers, since a gap takes the implant of the cells beside it.
