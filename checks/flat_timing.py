@@ -13,12 +13,14 @@ CHECKS = Path(__file__).resolve().parent
 ROOT = CHECKS.parent
 KIT = ROOT / "build" / "kit" / "asap7"
 
-# Mode, library corner, extraction corner, whether setup is judged there
+MACROS = ("fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_256x32")
+
+# Mode, library corner, sign-off's extraction at that corner, whether setup is judged there
 SESSIONS = [
-    ("func", "SS", "slow", True),
-    ("shift", "SS", "slow", True),
-    ("func", "FF", "fast", False),
-    ("shift", "FF", "fast", False),
+    ("func", "SS", "SS", True),
+    ("shift", "SS", "SS", True),
+    ("func", "FF", "FF", False),
+    ("shift", "FF", "FF", False),
 ]
 
 
@@ -35,6 +37,38 @@ def find_spef(folder, corner):
     return found[0]
 
 
+def libraries(work, corner):
+    """The corner's Liberty files, one for each cell group and flavour, then the macros."""
+    found = []
+    for flavour in ("LVT", "RVT", "SLVT"):
+        for group in ("INVBUF", "SIMPLE", "AO", "OA", "SEQ"):
+            matches = sorted((KIT / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_*.lib"))
+            if not matches:
+                fail(f"no {group} {flavour} library at {corner} in {KIT / 'lib' / 'NLDM'}")
+            library = matches[0]
+            if group == "SEQ":
+                library = plain_clock_gates(library, work / "liberty" / library.name)
+            found.append(library)
+    for macro in MACROS:
+        found.append(KIT / "lib" / "NLDM" / f"{macro}.lib")
+    return found
+
+
+def plain_clock_gates(library, copy):
+    # Each clock gate's CLK to GCLK fall arc is conditional on ENA or SE, and once SE is held at 1 the timer
+    # drops the plain arc beside it, which alone carries the rise. We remove that condition in a copy of the
+    # library, or in shift mode every register behind a clock gate would see no rising clock edge.
+    text = library.read_text()
+    gates = len(re.findall(r"^\s*cell \(ICG", text, re.M))
+    plain, count = re.subn(r'(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n',
+                           r"\1", text)
+    if count != gates:
+        fail(f"{library.name}: {gates} clock gates but {count} conditional CLK to GCLK arcs")
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(plain)
+    return copy
+
+
 def write_netlist(layout, lefs, netlist, log):
     if not Path(layout).is_file():
         fail(f"no layout {layout}")
@@ -49,7 +83,8 @@ def write_netlist(layout, lefs, netlist, log):
 
 def session(sta, work, mode, corner, extraction, setup, files):
     log = work / f"{mode}_{corner}.log"
-    environment = dict(os.environ, KIT_DIR=str(ROOT / "build" / "kit"), FLAT_MODE=mode, FLAT_CORNER=corner,
+    environment = dict(os.environ, FLAT_LIBERTY=" ".join(str(library) for library in files[f"liberty_{corner}"]),
+                       FLAT_MACROS=" ".join(MACROS), FLAT_MODE=mode, FLAT_CORNER=corner,
                        FLAT_SETUP="1" if setup else "0", FLAT_SDC=str(files["sdc"]),
                        FLAT_TOP_NETLIST=str(files["top_netlist"]), FLAT_SLICE_NETLIST=str(files["slice_netlist"]),
                        FLAT_TOP_SPEF=str(files.get(f"top_{extraction}", "")),
@@ -114,19 +149,24 @@ def main():
             if not Path(path).is_file():
                 fail(f"no final netlist {path}; a full sign-off run of the level writes it")
             files[key] = Path(path).resolve()
-        for extraction in ("slow", "fast"):
+        for extraction in ("SS", "FF"):
             files[f"top_{extraction}"] = find_spef(options.top_parasitics, extraction)
             files[f"slice_{extraction}"] = find_spef(options.slice_parasitics, extraction)
     for path in files.values():
         if not Path(path).is_file():
             fail(f"missing {path}")
+    for corner in sorted({corner for _, corner, _, _ in SESSIONS}):
+        files[f"liberty_{corner}"] = libraries(work, corner)
+        for path in files[f"liberty_{corner}"]:
+            if not path.is_file():
+                fail(f"missing {path}")
 
     sta = options.sta.split()
     with ThreadPoolExecutor(max_workers=max(1, min(options.jobs, 4))) as pool:
         outcomes = list(pool.map(lambda entry: session(sta, work, *entry, files), SESSIONS))
 
     failures = 0
-    print("flat: mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)")
+    print("flat: mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)  clk mean (ps)  no load")
     for mode, corner, setup, log, code in outcomes:
         label = f"{mode} {corner}"
         text = Path(log).read_text()
@@ -139,10 +179,21 @@ def main():
             problems.append("the session did not finish")
         if re.search(r"^(Error|\[ERROR)", text, re.M):
             problems.append("the timer reported an error")
+        unloaded = None
         if not options.no_spef:
-            unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-            if not unannotated or int(unannotated.group(1)) != 0:
-                problems.append("nets without parasitics" if unannotated else "no annotation report")
+            coverage = re.search(r"^flat: parasitics missing on (\d+) drivers, (\d+) of them without a load,"
+                                 r" and partial on (\d+)", text, re.M)
+            if coverage:
+                missing, unloaded, partial = (int(number) for number in coverage.groups())
+                if missing > unloaded:
+                    problems.append(f"{missing - unloaded} loaded drivers without parasitics")
+                if partial:
+                    problems.append(f"{partial} drivers with partial parasitics")
+            else:
+                problems.append("no annotation report")
+        mean = re.search(r"^flat: clk mean arrival at \d+ top registers (\S+) ps", text, re.M)
+        if not options.no_spef and not mean:
+            problems.append("no mean arrival at the top's registers")
         if setup and setup_figures is None or hold_figures is None:
             problems.append("no slack figures")
         else:
@@ -152,11 +203,16 @@ def main():
                 problems.append("negative hold slack")
         setup_text = f"{setup_figures[0]:14.1f}  {setup_figures[1]:14.1f}" if setup_figures else f"{'-':>14}  {'-':>14}"
         hold_text = f"{hold_figures[0]:13.1f}  {hold_figures[1]:13.1f}" if hold_figures else f"{'-':>13}  {'-':>13}"
-        print(f"flat: {mode:6} {corner:6}  {setup_text}  {hold_text}  {'; '.join(problems) or 'met'}")
+        mean_text = f"{float(mean.group(1)):13.1f}" if mean else f"{'-':>13}"
+        unloaded_text = f"{unloaded:7d}" if unloaded is not None else f"{'-':>7}"
+        print(f"flat: {mode:6} {corner:6}  {setup_text}  {hold_text}  {mean_text}  {unloaded_text}"
+              f"  {'; '.join(problems) or 'met'}")
         if problems:
             failures += 1
             print(f"flat:   see {log}")
 
+    print("flat: clk mean is the mean arrival at the top's registers that the port budgets count from,"
+          " and no load the drivers that have no parasitics because their net reaches no load")
     if options.no_spef:
         print("flat: note: placed netlists without parasitics or a clock tree; this run tries the script only")
     print(f"flat: {len(SESSIONS) - failures} of {len(SESSIONS)} mode and corner sessions met")

@@ -1,19 +1,13 @@
 # Flat timing of the top with every partition copy linked in, one mode and corner a session
 
-set kit $::env(KIT_DIR)/asap7
 set corner $::env(FLAT_CORNER)
 set ::SIGNOFF_MODE $::env(FLAT_MODE)
 
-# Libraries of the corner, one file for each cell group and flavour
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    set files [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]]
-    read_liberty [lindex $files 0]
-  }
+# Libraries of the corner
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
 }
-foreach macro {fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+set macros $::env(FLAT_MACROS)
 
 # Both levels, linked
 read_verilog $::env(FLAT_SLICE_NETLIST)
@@ -39,10 +33,104 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   set ::clock_tree_built 1
 }
 
-read_sdc $::env(FLAT_SDC)
+# Port budgets against the top's registers
+# The SDC counts each port budget from the mean clock arrival at the top's registers, but in the flat
+# design the partitions' registers would join that mean and move it later by their deeper tree.
+# So once the SDC has sourced the sign-off helper, its register list is cut to the top's own
+# standard-cell registers, which the top's sign-off averages over, and every budget keeps the SDC's figure.
+set top_cells {}
+foreach cell [get_cells *] {
+  dict set top_cells $cell 1
+}
 
+proc top_latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::every_latency [concat $skip $::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $::top_cells [$pin instance]]} {
+        dict set found $clock $pin $corners
+      }
+    }
+    if {![dict exists $found $clock] || [info exists ::reported($clock)]} continue
+    set ::reported($clock) 1
+    set times [lmap time [dict values [dict get $found $clock]] { lindex $time 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "flat: %s mean arrival at %d top registers %.1f ps, of %d in the flat design" $clock \
+      [llength $times] [sta::time_sta_ui $mean] [dict size $pins]]
+  }
+  return $found
+}
+
+proc narrow_to_top {command code result operation} {
+  if {[info procs ::clock_arrival::latencies] eq ""} return
+  if {[info body ::clock_arrival::latencies] eq [info body top_latencies]} return
+  if {[info procs ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} [info body top_latencies]
+  set ::narrowed 1
+}
+
+trace add execution source leave narrow_to_top
+read_sdc $::env(FLAT_SDC)
+trace remove execution source leave narrow_to_top
+if {![info exists ::narrowed]} {
+  error "flat: the SDC sourced no clock arrival helper, so its port budgets were not narrowed to the top's registers"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "flat: port budgets of [split $key ,] count from this clock pin"
+}
+
+# Parasitics coverage
+# A driver whose net reaches no load has no wire in the layout and so no parasitics (unused macro
+# outputs, adder carries and port bits). Any other unannotated or partly annotated driver fails.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  report_parasitic_annotation
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set counts {}
+  set unloaded 0
+  set missing 0
+  set partial 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> number section]} {
+      dict set counts $section $number
+      continue
+    }
+    if {$section eq "partially unannotated" && [regexp {^ (\S.*)$} $line -> name] && [incr partial] <= 20} {
+      puts "flat: partial parasitics on $name"
+    }
+    if {$section ne "unannotated" || [string trim $line] eq ""} continue
+    set name [string trim $line]
+    set pin [sta::find_pin $name]
+    if {$pin in {"" NULL}} {
+      puts "flat: no parasitics on $name, which the timer cannot find"
+      continue
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {$other ne $pin && [$other is_load] && ![$other is_hierarchical]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$loads} {
+      if {[incr missing] <= 20} {
+        puts "flat: no parasitics on $name, which drives $loads loads"
+      }
+    } else {
+      puts "flat: no load on $name"
+      incr unloaded
+    }
+  }
+  if {[dict size $counts] == 2} {
+    puts "flat: parasitics missing on [dict get $counts unannotated] drivers, $unloaded of them without a load,\
+      and partial on [dict get $counts {partially unannotated}]"
+  }
 }
 
 # Setup at the slow corner, hold at both
