@@ -3,9 +3,10 @@ Design review
 
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it (R1 to R11). A second review of
-the specification found S1 to S3, and integration found P1 to P3. Each fault below was fixed in the
-specification, and no requirement was eased. The last column gives the result of
-the covering test or run on the RTL as it now stands.
+the specification found S1 to S3, and integration and sign-off found P1 to
+P4. Each fault below was fixed in the specification, and no requirement was
+eased. The last column gives the result of the covering test or run on the
+RTL as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +74,10 @@ the covering test or run on the RTL as it now stands.
        two cycles after ``rst_n`` asserts, so beats are taken during reset,
        and the port reopens before the lanes leave reset.
      - High
-     - The asynchronously cleared first synchronizer stage gates each port
-       handshake, ``s_axis_tready`` waits for every lane to be free, and each
-       reset has a stated minimum length.
+     - Both synchronizer stages are cleared asynchronously and the
+       synchronizer's output gates each port handshake, ``s_axis_tready``
+       waits for every lane to be free, and each reset has a stated minimum
+       length.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min,seed=3``
      - passed
    * - R8
@@ -84,7 +86,8 @@ the covering test or run on the RTL as it now stands.
      - High
      - The gate is forced open while the lane's reset is asserted.
      - Four-state simulation after reset, with every lane idle
-     - not run yet
+       (``make check-xprop``)
+     - passed: no control output unknown in 400 idle cycles
    * - R9
      - A header-only frame leaves a lane's loading buffer incomplete, and the
        lane never swaps again.
@@ -99,8 +102,11 @@ the covering test or run on the RTL as it now stands.
      - Medium
      - ``clk``, ``scan_en`` and ``test_mode`` are not registered at the
        boundary, and ``scan_en`` has a buffer tree.
-     - Scan shift simulation through every chain
-     - not run yet
+     - Scan shift simulation through every chain (``make check-scan``,
+       ``make check-scan-final``)
+     - passed on the placed and the final layouts of both levels: four
+       partition chains of 4,894 and 4,895 flops, three top chains of 1,770 on
+       ``clk`` and one of 60 on ``reg_clk``
    * - R11
      - With the partition's clock pin on its west edge, its east registers sit
        372 um down the tree, and a 40% output budget leaves about 133 ps of
@@ -109,7 +115,9 @@ the covering test or run on the RTL as it now stands.
      - The clock pin moves to the middle of the north edge, fed by an M7
        trunk, and the partition's budgets follow from its insertion.
      - Flat timing, sign-off port skew and slack at both levels
-     - not run yet
+     - passed: port skew 14.0 ps in the partition and 13.0 ps in the top
+       against 34.5 ps; flat timing meets in both modes (setup +13.6 ps
+       at SS, hold +3.8 ps at FF)
    * - S1
      - The header had no mixed second differences, so coordinates went wrong
        away from the box axes. For u = atan(x / z) / 0.01 rad with the origin
@@ -164,8 +172,22 @@ the covering test or run on the RTL as it now stands.
      - Two plain writes, the same logic in every tool.
      - Mutation check of the sign-off command
      - passed
+   * - P4
+     - Each reset synchronizer's first stage also gated the port handshakes,
+       so a metastable first stage at the release could reach
+       ``s_axis_tready``, ``m<p>_axis_tvalid`` and ``reg_ack``. The test-mode
+       reset bypass, folded by synthesis into a gate with a consensus term,
+       also left the raw ``rst_n`` on the reset distribution register in
+       ``func``.
+     - Medium
+     - Both stages take the asynchronous clear and the synchronizer's output
+       gates the handshakes. The bypass was removed.
+     - Crossing check of the top's sign-off, reset runs of the bench
+     - passed: the top's crossing check lists six reset crossings, all
+       of this form, and the reset runs pass
 
-One budget stays open. Without the kit's resistance for M8 and M9 the IR split
-(0.75% in the partition, 1.75% in the top) could not be settled, and the
-partition's share may be the tighter one. The IR check of each level's
-sign-off covers it (not run yet).
+The IR split (0.75% in the partition, 1.75% in the top) was settled by the
+sign-off runs. The partition's share was the tighter one, and it was met only
+after the register files' clock buffers moved onto the strap pairs (run
+record, Partition IR drop): 0.48% and 0.62% in the partition, 0.65% and 1.52%
+in the top, on VDD and VSS.

@@ -1015,7 +1015,16 @@ would take three quarters of the share. A bump's 14 mA crosses V8 cuts of
 about 6.3 ohm each, so each bump needs about 90 of them to keep that step
 under 1 mV. The kit's LEF gives M8 and M9 no resistance, so these figures are
 estimates, and the first power-grid run measures both shares. The partition's
-0.75% may turn out the tighter of the two.
+0.75% turned out the tighter of the two. The sign-off runs measured 0.48% on
+VDD and 0.62% on VSS in the partition and 0.65% and 1.52% in the top (run
+records, Partition IR drop and Top sign-off).
+
+In the partition, the M5 and M6 straps come in VDD and VSS pairs every
+2.7 um. The 6 um channels between level-1 register files hold one M5 pair,
+and the buffers that drive the register files' clock pins draw about 65 uA
+each, the most of any cell. Each of them is centred on the strap pair nearest
+its clock pin, and the two buffers of a facing pair stand two rows apart, so
+that no rail carries both.
 
 Port budgets
 ------------

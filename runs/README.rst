@@ -119,4 +119,33 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 23,652 um2
      - `Partition IR drop <partition_ir.rst>`_
-
+   * - 11
+     - vsc_slice
+     - rebuilt with denser M6 and the register files' clock buffers on the strap pairs; full sign-off
+     - +14.5 (sign-off)
+     - 0
+     - +13.5 at FF (sign-off)
+     - 0
+     - 0
+     - 14,365 um2 of cells
+     - `Partition IR drop <partition_ir.rst>`_, `Partition sign-off <partition_signoff.rst>`_
+   * - 12
+     - vsc_top
+     - first full sign-off, stopped after the crossing and structure checks failed
+     - +6.6 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0
+     - 0
+     - 142,160 um2
+     - `Top sign-off <top_signoff.rst>`_
+   * - 13
+     - vsc_top
+     - reset synchronizers changed; rebuilt and signed off in full
+     - +13.6 (sign-off)
+     - 0
+     - +3.8 at FF (sign-off)
+     - 0
+     - 0
+     - 142,376 um2
+     - `Top sign-off <top_signoff.rst>`_
