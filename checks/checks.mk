@@ -51,7 +51,7 @@ check-targets-placed:
 
 check-targets:
 	python3 checks/targets.py --slice-def $(SLICE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) $(TARGET_ARGS) \
-	  --slice-clock $(BUILD)/slice/reports/clock.txt --top-clock $(BUILD)/top/reports/clock.txt \
+	  --slice-clock $(BUILD)/slice/reports/clock.txt --top-clock $(BUILD)/top/reports/clock_final.txt \
 	  --withdrawn $(BUILD)/slice $(BUILD)/top $(BUILD)/kit $(SLICE_SIGNOFF) $(TOP_SIGNOFF) rtl models \
 	  --work $(CHECK_DIR)/targets
 
@@ -68,4 +68,4 @@ check-flat-placed:
 
 checks-ci: check-overrides check-xprop check-scan check-targets-placed
 
-checks-signoff: check-overrides check-xprop check-scan-final check-targets check-flat
+checks-signoff: check-overrides check-xprop check-scan-final clock-top check-targets check-flat

@@ -23,7 +23,7 @@ TOP_RTL := $(shell python3 -c "import json; top = json.load(open('design.json'))
   print(' '.join(f for f in top if f not in part or f.endswith(('/vsc_clkgate.sv', '/vsc_slice.sv'))))")
 
 .PHONY: abstract-top ir-top synth-top place-top check-top pictures-top cts-top route-top final-top check-final-top gds-top \
-  early-top flow-ci-top
+  clock-top early-top flow-ci-top
 
 abstract-top: $(TOP_NEEDS)
 	$(REDO) --stamp $(TOP_DIR)/abstract.stamp --inputs flow/top/clip_abstract.py $(SLICE_LEF) \
@@ -102,6 +102,18 @@ final-top: route-top
 	  --settings PNR_THREADS=$(PNR_THREADS) -- \
 	  env $(TOP_ENV) STAGE_IN=$(abspath $(TOP_DIR)/10_detailed_route.odb) $(PNR_RUN) flow/top/11_final.tcl
 	@cat $(TOP_DIR)/reports/final_summary.txt
+
+# Clock arrival at the partitions' clock pins and the port registers, on the final
+# database with extracted wires at the slow corner. Like the project checks, it reads the
+# final database as it stands and leaves the layout stages alone.
+clock-top: private PNR_THREADS := $(TOP_THREADS)
+clock-top:
+	$(REDO) --stamp $(TOP_DIR)/clock_final.stamp --log $(TOP_DIR)/logs/clock_final.log \
+	  --inputs flow/top/clock_report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(SLICE_LIB) $(TOP_DIR)/final/vsc_top.odb \
+	  --outputs $(TOP_DIR)/reports/clock_final.txt -- \
+	  env $(TOP_ENV) STAGE_IN=$(abspath $(TOP_DIR)/final/vsc_top.odb) \
+	    CLOCK_REPORT=$(abspath $(TOP_DIR)/reports/clock_final.txt) $(PNR_RUN) flow/top/clock_report.tcl
+	@cat $(TOP_DIR)/reports/clock_final.txt
 
 # Static IR drop of the top grid, fed at the bumps, with each partition drawing the power that
 # its sign-off measured on the workload at the typical corner

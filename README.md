@@ -66,8 +66,9 @@ Closed:
   LVS, slack at every corner in both modes and both IR shares met.
 - The project's own checks in make and continuous integration: scan shift
   through every chain, the four-state check after reset, flat timing, the
-  targets that sign-off does not measure, the floorplan check, the final
-  layout gate, and the equivalence proofs of both final netlists.
+  targets that sign-off does not measure (one item fails, below), the
+  floorplan check, the final layout gate, and the equivalence proofs of both
+  final netlists.
 - RTL freeze, declared at commit a51ee9b, the last RTL change. Its figures
   are those in the table above (the layouts of commit 70b0b27, whose changes
   after a51ee9b are flow settings only). After it, an RTL change needs a
@@ -76,6 +77,11 @@ Closed:
 Open and weak points:
 
 - The items in the table above that end OPEN or FAIL.
+- `make check-targets` fails one item: the top's 2,506 port registers arrive
+  from 469.8 to 569.7 ps at SS with the 5% derate, 52.0 ps from their mean of
+  517.7 ps against 34.5 ps (the partition's read 34.2 ps). Sign-off's port
+  skew, which takes the latest arrival against the mean, reads 13.0 ps at the
+  top. The other ten target items pass.
 - The top's hold slack is +3.8 ps at FF, on the collectors' `m<p>_axis_tready`
   paths, whose delay must fall between about 110 and 200 ps at SS.
 - The SRAM macros' views are the kit's typical-only views. Their power in
