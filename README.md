@@ -64,8 +64,8 @@ Closed:
 - Both levels synthesized, placed, given clock trees and scan chains, routed
   with no router violation, merged to GDS and signed off in full, with DRC,
   LVS, slack at every corner in both modes and both IR shares met.
-- The project's own checks in make and continuous integration: scan shift
-  through every chain, the four-state check after reset, flat timing, the
+- The project's own checks in make, and those that need only the placed
+  layouts also in continuous integration: scan shift through every chain, the four-state check after reset, flat timing, the
   targets that sign-off does not measure (one item fails, below), the
   floorplan check, the final layout gate, and the equivalence proofs of both
   final netlists.
@@ -88,7 +88,8 @@ Open and weak points:
   sign-off is the specification's assumption (1.5 mW a register file, 2 mW a
   header queue) in place of the views' own, so the power and IR figures rest on
   that assumption.
-- Four mutants at the top survive; runs/mutants.rst argues why no test can
+- Mutants not caught at the top (26 of 30 caught in the last run, above the
+  bar): runs/mutants.rst gives, for those of an earlier draw, why no test can
   catch them.
 - Four BUFx2 cells in the top's final netlist and four in the partition's
   drive nothing and serve no function; they were found by the flat-timing
