@@ -15,11 +15,8 @@ TOP_CHAINS = $(BUILD)/top/reports/scan_chains.txt
 SLICE_SIGNOFF = $(BUILD)/signoff/vsc_slice
 TOP_SIGNOFF = $(BUILD)/signoff/vsc_top
 
-.PHONY: check-overrides check-xprop check-scan check-scan-final check-targets-placed check-targets \
+.PHONY: check-xprop check-scan check-scan-final check-targets-placed check-targets \
   check-flat check-flat-placed checks-ci checks-signoff
-
-check-overrides:
-	python3 checks/no_overrides.py
 
 XPROP_FILES = $(CHECK_DIR)/xprop/files.f
 check-xprop:
@@ -66,6 +63,6 @@ check-flat-placed:
 	python3 checks/flat_timing.py --no-spef --top-def $(TOP_PLACED_DEF) --slice-def $(SLICE_PLACED_DEF) \
 	  --slice-lef $(SLICE_ABSTRACT) --work $(CHECK_DIR)/flat_placed
 
-checks-ci: check-overrides check-xprop check-scan check-targets-placed
+checks-ci: check-xprop check-scan check-targets-placed
 
-checks-signoff: check-overrides check-xprop check-scan-final clock-top check-targets check-flat
+checks-signoff: check-xprop check-scan-final clock-top check-targets check-flat

@@ -36,17 +36,6 @@
   "bench": {
     "top": "vsc_tb",
     "files": [
-      "rtl/vsc_sram_l0.sv",
-      "rtl/vsc_sram_l1.sv",
-      "rtl/vsc_banks.sv",
-      "rtl/vsc_pyramid.sv",
-      "rtl/vsc_coord.sv",
-      "rtl/vsc_interp.sv",
-      "rtl/vsc_lane_fifo.sv",
-      "rtl/vsc_lane.sv",
-      "rtl/vsc_clkgate.sv",
-      "rtl/vsc_outpack.sv",
-      "rtl/vsc_slice.sv",
       "rtl/vsc_sync.sv",
       "rtl/vsc_sync_reset.sv",
       "rtl/vsc_sram_hdr.sv",

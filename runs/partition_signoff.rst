@@ -5,8 +5,13 @@ The partition was rebuilt from a clean build folder at commit 3f903f2
 (``make flow-ci``, about 12 minutes on 8 threads) and signed off in full
 (``signoff run signoff/vsc_slice.toml -j 4 --record``, 45 minutes). The
 verdict is SIGNOFF OPEN: 26 checks passed, and the only open item is the
-pending ``design`` row, where the command reads the partition's own
-parameter list as an override (checks/no_overrides.py stands in). The run's
+pending ``design`` row. The row blamed the command for reading the
+partition's own parameter list as an override. The cause was in the
+project's design description instead: its testbench file list named the
+partition's own RTL a second time, which the top's description does not do.
+With the testbench list holding only the files outside the partition (the
+top's RTL and the testbench), ``signoff run --only design`` passes all 14
+items, so the row and the project's stand-in script were removed. The run's
 figures are in runs/signoff.csv.
 
 .. list-table::

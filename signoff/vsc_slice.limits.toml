@@ -27,3 +27,9 @@ macro_mw.fakeregfile_32x46 = 1.5   # level-1 bank at full activity
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline, fixed at RTL freeze: 62% starting utilization of the frozen netlist
+# with its 48 macros gives 400.0 x 84.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 33750

@@ -82,3 +82,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"  # FIGURE latency_cycles, worst over the runs
 max = 40
+
+# Outline, fixed at RTL freeze: four partition outlines, 6.5 um channels and the
+# west and east strips give 470.4 x 362.9 um, 1.30:1
+[[goal]]
+figure = "die_area_um2"
+max = 170800

@@ -50,7 +50,7 @@ with items on the pending list (signoff/pending).
 
 | Level | Last full run | Verdict | Open |
 |---|---|---|---|
-| `vsc_slice` | commit 70b0b27, layout unchanged since 3f903f2 | SIGNOFF OPEN, 26 checks passed | `design`: the command reads the partition's own parameter list (`module vsc_slice #(parameter int LANES = 2)`) as an override. This is a fault of the command, listed with a reason that starts with `tool:`; checks/no_overrides.py stands in and passes. |
+| `vsc_slice` | commit 70b0b27, layout unchanged since 3f903f2 | SIGNOFF OPEN, 26 checks passed | `design`, then listed as a fault of the command. The cause was the partition's design description, whose testbench list named the partition's RTL a second time. Corrected after that run: `--only design` passes all 14 items, and the pending row is gone. |
 | `vsc_top` | commit 70b0b27 | SIGNOFF FAIL, 28 checks passed, failed only `levels` | `levels`: the partition's run had predated the RTL change of a51ee9b. After the partition's full run was repeated on 70b0b27, `signoff run --only levels` reads it as OPEN, because of the partition's pending row. |
 
 Closed:
