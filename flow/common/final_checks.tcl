@@ -104,6 +104,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells that drive nothing
+# A cell with outputs must drive a load or a port from at least one of them.
+# Cells without signal outputs (taps, fill, decaps, diodes) are left out.
+set unused_cells 0
+foreach inst [$block getInsts] {
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set loaded 1
+      break
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        set loaded 1
+        break
+      }
+    }
+    if {$loaded} break
+  }
+  if {$outputs > 0 && !$loaded} {
+    incr unused_cells
+    offender unused_cell "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+
 # Pin shapes of a net as {layer rectangle} pairs, one list per pin
 proc pin_shapes {net} {
   set pins {}
@@ -195,4 +229,5 @@ puts $handle "placement_errors $placement_errors"
 puts $handle "illegal_macros [llength $illegal]"
 puts $handle "unconnected_supply_pins $unconnected_supply_pins"
 puts $handle "unrouted_nets $unrouted_nets"
+puts $handle "unused_cells $unused_cells"
 close $handle

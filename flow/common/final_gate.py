@@ -15,8 +15,10 @@ COUNTS = {
     "unrouted_nets": "routing",
     "router_violations": "routing",
     "wiring_faults": "routing",
+    "unused_cells": "structure",
 }
-ALWAYS = ["placement_errors", "illegal_macros", "unconnected_supply_pins", "unrouted_nets", "router_violations"]
+ALWAYS = ["placement_errors", "illegal_macros", "unconnected_supply_pins", "unrouted_nets", "router_violations",
+          "unused_cells"]
 SLACK = re.compile(r"^(setup|hold)(_\w+)?_wns_ps$")
 
 # A line of the stage timing table: setup SS wns 6.02 ps tns 0.00 ps

@@ -95,7 +95,9 @@ proc scan_bands {points count} {
   return $bands
 }
 
-# Tie cells left without loads go, with their nets
+# Drivers left without loads go, with their nets. Synthesis drives each
+# scan_out port through a buffer from a tie cell, so the buffer is released
+# together with the tie cell behind it.
 proc scan_release_net {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return
@@ -106,13 +108,21 @@ proc scan_release_net {net} {
       return
     }
   }
+  set inputs {}
   foreach iterm $iterms {
     set inst [$iterm getInst]
-    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx} $master]} {
+      lappend inputs [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+    } elseif {[regexp {^TIE} $master]} {
       odb::dbInst_destroy $inst
     }
   }
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    scan_release_net $input
+  }
 }
 
 proc scan_port_net {port} {
