@@ -11,7 +11,7 @@ PNR_THREADS := 8
 SYNTH_EFFORT := high
 
 .PHONY: all kit check-withdrawn synth-slice place-slice route-slice final-slice check-final-slice gds-slice clock-slice \
-  views-slice views-slice-placed pictures pictures-routed early-slice flow-ci
+  views-slice views-slice-placed pictures pictures-routed early-slice flow-ci handoff
 all: flow-ci
 
 # Kit copy without the withdrawn register file
@@ -191,6 +191,7 @@ flow-ci: kit place-slice route-slice final-slice check-final-slice gds-slice clo
   pictures-routed check-withdrawn early-slice equiv-slice
 
 -include flow/top.mk
+include flow/handoff.mk
 
 # Project checks and continuous integration
 -include checks/checks.mk
