@@ -1,118 +1,756 @@
 Turquoise-VSC integration notes
 ===============================
 
-``vsc_top`` is delivered as a hard block on ASAP7, about 442 x 344 um at the
-starting floorplan. It uses M1 to M7 for signals and M8 and M9 for power, so
-nothing at the chip level routes over it. Its stream input faces the DMA on
-the west edge, its four output streams face the volume writer on the east
-edge, and its register port sits at the west end of the north edge. Clock,
-resets and scan enter at the south edge. The ports, their budgets and the
-handshakes are specified in the interface specification. Figures and sign-off
-status stand in the README.
+``vsc_top`` is delivered as one hard block on ASAP7. It holds four placements
+of the hardened partition ``vsc_slice`` (``u_slice0`` in the north to
+``u_slice3`` in the south) between a west strip with the input deframer,
+router, header queues and register port, and an east strip with the output
+collectors. Bricks arrive from the DMA at the west edge, voxels leave for the
+volume writer at the east edge, and the register port sits at the west end of
+the north edge. Clock, reset and scan enter at the south edge. What the ports
+carry, their handshakes and the behaviour under reset are specified in the
+interface specification, and the formats and registers in the specification.
 
-Hand-off views
+The block is not signed off yet (see Known limits). Unless a table names
+another source, its figures come from the full sign-off runs of both levels on
+the layouts of commit 70b0b27 and from the flow's reports on those same
+layouts. They will be replaced by the final run's figures, so each stands in a
+table with its source.
+
+Die and layers
 --------------
-
-The Makefile builds every view from the routed layout of both levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-     - Corners or modes
-   * - GDS
-     - The merged layout, with the four partitions, the 200 macros and the
-       kit's cells
-     -
-   * - LEF
-     - Abstract of ``vsc_top``: outline, pins, obstructions on M1 to M7, and
-       the supply pins on M9
-     -
-   * - Liberty
-     - Timing model of ``vsc_top`` with its clock insertion
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
-   * - Netlist
-     - Verilog of the routed design with the scan chains stitched, and
-       ``vsc_slice`` as its own module
-     -
-   * - SPEF
-     - Parasitics of the top and of ``vsc_slice``, the latter read at each
-       of ``u_slice0`` to ``u_slice3``
-     - one set, as ASAP7 has one RC deck
-   * - SDC
-     - The block's constraints
-     - ``func`` and ``shift``
+   * - Item
+     - Value
+     - Source
+   * - Outline
+     - 470.448 x 362.880 um (1.296:1), a rectangle with its origin at the
+       south-west corner and the long side west to east
+     - top floorplan report
+   * - Partitions
+     - four of 400.032 x 84.240 um at x = 45.360 um, each with a 6.480 um
+       channel to the north of it, and ``u_slice3`` on the south edge
+     - top floorplan report
+   * - Strips
+     - west 45.360 um, east 25.056 um, the full height of the die
+     - top floorplan report
+   * - Signal layers
+     - M1 to M7. Over the partitions the top routes only on M7, north to
+       south.
+     - sign-off ``routing`` (no net above M7)
+   * - Power layers
+     - M8 and M9 carry only VDD and VSS, over the whole die. The grid also
+       uses M1, M2 and M5 to M7.
+     - sign-off ``routing``, flow grid stage
+   * - Obstructions in the abstract
+     - M1 to M9 and the threshold implant layers, over the whole outline and
+       not past it
+     - ``make handoff`` summary
+   * - Pin shapes
+     - M4 pins 0.084 x 0.024 um on the west and east edges, M5 pins
+       0.024 x 0.084 um on the north and south edges, ``clk`` and ``rst_n``
+       0.032 x 0.070 um on M7 on the south edge
+     - final DEF
 
-The macros have typical views only. Their timing carries a 10% derate, and
-figures that rest on them are estimates.
+Nothing at the chip level may route over the block, on any layer. Chip-level
+wires reach each pin from outside the outline on the pin's own layer. The
+supplies are taken at the bumps on M9 (see Supplies and bumps).
 
-Clocks and resets
------------------
+Pins by edge
+------------
+
+Positions are along the edge from the die's origin, in um, from the final DEF
+of the top. Budgets are the share of the period left to the logic outside the
+block, counted from the mean clock arrival at the block's registers (see Port
+budgets). In ``shift`` every port gets 40% of 10 ns.
+
+West edge, input stream (M4, pitch 0.192 um, centred at mid-height):
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Provide
-   * - ``clk``
-     - 689.6 ps (1.45 GHz) in function, 10 ns in scan shift
+     - Dir
+     - Width
+     - Position (y)
+     - Clock
+     - Budget outside
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - 193.932
+     - ``clk``
+     - 310 ps
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - 193.740
+     - ``clk``
+     - 310 ps
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - 193.548
+     - ``clk``
+     - 310 ps
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - 128
+     - bit 0 at 193.356 down to bit 127 at 168.972
+     - ``clk``
+     - 310 ps
+
+East edge, output streams (M4, pitch 0.384 um, each port centred beside its
+partition). The port ``m<p>_axis`` carries partition ``p``'s lanes ``2p`` and
+``2p + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - ``p`` = 0
+     - ``p`` = 1
+     - ``p`` = 2
+     - ``p`` = 3
+     - Clock
+     - Budget outside
+   * - ``m<p>_axis_tdata[63:0]``, bit 0 to bit 63
+     - out
+     - 64
+     - 327.132 to 302.940
+     - 236.412 to 212.220
+     - 145.692 to 121.500
+     - 54.972 to 30.780
+     - ``clk``
+     - 345 ps
+   * - ``m<p>_axis_tid``
+     - out
+     - 1
+     - 302.556
+     - 211.836
+     - 121.116
+     - 30.396
+     - ``clk``
+     - 345 ps
+   * - ``m<p>_axis_tvalid``
+     - out
+     - 1
+     - 302.172
+     - 211.452
+     - 120.732
+     - 30.012
+     - ``clk``
+     - 345 ps
+   * - ``m<p>_axis_tlast``
+     - out
+     - 1
+     - 301.788
+     - 211.068
+     - 120.348
+     - 29.628
+     - ``clk``
+     - 345 ps
+   * - ``m<p>_axis_tready``
+     - in
+     - 1
+     - 301.404
+     - 210.684
+     - 119.964
+     - 29.244
+     - ``clk``
+     - 345 ps
+
+North edge, register port (M5, pitch 0.48 um, over the west strip):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Position (x)
+     - Clock
+     - Budget outside
    * - ``reg_clk``
-     - 10 ns, asynchronous to ``clk``, also in scan shift
-   * - ``rst_n``
-     - Active low, may assert at any time, at least 16 cycles of a running
-       ``clk``
+     - in
+     - 1
+     - 1.980
+     -
+     -
    * - ``reg_rst_n``
-     - Active low, may assert at any time, at least 4 cycles of a running
-       ``reg_clk``
+     - in
+     - 1
+     - 2.460
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_req``
+     - in
+     - 1
+     - 2.940
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_we``
+     - in
+     - 1
+     - 3.420
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_ack``
+     - out
+     - 1
+     - 4.140
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_addr[15:0]``
+     - in
+     - 16
+     - bit 0 at 4.380 to bit 15 at 11.580
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_wdata[31:0]``
+     - in
+     - 32
+     - bit 0 at 12.060 to bit 31 at 26.940
+     - ``reg_clk``
+     - 4.0 ns
+   * - ``reg_rdata[31:0]``
+     - out
+     - 32
+     - bit 0 at 27.420 to bit 31 at 42.300
+     - ``reg_clk``
+     - 4.0 ns
 
-The resets need no order between them and may overlap. The port budgets count
-from the mean clock arrival at the block's registers, so the chip balances its
-clock tree against the block's insertion, which the Liberty view gives.
+South edge, clock, reset and test:
 
-DMA
----
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Layer
+     - Position (x)
+     - Clock
+     - Budget outside
+   * - ``clk``
+     - in
+     - 1
+     - M7
+     - 244.112, below the partitions' clock pins
+     -
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - M7
+     - 238.672
+     - ``clk``
+     - 275.8 ps (40%)
+   * - ``scan_en``
+     - in
+     - 1
+     - M5
+     - 12.012
+     - ``clk``
+     - 275.8 ps (40%)
+   * - ``test_mode``
+     - in
+     - 1
+     - M5
+     - 12.492
+     - ``clk``
+     - 275.8 ps (40%)
+   * - ``scan_in[19:0]``
+     - in
+     - 20
+     - M5
+     - bit 0 at 12.972 to bit 19 at 22.092, pitch 0.48
+     - ``clk``, bit 19 ``reg_clk``
+     - 40% of the bit's clock
+   * - ``scan_out[19:0]``
+     - out
+     - 20
+     - M5
+     - bit 0 at 22.572 to bit 19 at 31.692, pitch 0.48
+     - ``clk``, bit 19 ``reg_clk``
+     - 40% of the bit's clock
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk``
+     - 689.6 ps (1.4501 GHz)
+     - 10 ns (100 MHz)
+     - core, partitions and scan
+   * - ``reg_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to ``clk`` in both modes
+
+Both clocks are timed with 20 ps of setup and 8 ps of hold uncertainty and a
+5% derate, early and late, on cells and nets (10% on the SRAMs). The chip
+should deliver each clock with no more uncertainty than that.
+
+Insertion delay, in ps, from the block's clock pin to the registers that it
+clocks. Shift mode uses the same trees, and sign-off reads the same arrivals
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk`` to the top's registers, mean
+     - 514.7
+     - 384.6
+     - 310.0
+     - top sign-off ``clocks``
+   * - ``clk`` to the top's registers, earliest to latest, derated
+     - 463.6 to 570.4
+     -
+     -
+     - ``make clock-top``
+   * - ``clk`` to each partition's clock pin
+     - 186.3 to 231.3
+     -
+     -
+     - ``make clock-top``
+   * - Partition clock pin to its registers, mean
+     - 342.8
+     - 254.7
+     - 205.0
+     - partition sign-off ``clocks``
+   * - Partition clock pin to its registers, earliest to latest
+     - 305.3 to 381.9
+     - 226.8 to 285.4
+     - 181.7 to 231.7
+     - ``make clock-slice``
+   * - ``clk`` clock tree path of the top's timing view, rising, min to max
+     - 428.3 to 507.4
+     - 327.4 to 389.6
+     - 263.8 to 322.7
+     - ``make handoff``
+   * - ``reg_clk`` to its registers, mean
+     - 70.5
+     - 50.8
+     - 39.6
+     - top sign-off ``clocks``
+   * - ``reg_clk`` clock tree path of the top's timing view, rising, min to max
+     - 56.6 to 61.2
+     - 43.3 to 46.5
+     - 34.8 to 37.6
+     - ``make handoff``
+
+The top's tree is built against the partitions' own trees. Its trunk runs
+north on M7 from the ``clk`` pin along the line of the partitions' clock pins,
+which sit at the middle of each partition's north edge, and splits into two
+equal runs in the channel above ``u_slice2``. In each channel a drop buffer
+stands beside the partition's clock pin, and the strips' registers and clock
+gates take their own branches along the channels. The flow treats each
+partition, with the insertion that its slow timing view gives (about 326 ps),
+and each strip branch as a group. It puts delay buffers in front of a group
+until the group comes within 12 ps of the latest one, and trims them again on
+the routed wires. On the routed top at SS the groups arrive from 537.0 to
+568.0 ps, partitions included. A top register and the partition register that
+it talks to therefore see ``clk`` within the 60 ps that the partition's port
+budgets allow for.
+
+For the chip the block behaves like one register bank whose clock arrives
+about 515 ps (SS) after the ``clk`` pin. The chip balances the DMA's and the
+volume writer's registers against that insertion, which the timing views
+carry as their clock tree path, and likewise the register requester against
+the ``reg_clk`` insertion of about 70 ps.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers inside the block. They need no order between them and
+may overlap. The interface specification (Resets) gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 16 cycles of a running ``clk``
+     - Clears the core, the partitions, the collectors, the registers and the
+       core side of the register crossing. ``s_axis_tready`` and every
+       ``m<p>_axis_tvalid`` fall at once. Bricks in flight and beats held at
+       the east ports are lost, and a brick cut off this way has no
+       ``tlast``. After the release ``s_axis_tready`` stays low until every
+       lane is free (at most 32 cycles). A register access that meets the
+       reset is held and completes after it.
+   * - ``reg_rst_n``
+     - 4 cycles of a running ``reg_clk``
+     - Clears the register side of the crossing. ``reg_ack`` falls at once,
+       and an access in progress is abandoned (a write may or may not have
+       taken effect). The streams and the registers' contents are not
+       disturbed.
+
+A beat may be offered in the first ``clk`` cycle after ``rst_n`` is released
+and a request may start in the first ``reg_clk`` cycle after ``reg_rst_n`` is
+released. Each is taken once the logic behind the port is ready. The
+constraints bound ``rst_n`` to the synchronizers' clear pins at two ``clk``
+periods and ``reg_rst_n`` at one ``reg_clk`` period, so the chip's reset
+drivers need only meet the 40% port budget. The resets also pass their
+synchronizers in test mode.
+
+When ``rst_n`` asserts, the DMA abandons the frame that it was sending and
+offers a header as its next beat once ``s_axis_tready`` rises. The volume
+writer discards a brick that ended without ``tlast``.
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival at the top's
+own registers of the port's clock, so the insertion above takes nothing from
+the budgets. Each port meets one register beside its pin. The constraints
+assume the same outside world at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max (in and out)
+     - Outside, min
+     - Inside at SS
+     - Worst sign-off slack
+   * - ``s_axis_*``
+     - ``clk``
+     - 310 ps
+     - 0
+     - 359.6 ps
+     - setup +13.6 ps (``s_axis_tdata[123]``)
+   * - ``m<p>_axis_*``
+     - ``clk``
+     - 345 ps
+     - 0
+     - 324.6 ps
+     - output setup +77.9 ps (``m3_axis_tdata[20]``), hold +3.8 ps at FF
+       (``m0_axis_tready``)
+   * - ``reg_*``, ``reg_rst_n``
+     - ``reg_clk``
+     - 4.0 ns
+     - 0
+     - 5.98 ns
+     - output hold +59.4 ps at FF (``reg_rdata[27]``)
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[18:0]``,
+       ``scan_out[18:0]``
+     - ``clk``
+     - 275.8 ps
+     - 0
+     - 393.8 ps
+     - recovery +143.8 ps (``rst_n``)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``reg_clk``
+     - 4.0 ns
+     - 0
+     - 5.98 ns
+     -
+   * - Every port in ``shift``
+     - its clock at 10 ns
+     - 4.0 ns
+     - 0
+     - 5.98 ns
+     - setup +5.05 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption outside
+     - Value
+   * - Driver of every input
+     - ``BUFx2_ASAP7_75t_R``
+   * - Load on every output
+     - 4 fF
+   * - Uncertainty
+     - 20 ps setup, 8 ps hold
+   * - Derate
+     - 5% early and late
+
+In ``func`` the scan ports carry no data, so their setup is not timed there,
+but their hold is. ``scan_en`` and ``test_mode`` are held constant in each
+mode. The hold margin of +3.8 ps at FF on ``m<p>_axis_tready`` is the block's
+smallest, so the volume writer must not change ``tready`` before the mean
+clock arrival at the block's registers (the minimum of 0 ps).
+
+Streams and flow control
+------------------------
 
 The DMA sends one frame a brick, 8 header beats and 256 sample beats, with
 ``tlast`` on beat 263, in the format of the specification (Brick and header
-formats). It should offer beats back to back, and then a good frame takes 264
-cycles. Header word 31 carries the box origin for the volume writer, and the
-block neither uses nor forwards it. When ``rst_n`` asserts, the DMA abandons
-the frame that it was sending and starts again with a header once
-``s_axis_tready`` rises. The bricks that were in the block are lost and must
-be sent again.
+formats). Offered back to back, a good frame moves in 264 cycles.
+``s_axis_tready`` comes from a register and does not wait for ``tvalid``.
 
-Volume writer
--------------
+Each east port carries two voxels, the beat index and the brick's tag in a
+beat. ``tid`` names the lane, and ``tlast`` ends a brick within its ``tid``,
+so the writer keeps one packet open for each ``tid`` of each port. It may hold
+``tready`` low at any time without loss, but needs it high in every cycle for
+the full rate of eight voxels per cycle. Header word 31 carries the box origin
+for the writer, and the block neither uses nor forwards it.
 
-Each east port ``m<p>_axis`` carries partition ``p``'s two lanes. A beat holds
-two voxels, the beat index and the brick's tag. ``tid`` names the lane, and
-``tlast`` ends a brick within its ``tid``, so the writer keeps one packet open
-for each ``tid`` of each port and places the beats by tag and beat index. The
-writer finds the box's origin by tag. Flow control between the partitions and
-the collector is by credits inside the block, and the writer sees only
-``tready``. It may hold ``tready`` low at any time without loss, but needs it
-high in every cycle for the full eight voxels per cycle. A core reset drops
-``tvalid`` in the middle of a brick, and the writer discards bricks that ended
-without ``tlast``.
+Scan and test mode
+------------------
 
-Scan
-----
+Scan is full scan. Every flop is on a chain except the two stages of each
+reset synchronizer. Chains never mix clocks, and each lane, header queue and
+collector has its own clock gate, which stays open while ``test_mode`` is
+high.
 
-Scan is full scan with 20 chains, shifted at 10 ns with ``scan_en`` and
-``test_mode`` both high. Bits 15:0 of ``scan_in`` and ``scan_out`` are the
-partitions' chains (``4p + 3`` to ``4p`` for ``u_slice<p>``), bits 18:16 the
-top's ``clk`` chains and bit 19 the top's ``reg_clk`` chain, which shifts on
-``reg_clk``. No chain mixes clocks. Each chain may invert what it shifts, and
-the scan shift simulation reports each chain's length and polarity. In
-function both scan controls are held low.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``reg_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 689.6 ps
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+   * - Capture
+     - 0
+     - 1
+     - 10 ns
+     - 10 ns
 
-The block has one supply, VDD and VSS, 0.7 V typical and 0.63 V at SS. It is
-fed at a bump array on M9 with a 30 um pitch, VDD and VSS alternating, 154
-sites over the starting die. The estimate is 750 mW at the typical corner and
-full activity, 1.07 A on each rail, about 5 W/mm2. Inside the block, static IR
-drop is held to 2.5% per rail, 1.75% in the top grid and 0.75% in the
-partitions, and the chip's drop up to the bumps comes on top of that.
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Chain
+     - Clock
+     - Length (flops)
+     - Shifted pattern leaves
+   * - ``4p`` (``p`` = 0 to 3)
+     - ``u_slice<p>`` chain 0
+     - ``clk``
+     - 4,894
+     - as it entered
+   * - ``4p + 1`` to ``4p + 3``
+     - ``u_slice<p>`` chains 1 to 3
+     - ``clk``
+     - 4,895 each
+     - inverted
+   * - 16 to 18
+     - top
+     - ``clk``
+     - 1,770 each
+     - as it entered
+   * - 19
+     - top
+     - ``reg_clk``
+     - 60
+     - as it entered
+
+ASAP7's scan flop has only an inverted output, so each flop inverts what it
+shifts and a chain of odd length inverts the pattern. A full load of the
+longest chain takes 4,895 shifts, 48.95 us at 10 ns. The lengths come from the
+scan chain reports of both levels' final layouts. The scan shift simulation
+(``make check-scan-final``) shifted a random stream through all 20 chains of
+those layouts and found no wrong bit. The 16 partition chains cross the top
+from ``scan_in`` to the partitions without a register.
+
+Supplies and bumps
+------------------
+
+The block has one supply, VDD and VSS, at 0.63 V (SS), 0.70 V (TT) and 0.77 V
+(FF). The supply pins are the top grid's M9 straps, 1.6 um wide and running
+north to south, VDD and VSS alternating every 2.7 um, 87 of each. The
+abstract also lists the grid's shapes on M1, M2, M6 and M8 as pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump plan
+     - Value
+   * - Pitch
+     - 27.0 um, a 17 x 13 array of 221 sites over the die
+   * - Site centres
+     - x = (c + 0.5) 27 um for c = 0 to 16, y = (r + 0.5) 27 um for r = 0 to 12
+   * - Nets
+     - VDD where c + r is even (111 bumps), VSS where it is odd (110)
+   * - Pad
+     - 16 um, landing on every M9 strap of its net that passes under it
+   * - Feed points in sign-off
+     - on those straps every 2 um across the pad, 2,997 for VDD and 2,970
+       for VSS
+
+The grid stage of the top's flow writes the bump plan, and the top's sign-off
+configuration takes its feed points from it. The specification's estimate of
+the pitch (Power grid) was 30 um, and the flow tightened it to 27 um.
+
+The static IR limit of 2.5% per rail is shared between the levels, because
+their drops add. The chip's drop up to the bumps comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Where the worst drop sits
+   * - Partition, from its M6 supply pins
+     - 0.75%
+     - 0.48% (3.38 mV)
+     - 0.62% (4.33 mV)
+     - a register file's clock buffer in lane 0
+   * - Top, from the bumps to the partitions' pins and the strips' cells
+     - 1.75%
+     - 0.65% (4.54 mV)
+     - 1.52% (10.6 mV)
+     - ``u_slice2``'s supply pins (VSS)
+   * - Sum
+     - 2.5%
+     - 1.13%
+     - 2.14%
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power on the sustained workload at TT
+     - Value
+   * - Partition
+     - 145.4 mW
+   * - Block
+     - 617.6 mW, about 0.88 A on each rail, 8 mA a bump on average
+   * - Specification's estimate at full activity
+     - 750 mW
+
+Sign-off counts each SRAM at the power that the statement of work assumes
+(1.5 mW a register file, 2 mW a header queue at full activity) in place of
+the kit's typical-only views, so the power and IR figures are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into build/handoff/vsc_top/ and build/handoff/vsc_slice/. The chip needs the
+top's set. The partition's set serves a flat or hierarchical check of the
+block, and the top's netlist instantiates ``vsc_slice`` by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File of the top
+     - Content
+   * - GDS
+     - ``vsc_top.gds``
+     - The merged layout: the top's cells, the four partitions' layouts, the
+       eight header queues and the kit's cells
+   * - LEF abstract
+     - ``vsc_top.lef``
+     - Outline, 532 signal pins, VDD and VSS pins, and obstructions on M1 to
+       M9, clipped to the outline
+   * - Liberty
+     - ``vsc_top_SS.lib``, ``vsc_top_TT.lib``, ``vsc_top_FF.lib``
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C) in ``func``, with propagated clocks and the clock tree
+       paths. Each pin names VDD and VSS as its supplies.
+   * - Netlist
+     - ``vsc_top.v``
+     - The final netlist, scan chains stitched, ``vsc_slice`` as a cell
+   * - Netlist with supplies
+     - ``vsc_top.pg.v``
+     - The same cells with their VDD and VSS connections, fillers, decaps and
+       taps left out
+   * - SPEF
+     - ``vsc_top.spef``
+     - One extraction of the top, which serves every corner because the
+       kit's rules hold one RC model. The partition's own SPEF is in its set.
+   * - SDC
+     - ``vsc_top.func.sdc``, ``vsc_top.shift.sdc``
+     - The constraints of each mode as the timer holds them on the final
+       layout
+   * - Manifest
+     - ``MANIFEST.json``, ``SUMMARY.txt``
+     - The commit, the source databases and a checksum of every view, and a
+       summary of the abstracts' pins and the timing views' arcs
+
+The header queues in the top and the level-0 and level-1 register files in
+the partitions have typical-only views in the kit. Every corner uses them with
+a 10% derate, so each timing arc that runs through an SRAM, and every power
+and IR figure, is an estimate. The Liberty views say so in their headers.
+Their setup, hold, pulse width and period checks already hold the
+constraints' derates, so a chip timer should not derate them again. Their
+clock-to-output arcs and clock tree paths hold none.
+
+``make check-handoff`` fails if any hand-off view names the withdrawn
+fakeregfile_128x64 (GDS files are read by cell name).
+
+Kit set-up
+----------
+
+Every flow step reads a run-time copy of the ASAP7 kit that ``make kit``
+builds in build/kit/. The target runs two scripts:
+
+::
+
+    python3 flow/kit/setup_kit.py --out build/kit
+    python3 flow/kit/macro_power.py --lib-dir build/kit/asap7/lib/NLDM \
+        --out build/kit/power fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32
+
+``setup_kit.py`` copies the platform (``--platform``, by default
+``$FLOW_HOME/platforms/asap7``) and the netlist folder of the PDK (``--pdk``,
+by default ``$PDK_ROOT/asap7``) into build/kit/asap7/ and build/kit/pdk/. It
+leaves out every file named after the withdrawn fakeregfile_128x64 (its LEF,
+its Liberty and its Verilog model) and stops if any other file mentions the
+macro. It unpacks the gzipped Liberty files and points the layout viewer's
+technology file at the copy. It writes build/kit/manifest.json with the
+sources, the files left out, the checksum of every file written and one
+checksum of all inputs. When that checksum is unchanged, it leaves the copy as
+it is (``--force`` rebuilds it). ``macro_power.py`` then writes copies of the
+three SRAM Liberty views without their own power, which sign-off reads
+together with the assumed power per instance. ``make check-withdrawn`` checks
+the build folder for the withdrawn macro.
+
+Known limits
+------------
+
+- Neither level is signed off. The partition's last full run ended SIGNOFF
+  OPEN on one row of its pending list, since removed, and the top's ended
+  SIGNOFF FAIL on ``levels``, which reads the partition's run.
+- The top's 2,506 port registers arrive from 469.8 to 569.7 ps at SS, 52.0 ps
+  from their mean against the specification's 34.5 ps (``make
+  check-targets``). Sign-off's port skew, latest arrival against the mean,
+  reads 13.0 ps.
+- Hold at FF on the collectors' ``m<p>_axis_tready`` paths is +3.8 ps.
+- The SRAMs' views are typical only, so timing through them, power and IR are
+  estimates.
+- At the top, 4 of the last run's 30 mutants were not caught.
+- Each level's final netlist of commit 70b0b27 holds four ``BUFx2`` cells that
+  drive nothing. The flow now removes them, but the layouts above predate
+  that.
+- The sustained rate of 8.000 voxels per cycle is measured once every lane
+  holds two bricks. Counted from the first beat of the last lane to start,
+  the same run gives 7.903.
+- ``make signoff`` has not been run as one command from a clean checkout.
