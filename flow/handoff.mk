@@ -70,8 +70,8 @@ handoff-top: $(HANDOFF_NEEDS)
 	  --inputs flow/handoff/layout.tcl $(TOP_FINAL)/vsc_top.odb $(KIT_DIR)/asap7/rcx_patterns.rules \
 	  --outputs $(HANDOFF_TOP)/vsc_top.pg.v $(HANDOFF_TOP)/vsc_top.spef $(HANDOFF_WORK)/vsc_top/vsc_top.lef \
 	  --settings PNR_THREADS=$(PNR_THREADS) -- \
-	  env $(HANDOFF_TOP_ENV) LEF_FILE=$(abspath $(HANDOFF_WORK)/vsc_top/vsc_top.lef) \
-	    SPEF_FILE=$(abspath $(HANDOFF_TOP)/vsc_top.spef) $(PNR_RUN) flow/handoff/layout.tcl
+	  env $(HANDOFF_TOP_ENV) LEF_OUT=$(abspath $(HANDOFF_WORK)/vsc_top/vsc_top.lef) \
+	    SPEF_OUT=$(abspath $(HANDOFF_TOP)/vsc_top.spef) $(PNR_RUN) flow/handoff/layout.tcl
 	python3 flow/top/clip_abstract.py $(HANDOFF_WORK)/vsc_top/vsc_top.lef --macro vsc_top -o $(HANDOFF_TOP)/vsc_top.lef
 	@$(foreach corner,$(CORNERS),$(REDO) --stamp $(HANDOFF_WORK)/vsc_top/timing_$(corner).stamp \
 	  --log $(HANDOFF_WORK)/vsc_top/timing_$(corner).log \
