@@ -1198,3 +1198,261 @@ Outside the testbench:
    * - Sign-off at each level
      - Bench on RTL and netlists, coverage, mutants, equivalence, crossings,
        timing, placement, routing, power grid, IR, DRC and LVS
+
+Requirements trace
+~~~~~~~~~~~~~~~~~~
+
+The table below takes each requirement of the statement of work
+(Requirements, Deliverables and acceptance) and each requirement that this
+specification adds, and names what shows it. "Sign-off" means the full
+sign-off runs of both levels on the layouts of commit 70b0b27 (run records,
+Partition sign-off and Top sign-off). Their ``bench`` and ``gatesim`` checks
+ran the twelve testbench runs on the frozen RTL of commit a51ee9b and on the
+synthesized and final netlists. The own checks read the same layouts, and
+``make check-xprop`` the frozen RTL. ``make check-targets``, the floorplan
+checks and the model's unit tests were run at commit de582e2. Testbench runs
+are named by their ``test`` value, sign-off checks by their check name and own
+checks by their make target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Shown by
+     - Result
+     - Run
+   * - ``clk`` at 1.45 GHz (689.6 ps), setup at SS (0.63 V, 100 C) with 5%
+       OCV
+     - ``slack``, ``sdc`` (period, derate), ``corners`` and ``make check-flat``
+     - met, +14.5 ps in the partition and +13.6 ps in the top, +13.6 ps flat
+     - sign-off and ``make check-flat`` on its exports
+   * - Hold at SS and FF, both modes
+     - ``slack`` and ``make check-flat``
+     - met, +13.5 ps (partition) and +3.8 ps (top) at FF, +3.8 ps flat
+     - sign-off and ``make check-flat``
+   * - Uncertainty of 20 ps for setup and 8 ps for hold
+     - ``sdc`` (uncertainty, against the locked limits)
+     - met at every corner and mode
+     - sign-off
+   * - Register port with request and acknowledge, 16-bit address, 32-bit
+       data, the four-phase protocol and the register map
+     - ``test=registers``, ``test=reset_reg``
+     - passed
+     - sign-off ``bench``, ``gatesim``
+   * - Register port on its own 100 MHz clock, asynchronous to the core
+     - ``bench`` (``reg_clk`` at 10 ns, its phase drawn for each run),
+       ``crossings``, ``constrained``
+     - met, every crossing listed (two synchronized handshake levels, 105
+       and 32 qualified bits, six reset crossings), every path between the
+       clocks timed or bounded
+     - sign-off
+   * - Modes ``func`` and ``shift``, shift at 100 MHz
+     - ``slack`` in both modes at SS, TT and FF
+     - met, shift setup +5.66 ns (partition) and +5.05 ns (top)
+     - sign-off
+   * - Full scan
+     - ``make check-top`` (no flop off a chain but the synchronizer stages,
+       none on two chains) and ``make check-scan-final``
+     - met, all 19,579 partition flops on 4 chains and 5,370 of the top's
+       5,378 on 4 (the 8 others are synchronizer stages)
+     - ``make check-top`` on the placed top, ``make check-scan-final``
+   * - Clock gates per lane
+     - none
+     - miss, see below
+     -
+   * - West edge, stream input with 310 ps outside
+     - ``sdc`` (input and output delays against the locked limits),
+       ``slack`` and ``make check-top`` (pin sides)
+     - met, worst setup +13.6 ps at ``s_axis_tdata[123]``, every pin on the
+       west edge
+     - sign-off and ``make check-top``
+   * - East edge, outputs with 345 ps outside
+     - ``sdc``, ``slack`` and ``make check-top``
+     - met, output setup +77.9 ps, hold +3.8 ps at FF on ``m0_axis_tready``
+     - sign-off and ``make check-top``
+   * - North edge, register port with 40% of ``reg_clk`` each way
+     - ``sdc``, ``slack`` and ``make check-top``
+     - met, output hold +59.4 ps at FF
+     - sign-off and ``make check-top``
+   * - Port registers within 5% of the period (34.5 ps) of their level's
+       mean clock arrival (Clock tree)
+     - ``clocks`` (port skew) and ``make check-targets``
+     - ``clocks`` met, 14.0 ps (partition) and 13.0 ps (top).
+       ``make check-targets`` met in the partition (34.2 ps) and failed in
+       the top (52.0 ps)
+     - sign-off and ``make check-targets``
+   * - Clock budgets of 400 ps inside the partition and 250 ps to its pin
+       (Clock tree)
+     - ``make check-targets``
+     - met, 382.2 ps and 231.3 ps at SS
+     - ``make check-targets``
+   * - Latency of at most 40 cycles, last sample in to first voxel out
+     - ``test=latency`` (``FIGURE latency_cycles``), ``goals``
+     - met, 32 cycles (31 or 32 for each lane)
+     - sign-off
+   * - Level-0 bank read in one cycle, registered address to registered tap
+       data
+     - ``slack`` at the tap registers, for the timing only
+     - timing met, worst level-0 tap register +95.1 ps at SS. The cycle
+       count is a miss, see below
+     - sign-off
+   * - Rectangle of about 1.3:1, long side west to east
+     - ``make check-targets``, ``make check-top``, ``goals`` (die area)
+     - met, 470.448 x 362.880 um (1.296:1), 170,716 um2 against 170,800
+     - sign-off and ``make check-targets``
+   * - Partitions at 62% starting utilization
+     - ``make check-targets``
+     - met, 62.0% (61.97% from the areas)
+     - ``make check-targets``
+   * - Plain channels of at most 12 um
+     - ``make check-targets``, ``make check-top``
+     - met, three channels of 6.480 um
+     - ``make check-targets``
+   * - Partitions route on M1 to M6
+     - ``routing`` (top layer, top supply layer)
+     - met, no net above M6
+     - sign-off
+   * - Top routes on M1 to M7, M8 and M9 carry power only
+     - ``routing``
+     - met, no signal net above M7, supplies up to M9
+     - sign-off
+   * - SLVT at most 32% of the cells at each level
+     - ``make check-targets``
+     - met, 12.62% (partition) and 18.02% (top)
+     - ``make check-targets``
+   * - Static IR drop within 2.5% per rail, 0.75% in the partition and
+       1.75% in the top, with 1.5 mW per 1R1W and 2 mW per 256x32
+     - ``ir``, ``power`` (SRAMs at the assumed power)
+     - met, partition 0.48% and 0.62%, top 0.65% and 1.52% (VDD and VSS),
+       1.13% and 2.14% together, an estimate
+     - sign-off
+   * - 200 macros, 48 in each partition (level 0 in sixteen 64x64 a lane)
+       and 8 in the top
+     - ``make check-targets``
+     - met, 32 fakeregfile_64x64 and 16 fakeregfile_32x46 a partition,
+       8 fakeram7_256x32, 200 in all
+     - ``make check-targets``
+   * - No netlist or GDS holds the withdrawn 128x64
+     - ``make check-targets`` (withdrawn macro), ``make check-withdrawn``,
+       ``make check-handoff``
+     - met for the build, 884 files and none names it. The hand-off views'
+       result is not recorded here
+     - ``make check-targets``
+   * - Eight voxels per cycle, reloads included
+     - ``test=workload`` (``FIGURE voxels_per_cycle``), ``goals``
+     - 8.000 once every lane holds two bricks, 7.903 over the window that
+       this section defines, see below
+     - sign-off
+   * - Near-field rate of V / 264
+     - ``test=nearfield``
+     - passed, 0.7120 voxels per cycle against 0.7121
+     - sign-off
+   * - 264 beats a frame with no ``s_axis_tready`` drop inside a frame
+     - ``test=workload``
+     - passed
+     - sign-off
+   * - 512 x 512 x 384 volumes at 60 a second
+     - none
+     - miss, see below
+     -
+   * - Each reset alone in mid-traffic, and an access in the first cycle
+       after each reset
+     - ``test=reset_core``, ``test=reset_reg``, ``test=restart``
+     - passed
+     - sign-off ``bench``, ``gatesim``
+   * - Both resets at their minimum length, alone and together, from a random
+       state and in each cycle of a register transfer
+     - ``test=reset_min,seed=3``
+     - passed, 14 core and 14 register resets
+     - sign-off ``bench``, ``gatesim``
+   * - No port accepts a transfer while its reset is asserted
+     - every testbench run
+     - passed
+     - sign-off ``bench``
+   * - No control output unknown after reset, every lane idle
+     - ``make check-xprop``
+     - passed, 400 idle cycles
+     - ``make check-xprop`` on the frozen RTL
+   * - Reset synchronizers and their release
+     - ``crossings`` (reset), ``slack`` (recovery)
+     - met, six reset crossings, recovery +143.8 ps at SS
+     - sign-off
+   * - Scan shift through every chain
+     - ``make check-scan-final``
+     - passed, 20 chains, no wrong bit
+     - ``make check-scan-final``
+   * - Power within the estimate of 750 mW
+     - ``power`` on ``test=workload`` at TT
+     - met, 617.6 mW for the block and 145.4 mW a partition, an estimate
+     - sign-off
+   * - Bit-exact arithmetic, formats and the curved-scan geometry
+     - the reference model's unit tests and every testbench run against the
+       model
+     - passed, 39 unit tests
+     - unit tests and sign-off ``bench``
+   * - Credit flow control, no beat lost or repeated under back-pressure
+     - ``test=backpressure,seed=1``
+     - passed
+     - sign-off ``bench``, ``gatesim``
+   * - Deframer rules for short, long and header-only frames, empty box
+     - ``test=malformed``
+     - passed
+     - sign-off ``bench``, ``gatesim``
+   * - Valid regions, clamping, level pair and blend
+     - ``test=edges``
+     - passed
+     - sign-off ``bench``, ``gatesim``
+   * - Lane choice and queueing order
+     - ``test=busy``
+     - passed
+     - sign-off ``bench``, ``gatesim``
+   * - Netlists equal to the RTL
+     - ``rtl``, ``equiv`` and ``make equiv-slice``, ``make equiv-top``
+     - met, 19,605 and 5,386 registers proved
+     - sign-off
+   * - Coverage and mutants
+     - ``coverage``, ``mutants``
+     - met, lines and branches 100% and 100% (partition), 99.7% and 98.5%
+       (top), 29 of 30 and 26 of 30 mutants caught
+     - sign-off
+   * - DRC, LVS, placement, power grid
+     - ``drc``, ``lvs``, ``placement``, ``macros``, ``grid``
+     - met at both levels
+     - sign-off
+   * - Both levels sign off
+     - ``signoff run`` in full
+     - miss, the partition ended SIGNOFF OPEN and the top SIGNOFF FAIL
+       (``levels``)
+     - sign-off
+   * - The testbench measures the latency and eight voxels per cycle against
+       the reference model
+     - ``test=latency``, ``test=workload``
+     - passed, 32 cycles and 8.000
+     - sign-off
+
+Misses and disagreements:
+
+- Clock gates per lane. The partition's final netlist holds one gate for each
+  lane and the four-state check shows that a lane's gate opens in reset, but
+  no test or check counts the gates or would fail if two lanes shared one.
+- Level-0 bank read in one cycle. Sign-off shows that the read meets the
+  period, but no test counts its cycles. An added register would still pass
+  the latency run at 33 of 40 cycles.
+- Volume rate. The 60 volumes a second follow only from the calculation in
+  Volume rate with the measured rates above. No run converts a volume.
+- Both levels sign off. Neither level has a SIGNOFF PASS yet.
+- Port registers against the mean arrival. ``make check-targets`` fails in
+  the top at 52.0 ps against 34.5 ps.
+- The sustained rate. This section defines ``FIGURE voxels_per_cycle`` from
+  the last lane's first beat, but the testbench opens its window 64 cycles
+  after the input first has to wait, once every lane holds two bricks. The
+  same run gives 7.903 voxels per cycle from the last lane's first beat
+  (cycle 2,212) and 8.000 over the testbench's window (cycles 11,221 to
+  37,118).
+- The near-field run prints its rate as a note, not as ``FIGURE
+  nearfield_voxels_per_cycle``.
+- The partition's own floorplan check (the script behind ``make
+  check-top``) has no make target. Run by hand on the placed partition of
+  commit 70b0b27 it passed all 1,256 items.
+- The hand-off views' check for the withdrawn macro runs within ``make
+  handoff``, whose result is not yet recorded in a run.
