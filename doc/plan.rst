@@ -1335,9 +1335,10 @@ checks by their make target.
    * - No netlist or GDS holds the withdrawn 128x64
      - ``make check-targets`` (withdrawn macro), ``make check-withdrawn``,
        ``make check-handoff``
-     - met for the build, 884 files and none names it. The hand-off views'
-       result is not recorded here
-     - ``make check-targets``
+     - met, none of the build's 884 files and none of the 27 hand-off views
+       names it
+     - ``make check-targets``, and ``make check-handoff`` at commit 56e3016
+       on the views of ``make handoff``
    * - Eight voxels per cycle, reloads included
      - ``test=workload`` (``FIGURE voxels_per_cycle``), ``goals``
      - 8.000 once every lane holds two bricks, 7.903 over the window that
@@ -1454,5 +1455,3 @@ Misses and disagreements:
 - The partition's own floorplan check (the script behind ``make
   check-top``) has no make target. Run by hand on the placed partition of
   commit 70b0b27 it passed all 1,256 items.
-- The hand-off views' check for the withdrawn macro runs within ``make
-  handoff``, whose result is not yet recorded in a run.
