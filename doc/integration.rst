@@ -366,9 +366,10 @@ partition, with the insertion that its slow timing view gives (about 326 ps),
 and each strip branch as a group. It puts delay buffers in front of a group
 until the group comes within 12 ps of the latest one, and trims them again on
 the routed wires. On the routed top at SS the groups arrive from 537.0 to
-568.0 ps, partitions included. A top register and the partition register that
-it talks to therefore see ``clk`` within the 60 ps that the partition's port
-budgets allow for.
+568.0 ps, partitions included. The partition's port budgets allow up to 60 ps
+between a top register and the partition register that it talks to, and flat
+timing across both levels (``make check-flat``) meets on the final layouts,
+setup +13.6 ps at SS and hold +3.8 ps at FF in both modes.
 
 For the chip the block behaves like one register bank whose clock arrives
 about 515 ps (SS) after the ``clk`` pin. The chip balances the DMA's and the
