@@ -219,6 +219,27 @@ module vsc_tb;
       $display("BENCH ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
+  // One of two texts; a conditional of string literals would be padded to the longer one
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
+
+  // A stated case prints what it checked and whether it held
+  int cases_passed = 0;
+  int cases_failed = 0;
+
+  function automatic void case_end(input string label, input int errors_before, input string checked);
+    if (error_count == errors_before) begin
+      cases_passed = cases_passed + 1;
+      $display("BENCH CASE %s: passed, %s", label, checked);
+    end else begin
+      cases_failed = cases_failed + 1;
+      $display("BENCH CASE %s: FAILED with %0d errors, %s", label, error_count - errors_before, checked);
+    end
+  endfunction
+
   task automatic finish_run();
     string counts;
     counts = "";
@@ -226,6 +247,8 @@ module vsc_tb;
       counts = {counts, $sformatf(" %0d", lane_bricks[l])};
     $display("BENCH NOTE bricks converted on lanes 0 to 7:%s", counts);
     $display("BENCH NOTE %0d cycles, %0d voxels out, %0d core resets, %0d register resets", cycle, voxels_total, core_resets, reg_resets);
+    if (cases_passed + cases_failed > 0)
+      $display("BENCH NOTE %0d stated cases passed, %0d failed", cases_passed, cases_failed);
     if (error_count > MaxErrors)
       $display("BENCH NOTE %0d errors in all, the first %0d shown", error_count, MaxErrors);
     if (error_count == 0)
@@ -267,6 +290,10 @@ module vsc_tb;
   int brick_offset [MaxBricks];
   int brick_beats [MaxBricks];
   int tag_brick [65536];
+
+  // A twin is a second copy of a brick of the case, sent with the same tag
+  int brick_count = 0;
+  int brick_twin [MaxBricks];
 
   // The frames as the deframer sees them, so that brick b belongs to frame b
   function automatic void split_frames();
@@ -337,8 +364,10 @@ module vsc_tb;
     // brick table
     for (int t = 0; t < 65536; t++)
       tag_brick[t] = -1;
+    brick_count = case_bricks;
     total = 0;
     for (int b = 0; b < case_bricks; b++) begin
+      brick_twin[b] = -1;
       brick_tag[b] = int'(brick_words[4*b][15:0]);
       brick_voxels[b] = int'(brick_words[4*b+1]);
       brick_offset[b] = int'(brick_words[4*b+2]);
@@ -383,6 +412,7 @@ module vsc_tb;
   int brick_first_valid [MaxBricks];
   int brick_first_beat [MaxBricks];
   int brick_last_beat [MaxBricks];
+  bit brick_at_release [MaxBricks];
 
   int route_count = 0;
   int route_brick [MaxRoutes];
@@ -393,6 +423,7 @@ module vsc_tb;
   int route_end [MaxRoutes];
   logic [7:0] route_mask [MaxRoutes];
   bit route_unsure [MaxRoutes];
+  logic [7:0] route_either [MaxRoutes];
   int route_steer [MaxRoutes];
 
   int lane_open [Lanes];
@@ -400,6 +431,17 @@ module vsc_tb;
   int lane_first_beat [Lanes];
   int lane_final_beat [Lanes];
   int lane_bricks [Lanes];
+
+  // rst_n as the last clk edge saw it
+  bit core_reset_at_edge = 1'b0;
+
+  // frames whose first beat was offered in the first clk cycle after a core reset
+  int release_offers = 0;
+  int release_done = 0;
+  int release_lost = 0;
+  int release_brick = -1;
+  realtime frame_end_time = 0;
+  bit sending = 1'b0;
 
   int epoch = 0;
   int epoch_release [64];
@@ -412,6 +454,7 @@ module vsc_tb;
   int cumulative_voxels [MaxCycles];
   logic [7:0] lane_mask = 8'hFF;
   bit lane_mask_unsure = 1'b0;
+  logic [7:0] lane_mask_either = 8'h00;
   bit check_no_stall = 1'b0;
   int stalls_seen = 0;
   int first_stall = -1;
@@ -423,6 +466,7 @@ module vsc_tb;
       brick_route[b] = -1;
       brick_first_valid[b] = -1;
       brick_last_sample[b] = -1;
+      brick_at_release[b] = 1'b0;
     end
     for (int l = 0; l < Lanes; l++) begin
       lane_open[l] = -1;
@@ -439,12 +483,59 @@ module vsc_tb;
     return $sformatf("brick %0d (tag 0x%04h)", b, brick_tag[b]);
   endfunction
 
+  // A copy of brick b under the same tag, sent from the same beats
+  function automatic int make_twin(input int b);
+    int n;
+    n = brick_count;
+    if (n >= MaxBricks) begin
+      fail("no room for another copy of a brick");
+      return b;
+    end
+    brick_count = brick_count + 1;
+    brick_tag[n] = brick_tag[b];
+    brick_voxels[n] = brick_voxels[b];
+    brick_offset[n] = brick_offset[b];
+    brick_beats[n] = brick_beats[b];
+    frame_start[n] = frame_start[b];
+    frame_length[n] = frame_length[b];
+    frame_kind[n] = frame_kind[b];
+    brick_state[n] = Unsent;
+    brick_route[n] = -1;
+    brick_twin[n] = brick_twin[b];
+    brick_twin[b] = n;
+    return n;
+  endfunction
+
+  // The brick that a beat of this tag on this lane belongs to: the one open on the lane,
+  // else the copy steered to the lane, else the earliest routed copy not yet begun
+  function automatic int find_brick(input int tag, input int lane);
+    int b;
+    int found;
+    b = tag_brick[tag];
+    if (b < 0 || brick_twin[b] < 0)
+      return b;
+    if (lane_open[lane] >= 0 && brick_tag[lane_open[lane]] == tag)
+      return lane_open[lane];
+    found = -1;
+    for (int c = b; c >= 0; c = brick_twin[c]) begin
+      if (brick_state[c] != Pending || brick_next[c] != 0)
+        continue;
+      if (brick_route[c] >= 0 && brick_route[c] < MaxRoutes && route_steer[brick_route[c]] == lane)
+        return c;
+      if (found < 0 || brick_route[c] < brick_route[found])
+        found = c;
+    end
+    return (found >= 0) ? found : b;
+  endfunction
+
   // Every brick in flight is lost at a core reset
   function automatic void lose_bricks();
-    for (int b = 0; b < case_bricks; b++) begin
+    for (int b = 0; b < brick_count; b++) begin
       if (brick_state[b] == Pending) begin
         brick_state[b] = Lost;
         pending_count = pending_count - 1;
+        if (brick_at_release[b])
+          release_lost = release_lost + 1;
       end
     end
     for (int l = 0; l < Lanes; l++) begin
@@ -474,6 +565,9 @@ module vsc_tb;
   bit release_pending = 1'b0;
   int release_cycle = 0;
 
+  always @(posedge clk)
+    core_reset_at_edge = (rst_n !== 1'b1);
+
   function automatic void west_accept();
     int f;
     int k;
@@ -500,6 +594,7 @@ module vsc_tb;
         route_end[n] = -1;
         route_mask[n] = lane_mask;
         route_unsure[n] = lane_mask_unsure;
+        route_either[n] = lane_mask_unsure ? lane_mask_either : 8'h00;
         route_steer[n] = -1;
       end
       if (brick_state[f] == Pending)
@@ -513,11 +608,16 @@ module vsc_tb;
       frames_epoch = frames_epoch + 1;
       if (brick_voxels[f] == 0) begin
         brick_state[f] = Done;
+        if (brick_at_release[f])
+          release_done = release_done + 1;
       end else begin
         brick_state[f] = Pending;
         pending_count = pending_count + 1;
       end
     end
+
+    if (k == frame_length[f] - 1)
+      frame_end_time = $realtime;
 
     // last sample beat, and the release of an empty brick
     if (k == FrameBeats - 1 || (k == frame_length[f] - 1 && frame_kind[f] == FrameShort))
@@ -602,6 +702,14 @@ module vsc_tb;
       drive_frame = f;
       drive_beat = k;
       drive_offer = cycle;
+      // a first beat offered in the first clk cycle after a core reset ends
+      if (k == 0) begin
+        brick_at_release[f] = checks_on && (rst_n === 1'b1) && core_reset_at_edge;
+        if (brick_at_release[f]) begin
+          release_offers = release_offers + 1;
+          release_brick = f;
+        end
+      end
       s_axis_tdata = input_beats[frame_start[f] + k][127:0];
       s_axis_tlast = input_beats[frame_start[f] + k][128];
       s_axis_tvalid = 1'b1;
@@ -631,6 +739,10 @@ module vsc_tb;
   // East ports
 
   int east_mode = ReadyHigh;
+  int port_last_tid [Ports] = '{-1, -1, -1, -1};
+  bit east_stepping [Ports] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int east_wait [Ports] = '{0, 0, 0, 0};
+  int tid_switches = 0;
   logic [Ports-1:0] east_ports = '1;
   int east_percent [Ports];
   int east_pause [Ports];
@@ -650,7 +762,14 @@ module vsc_tb;
   always @(posedge clk) begin
     #(drive_delay_ns);
     for (int p = 0; p < Ports; p++) begin
-      if (east_mode == ReadyHigh) begin
+      if (east_stepping[p]) begin
+        if (east_wait[p] > 0) begin
+          east_wait[p] = east_wait[p] - 1;
+          east_ready[p] = 1'b0;
+        end else begin
+          east_ready[p] = 1'b1;
+        end
+      end else if (east_mode == ReadyHigh) begin
         east_ready[p] = 1'b1;
       end else if (east_mode == ReadyLow) begin
         east_ready[p] = 1'b0;
@@ -698,7 +817,7 @@ module vsc_tb;
     lane = 2 * p + tid;
     tag = int'(data[63:48]);
     index = int'(data[47:32]);
-    b = tag_brick[tag];
+    b = find_brick(tag, lane);
     where = $sformatf("m%0d tid %0d tag 0x%04h beat %0d", p, tid, tag, index);
     progress = progress + 1;
     if (b < 0) begin
@@ -738,6 +857,9 @@ module vsc_tb;
 
     if (index != n)
       fail($sformatf("%s: beat index %0d, expected %0d", where, index, n));
+    if (port_last_tid[p] >= 0 && port_last_tid[p] != tid && lane_open[2 * p + port_last_tid[p]] >= 0)
+      tid_switches = tid_switches + 1;
+    port_last_tid[p] = tid;
     voxel_index = brick_offset[b] + 2 * n;
     expected_low = voxel_words[voxel_index];
     expected_high = (2 * n + 1 < brick_voxels[b]) ? voxel_words[voxel_index + 1] : 16'h0000;
@@ -754,6 +876,8 @@ module vsc_tb;
     // brick complete
     if (n + 1 == brick_beats[b]) begin
       brick_state[b] = Done;
+      if (brick_at_release[b])
+        release_done = release_done + 1;
       brick_last_beat[b] = cycle;
       pending_count = pending_count - 1;
       lane_open[lane] = -1;
@@ -787,8 +911,11 @@ module vsc_tb;
             if ($isunknown(east_data[p]) || $isunknown(east_id[p]) || $isunknown(east_last[p]))
               fail($sformatf("m%0d beat with unknown bits", p));
             note_valid(p);
-            if (east_ready[p])
+            if (east_ready[p]) begin
               voxels_now = voxels_now + east_beat(p);
+              if (east_stepping[p])
+                east_wait[p] = pick(random_east, 16, 17);
+            end
           end
           east_hold[p] = east_valid[p] && !east_ready[p];
           east_hold_data[p] = east_data[p];
@@ -847,6 +974,10 @@ module vsc_tb;
     real fraction;
     fraction = 0.25 + real'(pick(random_main, 0, 50)) / 100.0;
     #(fraction * clk_period_ns);
+    core_reset_now(edges);
+  endtask
+
+  task automatic core_reset_now(input int edges);
     if (s_axis_tready === 1'b1)
       resets_with_ready = resets_with_ready + 1;
     if (east_valid !== '0)
@@ -883,9 +1014,17 @@ module vsc_tb;
   logic reg_req_last = 1'b0;
   int reg_timeout = 600;
   realtime reg_release_time = 0;
+  int ack_wait_last = -1;
+  realtime ack_time_last = 0;
+  int port_ack_wait = -1;
+
+  realtime reg_edge_time = 0;
 
   always @(posedge reg_rst_n)
     reg_release_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
 
   always @(posedge reg_clk) begin
     reg_ack_seen = (reg_ack === 1'b1);
@@ -941,8 +1080,11 @@ module vsc_tb;
         reg_req = 1'b0;
         return;
       end
-      if (reg_ack_seen)
+      if (reg_ack_seen) begin
+        ack_wait_last = waited;
+        ack_time_last = $realtime;
         break;
+      end
       waited = waited + 1;
       if (waited > reg_timeout) begin
         fail($sformatf("no reg_ack for the %s of 0x%04h", write ? "write" : "read", address));
@@ -986,14 +1128,17 @@ module vsc_tb;
   task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] unused;
     bit completed;
-    if (address == AddrCtrl)
+    if (address == AddrCtrl) begin
       lane_mask_unsure = 1'b1;
+      lane_mask_either = lane_mask | value[7:0];
+    end
     reg_access(1'b1, address, value, 1'b0, unused, completed);
     if (!completed)
       fail($sformatf("the write of 0x%04h did not complete", address));
     if (address == AddrCtrl) begin
       lane_mask = value[7:0];
       lane_mask_unsure = 1'b0;
+      lane_mask_either = 8'h00;
     end
   endtask
 
@@ -1028,7 +1173,7 @@ module vsc_tb;
         quiet = quiet + 1;
       end
       if (quiet > quiet_limit) begin
-        for (int b = 0; b < case_bricks; b++)
+        for (int b = 0; b < brick_count; b++)
           if (brick_state[b] == Pending)
             fail($sformatf("%s never completed: %0d of %0d beats seen", brick_name(b), brick_next[b], brick_beats[b]));
         break;
@@ -1136,6 +1281,11 @@ module vsc_tb;
     bit allowed [Lanes];
     int lane;
     string allowed_text;
+    // a pick that met a CTRL write uses the old or the new lane_enable
+    for (int n = 0; n < route_count; n++)
+      if (route_unsure[n] && route_lane[n] >= 0 && route_either[n] != 8'h00 && !route_either[n][route_lane[n]])
+        fail($sformatf("%s went to lane %0d during a CTRL write, neither the old nor the new lane_enable allows it (0x%02h)",
+                       brick_name(route_brick[n]), route_lane[n], route_either[n]));
     if (!route_check_on)
       return;
     for (int n = 0; n < route_count; n++) begin
@@ -1285,13 +1435,15 @@ module vsc_tb;
 
   // Random tready on every east port and gaps at the west, then the rate with tready high
   task automatic run_backpressure();
+    int mark;
+    int starts;
     int split;
     int second_start;
     int duration;
     int allowed;
     int measured;
     load_case("backpressure");
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
     for (int p = 0; p < Ports; p++)
       east_percent[p] = pick(random_east, 25, 90);
@@ -1326,6 +1478,8 @@ module vsc_tb;
 
     // random tready again, each brick steered to the two lanes of one partition in turn, so
     // that every partition's lanes share a stalled port
+    mark = error_count;
+    tid_switches = 0;
     for (int p = 0; p < Ports; p++)
       east_percent[p] = pick(random_east, 25, 90);
     east_mode = ReadyRandom;
@@ -1342,6 +1496,33 @@ module vsc_tb;
       if (route_epoch[n] == epoch && route_lane[n] >= 0 && route_mask[n] != 8'hFF && !route_mask[n][route_lane[n]])
         fail($sformatf("%s left on lane %0d, which CTRL 0x%02h disabled", brick_name(route_brick[n]), route_lane[n], route_mask[n]));
     check_counters(2'b00, "after the back-pressure on every partition");
+    case_end("two lanes on one east port", mark,
+             $sformatf("each partition's two lanes alone with random tready, %0d beats that changed tid while the other lane's brick was open, each tid's beats in box order", tid_switches));
+    if (tid_switches == 0)
+      fail("no east port changed tid while both of its lanes had a brick open");
+
+    // Brick changes while a lane waits for room. Lanes 0 and 5, each alone on its port, take
+    // one beat at a time with pauses of 16 or 17 cycles, so that the lane stops in turn with each
+    // voxel of a brick change at the head of its pipeline and holds the stop for a random parity.
+    // Copies of the case's small bricks keep both lanes holding two bricks.
+    mark = error_count;
+    reg_write(AddrCtrl, 32'h21);
+    east_stepping[0] = 1'b1;
+    east_stepping[2] = 1'b1;
+    starts = 0;
+    for (int b = 0; starts < 32; b = (b + 1) % case_bricks) begin
+      if (brick_voxels[b] < 20 || brick_voxels[b] > 200)
+        continue;
+      send_frames(make_twin(b), 1);
+      starts = starts + 1;
+    end
+    wait_bricks(20000);
+    east_stepping[0] = 1'b0;
+    east_stepping[2] = 1'b0;
+    reg_write(AddrCtrl, 32'hFF);
+    check_counters(2'b00, "after the brick changes under back-pressure");
+    case_end("brick changes while a lane waits for room", mark,
+             $sformatf("%0d bricks of 20 to 200 voxels on lanes 0 and 5, one beat taken every 17 or 18 cycles, every voxel and tag correct", starts));
   endtask
 
   // Near-field bricks: the input sets the rate, V/264, and never stalls
@@ -1391,6 +1572,13 @@ module vsc_tb;
   // Short, long, header-only, missing-tlast and empty frames, then good ones
   task automatic run_malformed();
     logic [1:0] seen;
+    logic [31:0] value;
+    bit completed;
+    bit abandoned;
+    int mark;
+    int header_only;
+    int ones;
+    int zeros;
     load_case("malformed");
     watchdog_cycles = 60000;
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
@@ -1426,6 +1614,53 @@ module vsc_tb;
     reg_expect(AddrStatus, 32'hFFFF_FFFF, StatusIdle, "STATUS after clearing long_frame");
     if (case_status != 2'b11)
       fail("the malformed case does not set both STATUS bits");
+
+    // A write that clears short_frame against a header-only frame that sets it, the frame's
+    // tlast swept over 24 clk cycles around the write. A set after the write's answer reads 1,
+    // a set before its request reads 0, and in between either order holds.
+    mark = error_count;
+    header_only = -1;
+    for (int f = 0; f < case_bricks; f++)
+      if (frame_kind[f] == FrameShort && frame_length[f] == HeaderBeats)
+        header_only = f;
+    if (header_only < 0)
+      fail("the malformed case has no header-only frame");
+    ones = 0;
+    zeros = 0;
+    for (int k = 0; k < 24 && header_only >= 0; k++) begin
+      realtime request_time;
+      int copy;
+      copy = make_twin(header_only);
+      cycles(FrameBeats);
+      fork
+        begin
+          @(posedge reg_clk);
+          #(reg_drive_delay_ns);
+          request_time = $realtime;
+          reg_access(1'b1, AddrStatus, 32'h1, 1'b1, value, completed);
+        end
+        begin
+          @(posedge reg_clk);
+          #(real'(k) * clk_period_ns);
+          send_frame(copy, abandoned);
+        end
+      join
+      reg_read(AddrStatus, value);
+      if (value[0])
+        ones = ones + 1;
+      else
+        zeros = zeros + 1;
+      if (frame_end_time > ack_time_last && !value[0])
+        fail($sformatf("short_frame reads 0 although its frame ended after the clearing write was answered (offset %0d)", k));
+      if (frame_end_time < request_time && value[0])
+        fail($sformatf("short_frame reads 1 although its frame ended before the clearing write was requested (offset %0d)", k));
+    end
+    wait_bricks(4000);
+    if (ones == 0 || zeros == 0)
+      fail($sformatf("the sweep did not cross the clearing write: short_frame read 1 %0d times and 0 %0d times", ones, zeros));
+    reg_write(AddrStatus, 32'h3);
+    case_end("a STATUS clear against the hardware setting the bit", mark,
+             $sformatf("24 header-only frames a clk cycle apart against a write of 1 to short_frame: %0d read 1 and %0d read 0, none against the order of the two", ones, zeros));
   endtask
 
   // Sends frame f to the lanes enabled now, and once its first header beat is taken (so its
@@ -1500,15 +1735,31 @@ module vsc_tb;
     core_reset(edges);
   endtask
 
-  // After a release: an access in the first reg_clk cycle, with the request up at once
+  // The reg_clk edges from a request to reg_ack in a running port with the core idle
+  task automatic measure_port();
+    logic [31:0] value;
+    repeat (4) @(posedge reg_clk);
+    reg_read(AddrId, value);
+    port_ack_wait = ack_wait_last;
+    $display("BENCH NOTE in a running port reg_ack is seen %0d reg_clk edges after the request", port_ack_wait + 1);
+  endtask
+
+  // After a release: an access in the first reg_clk cycle, with the request up at once. After
+  // reg_rst_n the port takes no request before its synchronizer has released it (two edges),
+  // so the answer comes at least two reg_clk cycles later than in a running port.
   task automatic access_after_release(input logic [15:0] address, input logic [31:0] expected, input string label);
     logic [31:0] value;
     bit completed;
+    bit after_register_reset;
+    after_register_reset = (reg_rst_n === 1'b1) && ($realtime - reg_release_time < 0.5 * reg_period_ns);
     reg_access(1'b0, address, 32'h0, 1'b1, value, completed);
     if (!completed)
       fail({label, ": the access did not complete"});
     else if (value !== expected)
       fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h", label, address, value, expected));
+    if (completed && after_register_reset && port_ack_wait >= 0 && ack_wait_last < port_ack_wait + 2)
+      fail($sformatf("%s: reg_ack seen %0d reg_clk edges after a request raised at the release of reg_rst_n, a running port takes %0d, so the request was taken inside the reset synchronizer",
+                     label, ack_wait_last + 1, port_ack_wait + 1));
   endtask
 
   task automatic send_cycling(input int count);
@@ -1520,38 +1771,115 @@ module vsc_tb;
   // rst_n alone in mid-traffic
   task automatic run_reset_core();
     int positions [6];
-    int frame_number;
+    int mark;
+    int offers;
+    logic [31:0] value;
+    bit completed;
+    string stage;
     load_case("reset");
     watchdog_cycles = 60000;
     route_check_on = 1'b1;
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
     positions = '{0, 3, 8, 137, 263, 264};
     fork
-      send_cycling(2 * $size(positions) + 4);
+      send_continuously();
       begin
         for (int i = 0; i < $size(positions); i++) begin
-          frame_number = 2 * i + 2;
           if (i % 2 == 0)
             reg_write(AddrCtrl, 32'hFE);
-          reset_at(frame_number, positions[i], (positions[i] == FrameBeats) ? 4 : 0, CoreResetCycles + i);
+          stage = choose(positions[i] < HeaderBeats, "header", choose(positions[i] < FrameBeats, "samples", "conversion"));
+          mark = error_count;
+          offers = release_offers;
+          reset_at(frames_begun + 1, positions[i], (positions[i] == FrameBeats) ? 4 : 0, CoreResetCycles + i);
           access_after_release(AddrCtrl, 32'hFF, $sformatf("CTRL after the core reset at beat %0d", positions[i]));
+          wait_release_brick(offers);
+          case_end($sformatf("rst_n alone at beat %0d of a frame (%s)", positions[i], stage), mark,
+                   $sformatf("%0d cycles, s_axis_tready and every m<p>_axis_tvalid low from the assertion, CTRL back to 0xFF, a CTRL read and a first header beat offered in the first cycle after the release, that brick converted",
+                             CoreResetCycles + i));
         end
-        // and once with beats leaving the east ports
+
+        // once with beats held at the east ports
+        mark = error_count;
+        east_mode = ReadyLow;
         wait (east_valid !== '0);
+        cycles(20);
+        if (east_valid === '0)
+          fail("the east beats were not held before the core reset");
         core_reset(CoreResetCycles);
+        east_mode = ReadyHigh;
         access_after_release(AddrId, IdValue, "ID after the core reset during output");
+        case_end("rst_n alone with beats held at the east ports", mark,
+                 "held tvalid fell at once, the held beats were never sent, an ID read in the first reg_clk cycle after the release");
+
+        // and once in the middle of a register read
+        mark = error_count;
+        reg_write(AddrCtrl, 32'hFE);
+        fork
+          reg_access(1'b0, AddrCtrl, 32'h0, 1'b0, value, completed);
+          begin
+            @(posedge reg_clk);
+            #(reg_drive_delay_ns + 2.0 * clk_period_ns);
+            core_reset(CoreResetCycles);
+          end
+        join
+        if (!completed)
+          fail("the CTRL read that met the core reset did not complete");
+        else if (value !== 32'hFE && value !== 32'hFF)
+          fail($sformatf("the CTRL read that met the core reset returned 0x%08h, CTRL is 0xFE before and 0xFF after", value));
+        case_end("rst_n alone during a register read", mark, $sformatf("the read completed once with CTRL from before or after the reset (0x%02h)", value[7:0]));
+        sending = 1'b0;
       end
     join
     wait_bricks(4000);
+    mark = error_count;
     if (resets_with_valid == 0)
       fail("no core reset met a valid east beat, so the drop of tvalid was not tested");
     if (resets_with_ready == 0)
       fail("no core reset met s_axis_tready high, so its drop was not tested");
+    check_release_offers();
     check_counters(2'b00, "after the core resets");
+    case_end("beats and bricks after each rst_n", mark,
+             $sformatf("%0d frames offered in the first clk cycle after a release, each taken and converted unless a later reset met it, counters against the traffic since the last reset",
+                       release_offers));
   endtask
+
+  // Frames back to back, cycling through the case, until sending is cleared
+  task automatic send_continuously();
+    bit abandoned;
+    int s;
+    s = 0;
+    sending = 1'b1;
+    while (sending) begin
+      send_frame(s % case_bricks, abandoned);
+      s = s + 1;
+    end
+  endtask
+
+  // Waits for the brick whose first beat was offered at the last release to come out
+  task automatic wait_release_brick(input int offers_before);
+    if (release_offers == offers_before) begin
+      fail("no first header beat was offered in the first clk cycle after the release");
+      return;
+    end
+    wait_brick(release_brick, 4000);
+    if (brick_state[release_brick] != Done)
+      fail($sformatf("%s, offered in the first clk cycle after the release, did not come out", brick_name(release_brick)));
+  endtask
+
+  // Each frame offered in the first clk cycle after a core reset ended was taken and came out
+  function automatic void check_release_offers();
+    if (release_offers == 0)
+      fail("no frame was offered in the first clk cycle after a core reset ended");
+    else if (release_done + release_lost != release_offers || release_done == 0)
+      fail($sformatf("of %0d frames offered in the first clk cycle after a core reset, %0d came out and %0d met a later reset",
+                     release_offers, release_done, release_lost));
+    $display("BENCH NOTE %0d frames offered in the first clk cycle after a core reset: %0d converted, %0d lost at a later reset",
+             release_offers, release_done, release_lost);
+  endfunction
 
   // reg_rst_n alone, in mid-traffic and in mid-access
   task automatic run_reset_reg();
+    int mark;
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] written;
@@ -1560,12 +1888,14 @@ module vsc_tb;
     watchdog_cycles = 60000;
     route_check_on = 1'b1;
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
+    measure_port();
     reg_write(AddrCtrl, 32'h7F);
     previous = 32'h7F;
     fork
       send_cycling(2 * case_bricks);
       begin
         for (int i = 0; i < 6; i++) begin
+          mark = error_count;
           written = (i % 2 == 0) ? 32'hFF : 32'h7F;
           lane_mask_unsure = 1'b1;
           fork
@@ -1598,14 +1928,20 @@ module vsc_tb;
           previous = value;
           lane_mask = value[7:0];
           lane_mask_unsure = 1'b0;
+          case_end($sformatf("reg_rst_n alone %s, with frames flowing", choose(i % 3 == 0, "while a request waits for reg_ack",
+                             choose(i % 3 == 1, "with reg_ack high", "just before a request"))), mark,
+                   $sformatf("%s of %s: reg_ack low from the assertion, the master's access abandoned, an ID read raised in the first reg_clk cycle after the release answered by its own access and not before the synchronizer, CTRL %s",
+                             choose(i >= 3, "write", "read"), choose(i >= 3, "CTRL", "STATUS"), choose(i >= 3, "old or written", "unchanged")));
           cycles(pick(random_main, 20, 200));
         end
       end
     join
     wait_bricks(4000);
+    mark = error_count;
     if (reg_resets_with_ack == 0)
       fail("no reg_rst_n met reg_ack high, so its drop was not tested");
     check_counters(2'b00, "after the register resets");
+    case_end("core traffic across reg_rst_n", mark, "every brick sent came out whole, no s_axis_tready drop inside a frame, counters against the traffic");
   endtask
 
   bit random_registers = 1'b0;
@@ -1646,18 +1982,25 @@ module vsc_tb;
   // Minimum-length resets, alone and together, from random states and through a transfer
   task automatic run_reset_min();
     logic [31:0] value;
-    logic [31:0] previous;
-    logic [31:0] written;
-    bit completed;
     int transfer;
+    int mark;
     realtime started;
+    string rounds [5];
     load_case("reset");
-    watchdog_cycles = 90000;
+    watchdog_cycles = 200000;
+    mark = error_count;
     power_up(CoreResetCycles, RegResetCycles);
     reg_expect(AddrId, 32'hFFFF_FFFF, IdValue, "ID after the first minimum resets");
+    check_counters(2'b00, "after the first minimum resets");
+    case_end("both resets at their minimum length from the start state", mark,
+             "16 clk and 4 reg_clk cycles from the simulator's start state, ports low in reset and known after it, ID, CTRL, STATUS and the counters at their reset values");
+    measure_port();
 
     // each reset alone and both together, from random activity
+    rounds = '{"rst_n alone", "reg_rst_n alone", "both together", "both, rst_n up to 30 clk cycles later",
+               "both, reg_rst_n released while rst_n holds"};
     for (int round = 0; round < 5; round++) begin
+      mark = error_count;
       fork
         random_activity(pick(random_main, 100, 600));
         begin
@@ -1718,64 +2061,118 @@ module vsc_tb;
       end
       send_frames(round % case_bricks, 1);
       wait_bricks(4000);
+      case_end($sformatf("minimum-length reset from random activity, %s", rounds[round]), mark,
+               "an ID read raised in the first reg_clk cycle after the release, CTRL and BRICKS_IN at their reset values after a core reset, a brick sent after it converted");
     end
 
-    // the length of one transfer in reg_clk cycles
+    // the length of one transfer in clk cycles, from before the request to after reg_ack falls
+    @(posedge reg_clk);
     started = $realtime;
     reg_read(AddrId, value);
-    transfer = int'(($realtime - started) / reg_period_ns);
-    $display("BENCH NOTE one register transfer takes about %0d reg_clk cycles", transfer);
-
-    // reg_rst_n in each reg_clk cycle of a write in turn
-    reg_read(AddrCtrl, previous);
-    for (int k = 0; k <= transfer; k++) begin
-      written = {24'h0, 8'hF0 ^ 8'(k)};
-      lane_mask_unsure = 1'b1;
-      fork
-        reg_access(1'b1, AddrCtrl, written, 1'b0, value, completed);
-        begin
-          @(posedge reg_clk);
-          #(reg_drive_delay_ns);
-          repeat (k) @(posedge reg_clk);
-          register_reset(RegResetCycles);
-        end
-      join
-      access_after_release(AddrId, IdValue, $sformatf("ID after reg_rst_n in transfer cycle %0d", k));
-      reg_read(AddrCtrl, value);
-      if (value !== previous && value !== written)
-        fail($sformatf("CTRL reads 0x%08h after reg_rst_n in transfer cycle %0d, expected 0x%08h or 0x%08h", value, k, previous, written));
-      previous = value;
-      lane_mask = value[7:0];
-      lane_mask_unsure = 1'b0;
-    end
-
-    // rst_n in each reg_clk cycle of a read in turn: the read completes
-    for (int k = 0; k <= transfer; k++) begin
-      fork
-        begin
-          reg_access(1'b0, AddrId, 32'h0, 1'b0, value, completed);
-          if (!completed)
-            fail($sformatf("the read during the core reset in transfer cycle %0d did not complete", k));
-          else if (value !== IdValue)
-            fail($sformatf("ID reads 0x%08h with a core reset in transfer cycle %0d", value, k));
-        end
-        begin
-          @(posedge reg_clk);
-          #(reg_drive_delay_ns);
-          repeat (k) @(posedge reg_clk);
-          #(real'(pick(random_main, 0, 9)));
-          core_reset(CoreResetCycles);
-        end
-      join
-    end
+    transfer = int'(($realtime - started) / clk_period_ns) + 2;
+    $display("BENCH NOTE one register transfer spans about %0d clk cycles", transfer);
+    transfer_sweep(SweepCore, transfer);
+    transfer_sweep(SweepRegister, transfer);
+    transfer_sweep(SweepBoth, transfer);
+    reg_write(AddrCtrl, 32'hFF);
 
     // afterwards traffic and registers work
-    reg_expect(AddrCtrl, 32'hFFFF_FFFF, 32'hFF, "CTRL after the last core reset");
+    mark = error_count;
     reg_write(AddrCtrl, 32'h3C);
     reg_expect(AddrCtrl, 32'hFFFF_FFFF, 32'h3C, "CTRL written after the resets");
     send_frames(0, case_bricks);
     wait_bricks(4000);
     check_counters(2'b00, "after the minimum resets");
+    case_end("traffic after the minimum-length resets", mark, "every brick of the case converted on the lanes that CTRL enables, counters against the traffic");
+  endtask
+
+  localparam int SweepCore = 0;
+  localparam int SweepRegister = 1;
+  localparam int SweepBoth = 2;
+
+  // One reset, or both, at the minimum length in each clk cycle of a register transfer in turn,
+  // from just before the request to after reg_ack falls, with reads and writes of CTRL in turn
+  task automatic transfer_sweep(input int mode, input int span);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] after;
+    bit completed;
+    bit write;
+    bit allowed;
+    int mark;
+    int finished;
+    int abandoned;
+    int kept;
+    string name;
+    string label;
+    name = choose(mode == SweepCore, "rst_n", choose(mode == SweepRegister, "reg_rst_n", "rst_n and reg_rst_n together"));
+    mark = error_count;
+    finished = 0;
+    abandoned = 0;
+    kept = 0;
+    reg_read(AddrCtrl, previous);
+    for (int k = -2; k < span; k++) begin
+      write = (k % 2 == 0);
+      written = {24'h0, 8'h5A ^ 8'(k + 2)};
+      label = $sformatf("%s %0d clk cycles after the %s request", name, k, choose(write, "write", "read"));
+      lane_mask_unsure = 1'b1;
+      fork
+        reg_access(write, AddrCtrl, written, 1'b0, value, completed);
+        begin
+          // between edges of both clocks, so that the bench's own checks at the edges see a
+          // settled reset
+          @(posedge reg_clk);
+          #(reg_drive_delay_ns + real'(k) * clk_period_ns);
+          @(posedge clk);
+          #(0.3 * clk_period_ns);
+          if ($realtime - reg_edge_time < 0.1 || $realtime - reg_edge_time > reg_period_ns - 0.1)
+            #0.2;
+          case (mode)
+            SweepCore: core_reset_now(CoreResetCycles);
+            SweepRegister: register_reset_now(RegResetCycles);
+            default: begin
+              fork
+                core_reset_now(CoreResetCycles);
+                register_reset_now(RegResetCycles);
+              join
+            end
+          endcase
+        end
+      join
+      if (completed)
+        finished = finished + 1;
+      else
+        abandoned = abandoned + 1;
+
+      // rst_n alone never abandons an access, and a read returns CTRL from before or after the reset
+      if (mode == SweepCore && !completed)
+        fail({label, ": the access did not complete"});
+      if (completed && !write && value !== previous && value !== 32'hFF)
+        fail($sformatf("%s: the read returned 0x%08h, CTRL was 0x%08h before the reset", label, value, previous));
+      if (mode != SweepCore)
+        access_after_release(AddrId, IdValue, {label, ": ID read at the release"});
+
+      // what the register holds: a write may or may not act, a core reset restores 0xFF
+      reg_read(AddrCtrl, after);
+      if (mode == SweepRegister)
+        allowed = (after === previous) || (write && after === written);
+      else
+        allowed = (after === 32'hFF) || (write && after === written);
+      if (!allowed)
+        fail($sformatf("%s: CTRL reads 0x%08h afterwards (0x%08h before%s)", label, after, previous,
+                       write ? $sformatf(", 0x%08h written", written) : ""));
+      if (write && after === written)
+        kept = kept + 1;
+      previous = after;
+      lane_mask = after[7:0];
+      lane_mask_unsure = 1'b0;
+    end
+    case_end($sformatf("%s at the minimum length in each clk cycle of a register transfer", name), mark,
+             $sformatf("%0d positions: %0d accesses completed, %0d abandoned, %0d writes kept; %s", span + 2, finished, abandoned, kept,
+                       choose(mode == SweepCore, "every access completed once, reads gave CTRL from before or after the reset, CTRL then 0xFF or the written value",
+                       choose(mode == SweepRegister, "reg_ack low in reset, an ID read at each release answered by its own access after the synchronizer, CTRL the old or the written value",
+                       "both of those, CTRL then 0xFF or the written value"))));
   endtask
 
   // The case's bricks by voxel count, largest first
@@ -1802,8 +2199,13 @@ module vsc_tb;
     int voxels_before;
     logic [31:0] value;
     logic [15:0] unmapped [8];
+    logic [31:0] previous_value;
     bit completed;
     bit abandoned;
+    int mark;
+    int old_picks;
+    int new_picks;
+    int brick_small;
     load_case("backpressure");
     watchdog_cycles = 60000;
     route_margin = 160;
@@ -1836,11 +2238,27 @@ module vsc_tb;
     reg_write(AddrCtrl, 32'hFFFF_FF5A);
     reg_expect(AddrCtrl, 32'hFFFF_FFFF, 32'h5A, "CTRL written 0xFFFFFF5A");
 
+    // a write and a read of one register back to back, each new request in the first cycle allowed
+    mark = error_count;
+    reg_access(1'b1, AddrCtrl, 32'hC3, 1'b0, value, completed);
+    reg_access(1'b0, AddrCtrl, 32'h0, 1'b1, value, completed);
+    if (!completed || value !== 32'hC3)
+      fail($sformatf("CTRL read straight after writing 0xC3 gives 0x%08h", value));
+    reg_access(1'b0, AddrCtrl, 32'h0, 1'b1, value, completed);
+    reg_access(1'b1, AddrCtrl, 32'hFF, 1'b1, previous_value, completed);
+    reg_access(1'b0, AddrCtrl, 32'h0, 1'b1, previous_value, completed);
+    if (value !== 32'hC3 || previous_value !== 32'hFF)
+      fail($sformatf("CTRL read, written 0xFF and read back to back gives 0x%08h then 0x%08h", value, previous_value));
+    lane_mask = 8'hFF;
+    case_end("a write and a read of one register back to back", mark,
+             "each access completed before the next request, so a read after a write returns the written value and a read before it the old one");
+
     // two bricks held on lane 5 with the east side stopped
     largest_bricks(order);
     brick_a = order[0];
     brick_b = order[1];
     brick_c = order[2];
+    brick_small = order[case_bricks - 1];
     $display("BENCH NOTE registers: bricks %0d, %0d and %0d of %0d, %0d and %0d voxels", brick_a, brick_b, brick_c, brick_voxels[brick_a], brick_voxels[brick_b], brick_voxels[brick_c]);
     if (brick_voxels[brick_b] < 256 || brick_voxels[brick_c] < 1)
       fail("the case has no bricks large enough to hold a lane");
@@ -1887,6 +2305,75 @@ module vsc_tb;
     if (brick_route[brick_c] >= 0 && route_lane[brick_route[brick_c]] != 0)
       fail($sformatf("%s went to lane %0d, lane 0 was the enabled one that could take it", brick_name(brick_c), route_lane[brick_route[brick_c]]));
     check_counters(2'b00, "after the register traffic");
+
+    // no lane enabled: a frame waits at its first header beat until one is
+    mark = error_count;
+    reg_write(AddrCtrl, 32'h00);
+    previous = west_accepted;
+    fork
+      send_frame(brick_c, abandoned);
+      begin
+        cycles(200);
+        if (west_accepted != previous)
+          fail($sformatf("%0d beats were taken with every lane disabled", west_accepted - previous));
+        reg_write(AddrCtrl, 32'h40);
+      end
+    join
+    wait_bricks(4000);
+    if (brick_route[brick_c] >= 0 && route_lane[brick_route[brick_c]] != 6)
+      fail($sformatf("%s went to lane %0d, lane 6 was the only one enabled", brick_name(brick_c), route_lane[brick_route[brick_c]]));
+    case_end("a frame while no lane is enabled", mark, "s_axis_tready low at the first header beat for 200 cycles, the frame taken on lane 6 once CTRL enabled it");
+
+    // a CTRL write that meets the router's pick, swept over 24 clk cycles: the pick uses the
+    // old or the new lane_enable
+    mark = error_count;
+    reg_write(AddrCtrl, 32'h04);
+    old_picks = 0;
+    new_picks = 0;
+    for (int k = 0; k < 24; k++) begin
+      logic [7:0] before_mask;
+      logic [7:0] after_mask;
+      int copy;
+      before_mask = lane_mask;
+      after_mask = (before_mask == 8'h04) ? 8'h80 : 8'h04;
+      copy = make_twin(brick_small);
+      fork
+        reg_write(AddrCtrl, {24'h0, after_mask});
+        begin
+          @(posedge reg_clk);
+          #(real'(k + 9) * clk_period_ns);
+          send_frame(copy, abandoned);
+        end
+      join
+      wait_brick(copy, 2000);
+      if (brick_route[copy] >= 0 && route_lane[brick_route[copy]] == (before_mask == 8'h04 ? 2 : 7))
+        old_picks = old_picks + 1;
+      else if (brick_route[copy] >= 0 && route_lane[brick_route[copy]] == (after_mask == 8'h04 ? 2 : 7))
+        new_picks = new_picks + 1;
+      else
+        fail($sformatf("%s, sent while CTRL changed from 0x%02h to 0x%02h, left on lane %0d", brick_name(copy), before_mask, after_mask,
+                       (brick_route[copy] >= 0) ? route_lane[brick_route[copy]] : -1));
+    end
+    if (old_picks == 0 || new_picks == 0)
+      fail($sformatf("the sweep did not cross the CTRL write: %0d picks with the old lane_enable, %0d with the new", old_picks, new_picks));
+    reg_write(AddrCtrl, 32'hFF);
+    case_end("a CTRL write during the router's pick", mark,
+             $sformatf("24 first header beats a clk cycle apart against the write, %0d picks used the old lane_enable and %0d the new, none another lane", old_picks, new_picks));
+
+    // one tag twice in flight: on the two lanes of one port, then twice on one lane
+    mark = error_count;
+    reg_write(AddrCtrl, 32'h04);
+    for (int n = 0; n < 4; n++) begin
+      int copy;
+      copy = make_twin(brick_a);
+      send_steered(copy, (n == 0) ? 8'h08 : (n < 3) ? 8'h10 : 8'hFF);
+      if (brick_route[copy] >= 0 && brick_route[copy] < MaxRoutes)
+        route_steer[brick_route[copy]] = (n == 0) ? 2 : (n == 1) ? 3 : 4;
+    end
+    wait_bricks(6000);
+    check_steering();
+    case_end("one brick tag twice in flight", mark,
+             $sformatf("four copies of tag 0x%04h, on lanes 2 and 3 of m1 at once and twice on lane 4, each came out whole on its own lane and tid", brick_tag[brick_a]));
 
     // an access while the core is held in reset completes after it
     fork
@@ -1992,6 +2479,7 @@ module vsc_tb;
 
   // Core reset at a spread of beat positions in a frame, each followed by a good brick
   task automatic run_restart();
+    int mark;
     int positions [14];
     int bad;
     int good;
@@ -2013,6 +2501,7 @@ module vsc_tb;
         j = j + 1;
       end
     for (int i = 0; i < $size(positions); i++) begin
+      mark = error_count;
       bad = i % case_bricks;
       good = smallest[i % 3];
       target = frames_begun + 1;
@@ -2026,9 +2515,16 @@ module vsc_tb;
       wait_brick(good, 3000);
       if (brick_state[good] != Done)
         fail($sformatf("the good %s after the reset at beat %0d did not come out", brick_name(good), positions[i]));
+      if (!brick_at_release[good])
+        fail($sformatf("the good %s was not offered in the first clk cycle after the release", brick_name(good)));
+      case_end($sformatf("restart after rst_n at beat %0d", positions[i]), mark,
+               "the abandoned frame lost, a new header offered in the first clk cycle after the release taken as a header and its brick correct");
     end
     wait_bricks(4000);
+    mark = error_count;
+    check_release_offers();
     check_counters(2'b00, "after the restarts");
+    case_end("counters after the restarts", mark, "BRICKS_IN, BRICKS_DONE, VOXELS_OUT and STATUS against the bricks since the last reset");
   endtask
 
   task automatic send_cycling_from(input int f, input int position);

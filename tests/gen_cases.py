@@ -283,6 +283,23 @@ def large_boxes(rng):
     return sources
 
 
+def thin_boxes(rng):
+    """Boxes one voxel wide along x, so that the stepper moves to a new row or plane at
+    every voxel and ends the box from a row or plane step."""
+    sources = []
+    for size in ((1, 5, 3), (1, 9, 1), (1, 1, 6)):
+        terms = centred_terms()
+        for coordinate, centre in zip(terms, CENTRES):
+            coordinate[0] = int((centre - 1.0) * ONE)
+        terms[0][2] = ONE // 4
+        terms[1][2] = ONE // 5
+        terms[2][3] = ONE // 3
+        terms[0][3] = ONE // 7
+        note = f"{size[0]} x {size[1]} x {size[2]} box, one voxel along x"
+        sources.append(synthetic(rng, size, terms, note, number=len(sources)))
+    return sources
+
+
 def full_range(rng):
     """Samples of 0 and 65535 only, with footprints over every pair and blend."""
     samples = (rng.integers(0, 2, size=model.BRICK_SHAPE) * 0xFFFF).astype(np.uint16)
@@ -377,7 +394,7 @@ def case_reset(rng):
 
 def case_edges(rng):
     sources = (edge_sweeps(rng) + footprint_straddles(rng) + wrap_arounds(rng)
-               + large_boxes(rng) + full_range(rng) + contrast_sweeps(rng))
+               + large_boxes(rng) + full_range(rng) + contrast_sweeps(rng) + thin_boxes(rng))
     empty = geometric(rng, "far", (6, 7, 9), 1)
     empty.header.size = (0, 7, 9)
     empty.note = "empty box, size_x 0"
