@@ -316,44 +316,134 @@ is ready, and never answered by anything from before the reset.
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one register,
+lane, port or queue, and the testbench run that shows it. A run prints each
+case that it checks as a ``BENCH CASE`` line with its result.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+     - Run
+   * - A read and a write of one register in one transfer
+     - Cannot happen. A transfer carries one access, a write if ``reg_we`` is
+       high and a read if it is low.
+     -
+   * - A write and a read of one register back to back
+     - A new request starts only after ``reg_ack`` has fallen, and an access
+       is made in the ``clk`` domain before ``reg_ack`` rises. A read after a
+       write returns the written value, and a read before it the old value.
+     - ``test=registers``
+   * - A register access while ``rst_n`` is low
+     - Held, and completed after the reset. A write then acts on the reset
+       values, and a read returns values from after the reset.
+     - ``test=registers``, ``test=reset_min,seed=3``
+   * - ``rst_n`` asserted during a register access
+     - The access completes exactly once. If its answer has already crossed
+       back it completes with its result from before the reset, else it is
+       made again after the reset. A written register then holds the written
+       value or its reset value, and a read returns the value from before or
+       after the reset.
+     - ``test=reset_core``, ``test=reset_min,seed=3``
+   * - ``reg_rst_n`` during an access
+     - The access is abandoned, and a write may or may not have taken effect.
+       The port takes a new request from the second rising edge of
+       ``reg_clk`` after the release, so a request raised in the first cycle
+       is answered two ``reg_clk`` cycles later than in a running port. A new
+       request never completes on the old acknowledgement. It waits until the
+       core side has closed the old access.
+     - ``test=reset_reg``, ``test=reset_min,seed=3``
+   * - ``rst_n`` and ``reg_rst_n`` together
+     - As in the reset table. An access started after ``reg_rst_n`` ends
+       completes once the core is out of reset. A write that both resets meet
+       leaves its register at the written value or its reset value.
+     - ``test=reset_min,seed=3``
+   * - A ``STATUS`` W1C bit set by hardware and cleared by a write in the same
+       cycle
+     - Set wins, and the bit reads 1. Seen at the ports, a bit set after the
+       write was answered reads 1, one set before the write was requested
+       reads 0, and in between either holds.
+     - ``test=malformed``
+   * - A counter read while it counts
+     - The value before or after the increment, both legal. All 32 bits come
+       from one cycle.
+     - ``test=registers``
+   * - A ``CTRL.lane_enable`` write while the router picks a lane
+     - The pick uses the old or the new value.
+     - ``test=registers``
+   * - A ``CTRL.lane_enable`` write that disables a lane loading or
+       converting a brick
+     - The brick completes on that lane. Later bricks go to enabled lanes.
+     - ``test=edges``, ``test=malformed``, ``test=backpressure,seed=1``
+   * - A frame's first beat while no enabled lane can take a brick, or no lane
+       is enabled
+     - ``s_axis_tready`` stays low until a lane can. A frame that has begun is
+       never stopped, because a lane holds at most two bricks, so its header
+       queue and buffers never fill.
+     - ``test=busy``, ``test=registers``
+   * - A frame's first beat while the deframer pads a short frame
+     - ``s_axis_tready`` stays low until the padding has ended.
+     - ``test=malformed``
+   * - Two lanes of a partition with beats for one east port
+     - The order between the two ``tid`` values is free. Each ``tid``'s beats
+       stay in box order.
+     - ``test=backpressure,seed=1``
+   * - Two bricks with the same tag in flight
+     - The tag is carried and not interpreted. Each brick is converted
+       alone, on its own lane, and its beats are told apart by port,
+       ``tid`` and order.
+     - ``test=registers``
+   * - ``tready`` low on an east port
+     - Credits stop the partition, no beat is lost and none is sent twice.
+     - ``test=backpressure,seed=1``
    * - A header's staging drain and a read of the same lane's header queue
      - The drain goes first. A read does not start while a drain into that
        queue is pending, and a drain that becomes ready during a read waits
        for the read's end. The partition receives each header as 31
-       consecutive words.
+       consecutive words. The ports cannot show the order, because a lane's
+       next header is complete long before its queue is read again.
+     - every run (each header reaches its brick intact)
    * - A read of a header that is still being written
      - Never. A header is read only once all 31 words are written.
-   * - A register access while ``rst_n`` is low
-     - Held, and completed after the reset. A write then acts on the reset
-       values, and a read returns values from after the reset.
-   * - ``rst_n`` and ``reg_rst_n`` together
-     - As in the reset table. An access started after ``reg_rst_n`` ends
-       completes once the core is out of reset.
-   * - ``reg_rst_n`` during an access
-     - The access is abandoned. A new request never completes on the old
-       acknowledgement. It waits until the core side has closed the old
-       access.
-   * - ``tready`` low on an east port
-     - Credits stop the partition, no beat is lost and none is sent twice.
-   * - A ``STATUS`` W1C bit set by hardware and cleared by a write in the same
-       cycle
-     - Set wins, and the bit reads 1.
-   * - A counter read while it counts
-     - The value before or after the increment, both legal. All 32 bits come
-       from one cycle.
-   * - Two lanes of a partition finishing together
-     - The order between the two ``tid`` values is free. Each ``tid``'s beats
-       stay in order.
-   * - A ``CTRL.lane_enable`` write while the router picks a lane
-     - The pick uses the old or the new value. A brick already routed to a
-       lane that is then disabled completes there.
-   * - A frame's first beat while no enabled lane can take a brick
-     - ``s_axis_tready`` stays low until a lane can.
+     - every run
+
+Reset cases
+~~~~~~~~~~~
+
+Each reset case that verification must cover has its run. Every run also checks
+at each clock edge that no port transfers while its reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - ``rst_n`` alone in mid-traffic, in a header, in the samples, during
+       conversion and with beats held at the east ports
+     - ``test=reset_core``
+   * - ``reg_rst_n`` alone in mid-traffic, while a request waits, with
+       ``reg_ack`` high and just before a request
+     - ``test=reset_reg``
+   * - A first header beat and a register access in the first ``clk`` cycle
+       after ``rst_n`` ends
+     - ``test=reset_core``, ``test=restart``
+   * - A register access in the first ``reg_clk`` cycle after ``reg_rst_n``
+       ends
+     - ``test=reset_reg``, ``test=reset_min,seed=3``
+   * - Both resets at their minimum length from the start state, and alone
+       and together from states left by random traffic
+     - ``test=reset_min,seed=3``
+   * - Each reset alone and both together at the minimum length, asserted in
+       each ``clk`` cycle of a register transfer, from before the request to
+       after ``reg_ack`` falls
+     - ``test=reset_min,seed=3``
+   * - ``rst_n`` at 14 positions in a frame, then the DMA's restart
+     - ``test=restart``
+
+The start state is unknown in the four-state simulator and random in the
+sign-off runs. The testbench cannot set the state inside the block, so the
+states that random traffic leaves stand in for other random starts.
 
 Ports of vsc_slice
 ------------------
