@@ -15,6 +15,10 @@ KIT = ROOT / "build" / "kit" / "asap7"
 
 MACROS = ("fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_256x32")
 
+# The specification's bound on the clock arrival difference between a top register and the partition
+# register that it talks to, which the partition's port budgets allow for (Clock tree section)
+EDGE_SKEW_PS = 60.0
+
 # Mode, library corner, sign-off's extraction at that corner, whether setup is judged there
 SESSIONS = [
     ("func", "SS", "SS", True),
@@ -201,6 +205,16 @@ def main():
                 problems.append("negative setup slack")
             if hold_figures[0] < 0:
                 problems.append("negative hold slack")
+        if setup and mode == "func" and not options.no_spef:
+            edge = re.search(r"^flat: clock across partition edges (\d+) paths, worst difference (\S+) ps", text, re.M)
+            if not edge or int(edge.group(1)) == 0:
+                problems.append("no clock arrivals across the partitions' edges")
+            else:
+                edge_paths, edge_skew = int(edge.group(1)), float(edge.group(2))
+                print(f"flat: {label}: {edge_paths} paths cross a partition's edge, worst clock arrival difference"
+                      f" {edge_skew:.1f} ps against {EDGE_SKEW_PS:.0f} ps")
+                if abs(edge_skew) > EDGE_SKEW_PS:
+                    problems.append(f"clock arrival difference {edge_skew:.1f} ps across a partition's edge")
         setup_text = f"{setup_figures[0]:14.1f}  {setup_figures[1]:14.1f}" if setup_figures else f"{'-':>14}  {'-':>14}"
         hold_text = f"{hold_figures[0]:13.1f}  {hold_figures[1]:13.1f}" if hold_figures else f"{'-':>13}  {'-':>13}"
         mean_text = f"{float(mean.group(1)):13.1f}" if mean else f"{'-':>13}"

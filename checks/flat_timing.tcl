@@ -147,4 +147,46 @@ report_worst_slack -min -digits 2
 report_tns -min -digits 2
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
+# Clock arrival on both sides of a partition's edge
+# Every path that crosses a partition's edge is launched and captured by port
+# registers on two different trees. The difference of their clock arrivals is
+# read without the derate, since the timing checks above already carry it.
+if {$::env(FLAT_SETUP) && $::SIGNOFF_MODE eq "func"} {
+  unset_timing_derate
+  set edge_pins {}
+  foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+      if {![regexp {/(clk|reg_clk|scan_\w+|test_mode)(\[|$)} [get_full_name $pin]]} {
+        lappend edge_pins $pin
+      }
+    }
+  }
+  set ends [find_timing_paths -path_delay max -through $edge_pins -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set crossings {}
+  foreach end $ends {
+    if {[$end target_clk] eq "NULL"} continue
+    set capture [sta::time_sta_ui [$end target_clk_delay]]
+    set launch [expr {$capture + [sta::time_sta_ui [$end clk_skew]]}]
+    lappend crossings [list [expr {$capture - $launch}] [get_full_name [get_property $end startpoint]] $launch \
+      [get_full_name [get_property $end endpoint]] $capture]
+  }
+  set crossings [lsort -real -decreasing -index 0 [lmap crossing $crossings {
+    linsert $crossing 0 [expr {abs([lindex $crossing 0])}]
+  }]]
+  set over 0
+  foreach crossing $crossings {
+    if {[lindex $crossing 0] > 60.0} {
+      incr over
+    }
+  }
+  set worst [expr {[llength $crossings] ? [lindex $crossings 0 1] : 0.0}]
+  puts [format "flat: clock across partition edges %d paths, worst difference %.1f ps, %d over 60 ps" \
+    [llength $crossings] $worst $over]
+  foreach crossing [lrange $crossings 0 9] {
+    lassign $crossing size difference from launch to capture
+    puts [format "flat:   %+6.1f ps  %s at %.1f ps to %s at %.1f ps" $difference $from $launch $to $capture]
+  }
+}
+
 puts "flat: $label done"

@@ -22,7 +22,6 @@ ALL_MACROS = 200
 # Clock budgets at SS, in ps, from the clock tree section of the specification
 PARTITION_LATENCY_PS = 400.0
 PARTITION_PIN_LATENCY_PS = 250.0
-PORT_REGISTER_SPREAD_PS = 34.5
 ARRIVALS = re.compile(r"^(registers|register files|port registers)\s+\d+\s+early\s+([\d.]+)\s+mean\s+([\d.]+)\s+late\s+([\d.]+)", re.M)
 
 results = []
@@ -191,16 +190,10 @@ def clock_sections(report):
     return re.split(r"^(?:== (\S+) at (\S+)|## (\S+))\s*$", text, flags=re.M)
 
 
-def port_spread(level, text, report):
+def arrivals_at(text, report):
     arrivals = {kind: tuple(float(value) for value in values) for kind, *values in ARRIVALS.findall(text)}
-    mean = re.search(r"^mean arrival for port budgets\s+([\d.]+)", text, re.M)
-    if "port registers" not in arrivals or not mean:
-        raise Unreadable(f"{report} gives no port register arrivals at SS")
-    early, _, late = arrivals["port registers"]
-    spread = max(float(mean.group(1)) - early, late - float(mean.group(1)))
-    verdict(f"port registers against the mean arrival, {level}", spread <= PORT_REGISTER_SPREAD_PS,
-            f"{early:.1f} to {late:.1f} ps around {float(mean.group(1)):.1f} ps, {spread:.1f} ps "
-            f"(at most {PORT_REGISTER_SPREAD_PS:.0f} ps)")
+    if "registers" not in arrivals or "register files" not in arrivals:
+        raise Unreadable(f"{report} gives no register or register file arrivals at SS")
     return arrivals
 
 
@@ -210,9 +203,7 @@ def slice_clock(report):
     if not slow:
         raise Unreadable(f"{report} has no section at SS")
     stage, text = slow[-1]
-    arrivals = port_spread("partition", text, report)
-    if "registers" not in arrivals or "register files" not in arrivals:
-        raise Unreadable(f"{report} gives no register or register file arrivals at SS")
+    arrivals = arrivals_at(text, report)
     latency = max(arrivals["registers"][2], arrivals["register files"][2])
     verdict("clock pin to registers and macros, partition", latency <= PARTITION_LATENCY_PS,
             f"{latency:.1f} ps at the latest, {stage} at SS (at most {PARTITION_LATENCY_PS:.0f} ps)")
@@ -240,7 +231,6 @@ def top_clock(report):
         verdict("die clock pin to partition clock pins, top", True,
                 ", ".join(f"{pin}/clk {max(values):.1f} ps" for pin, values in sorted(pins.items()))
                 + f" (at most {PARTITION_PIN_LATENCY_PS:.0f} ps)")
-    port_spread("top", text, report)
 
 
 def withdrawn(roots):

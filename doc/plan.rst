@@ -903,19 +903,25 @@ meant 400 um to the east edge.
      - the sum, balanced to the partitions' registers
    * - Port registers against the mean arrival of their level
      - 5% of the period, 34.5 ps
+   * - A top register against the partition register that it talks to
+     - 60 ps, without the derate
 
 The first estimate (250 ps, 200 ps and 30 ps) assumed a tree of about seven
 buffer levels at 25 to 35 ps a level. The routed partition's tree takes 289 to
 367 ps at SS (mean 325 ps) and the top's trunk about 220 ps to the partitions'
 pins, so the budgets above follow the routed trees. The port-register rule is
-the sign-off command's for ASAP7. Insertion takes nothing from the port
-budgets, which count from the mean arrival, and flat timing across both levels
-checks what the longer trees cost in OCV. The
-partition's measured insertion goes into its timing views, and the top's tree
-is balanced against it. A top register and the partition register that it
-talks to then see the clock within 60 ps of each other, which the partition's
-port budgets allow for. Port budgets count from the mean clock arrival at a
-level's registers, so insertion itself takes nothing from them.
+the sign-off command's for ASAP7, and its clocks check measures it at each
+level. Insertion takes nothing from the port budgets, which count from the
+mean arrival, and flat timing across both levels checks what the longer trees
+cost in OCV. The partition's measured insertion goes into its timing views,
+and the top's tree is balanced against it. A top register and the partition
+register that it talks to then see the clock within 60 ps of each other,
+which the partition's port budgets allow for. No single level sees both
+registers, so the sign-off command does not measure this bound. Flat timing
+(``make check-flat``) reads it on the final layouts at SS in ``func``: for
+every path that crosses a partition's edge, the capturing register's clock
+arrival minus the launching register's, with the derate taken off, since the
+timing checks carry the derate already.
 
 Power grid
 ----------
@@ -1008,9 +1014,11 @@ above.
      - 44.6
      - 14.1
 
-We take 30 um, an array of 14 x 11 sites. The mesh then uses about 5 mV of the
-top's 12.25 mV and leaves about 7 mV for the via stacks, the M7 straps and the
-run of the partitions' M6 pins between M7 straps. At 40 um the mesh alone
+We take 27 um, five pitches of the 5.4 um M9 straps, so that every bump lands
+on the straps in the same way, which gives an array of 17 x 13 sites (221). At
+30 um the mesh would use about 5 mV of the top's 12.25 mV, and at 27 um it uses
+somewhat less, which leaves more than 7 mV for the via stacks, the M7 straps
+and the run of the partitions' M6 pins between M7 straps. At 40 um the mesh alone
 would take three quarters of the share. A bump's 14 mA crosses V8 cuts of
 about 6.3 ohm each, so each bump needs about 90 of them to keep that step
 under 1 mV. The kit's LEF gives M8 and M9 no resistance, so these figures are
