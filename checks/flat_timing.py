@@ -215,6 +215,17 @@ def main():
                       f" {edge_skew:.1f} ps against {EDGE_SKEW_PS:.0f} ps")
                 if abs(edge_skew) > EDGE_SKEW_PS:
                     problems.append(f"clock arrival difference {edge_skew:.1f} ps across a partition's edge")
+        if setup and mode == "func":
+            read = re.search(r"^flat: level-0 read (\d+) register files, (\d+) of (\d+) tap registers reached in one cycle",
+                             text, re.M)
+            if not read:
+                problems.append("no level-0 read report")
+            else:
+                banks, reached, taps = (int(number) for number in read.groups())
+                print(f"flat: {label}: {reached} of {taps} level-0 tap registers take the word read by one of"
+                      f" {banks} register files in the cycle after")
+                if banks == 0 or taps == 0 or reached != taps:
+                    problems.append(f"level-0 read: {reached} of {taps} tap registers reached from {banks} register files")
         setup_text = f"{setup_figures[0]:14.1f}  {setup_figures[1]:14.1f}" if setup_figures else f"{'-':>14}  {'-':>14}"
         hold_text = f"{hold_figures[0]:13.1f}  {hold_figures[1]:13.1f}" if hold_figures else f"{'-':>13}  {'-':>13}"
         mean_text = f"{float(mean.group(1)):13.1f}" if mean else f"{'-':>13}"

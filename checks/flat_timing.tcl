@@ -147,6 +147,39 @@ report_worst_slack -min -digits 2
 report_tns -min -digits 2
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
+# Level-0 read in one cycle
+# A path from a level-0 register file's read clock must reach every tap
+# register directly, so that the word read at one edge is in the tap register
+# at the next. A register added on the way would end those paths before it.
+if {$::env(FLAT_SETUP) && $::SIGNOFF_MODE eq "func"} {
+  set partition [lindex $partitions 0]
+  set banks [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
+  set read_clocks {}
+  foreach bank $banks {
+    if {[string first "$partition/" [get_full_name $bank]] == 0} {
+      lappend read_clocks [get_pins [get_full_name $bank]/rclk]
+    }
+  }
+  set taps [get_cells -hierarchical -filter "full_name =~ $partition/*tap_l0*"]
+  set ends [find_timing_paths -path_delay max -from $read_clocks -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set reached {}
+  set worst ""
+  foreach end $ends {
+    set name [get_full_name [get_property $end endpoint]]
+    if {[string match "*tap_l0*" $name]} {
+      dict set reached [regsub {/[^/]+$} $name {}] 1
+      set slack [$end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  puts [format "flat: level-0 read %d register files, %d of %d tap registers reached in one cycle, worst slack %s ps" \
+    [llength $read_clocks] [dict size $reached] [llength $taps] \
+    [expr {$worst eq "" ? "-" : [format %.1f [sta::time_sta_ui $worst]]}]]
+}
+
 # Clock arrival on both sides of a partition's edge
 # Every path that crosses a partition's edge is launched and captured by port
 # registers on two different trees. The difference of their clock arrivals is

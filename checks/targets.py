@@ -17,6 +17,7 @@ CHANNEL_MAX_UM = 12.0
 SLICE_MACROS = {"fakeregfile_64x64": 32, "fakeregfile_32x46": 16}
 TOP_MACROS = {"fakeram7_256x32": 8}
 PARTITIONS = 4
+LANES = 2
 ALL_MACROS = 200
 
 # Clock budgets at SS, in ps, from the clock tree section of the specification
@@ -258,6 +259,21 @@ def macros(slice_layout, top_layout):
             f"{partitions} partitions, {total} in all ({ALL_MACROS})")
 
 
+def lane_gates(slice_layout):
+    """One clock gate for each lane of the partition, and none shared."""
+    _, components = read_def(slice_layout)
+    gates = [name for name, master, _, _, _ in components if master.startswith("ICG")]
+    lanes = {}
+    for name in gates:
+        match = re.match(r"g_lane\\?\[(\d+)\\?\]\.u_clkgate\.", name)
+        if match:
+            lanes.setdefault(int(match.group(1)), []).append(name)
+    passed = sorted(lanes) == list(range(LANES)) and all(len(names) == 1 for names in lanes.values())
+    verdict("clock gates per lane, partition", passed,
+            f"{len(gates)} clock gates, lanes {dict(sorted((lane, len(names)) for lane, names in lanes.items()))}"
+            f" (one for each of {LANES} lanes)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-def", required=True)
@@ -282,6 +298,7 @@ def main():
         check("clock, top", top_clock, options.top_clock)
     check("withdrawn macro absent", withdrawn, options.withdrawn)
     check("macros", macros, options.slice_def, options.top_def)
+    check("clock gates per lane, partition", lane_gates, options.slice_def)
 
     failed = results.count(False)
     print(f"targets: {len(results) - failed} passed, {failed} failed")
