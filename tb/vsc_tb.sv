@@ -937,6 +937,9 @@ module vsc_tb;
   int reg_resets = 0;
   int reg_resets_with_ack = 0;
 
+  // set where the bench releases reg_rst_n, ahead of any access that starts at the same time
+  realtime reg_release_time = 0;
+
   always @(negedge rst_n) begin
     core_resets = core_resets + 1;
     lose_bricks();
@@ -1002,6 +1005,7 @@ module vsc_tb;
     repeat (edges) @(posedge reg_clk);
     #(reg_drive_delay_ns);
     reg_rst_n = 1'b1;
+    reg_release_time = $realtime;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1013,15 +1017,11 @@ module vsc_tb;
   logic reg_ack_last = 1'b0;
   logic reg_req_last = 1'b0;
   int reg_timeout = 600;
-  realtime reg_release_time = 0;
   int ack_wait_last = -1;
   realtime ack_time_last = 0;
   int port_ack_wait = -1;
 
   realtime reg_edge_time = 0;
-
-  always @(posedge reg_rst_n)
-    reg_release_time = $realtime;
 
   always @(posedge reg_clk)
     reg_edge_time = $realtime;
@@ -1223,6 +1223,7 @@ module vsc_tb;
         repeat (reg_edges) @(posedge reg_clk);
         #(reg_drive_delay_ns);
         reg_rst_n = 1'b1;
+        reg_release_time = $realtime;
       end
     join
     cycles(4);
