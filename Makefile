@@ -200,12 +200,14 @@ include flow/handoff.mk
 ci:
 	python3 scripts/ci.py
 
-# Both levels from a clean checkout to GDS, then sign-off one level at a time and the own checks
-signoff: flow-ci gds-top
+# Both levels from a clean checkout to GDS and their hand-off views, then sign-off one
+# level at a time, the partition first, and the own checks. Each sign-off run records its
+# figures in runs/signoff.csv.
+signoff: flow-ci gds-top handoff
 	status=0; \
-	signoff run signoff/vsc_slice.toml -j 4 || status=1; \
-	signoff run signoff/vsc_top.toml -j 4 || status=1; \
-	$(MAKE) checks-signoff || status=1; \
+	signoff run signoff/vsc_slice.toml -j 4 --record || status=1; \
+	signoff run signoff/vsc_top.toml -j 4 --record || status=1; \
+	$(MAKE) checks-signoff check-handoff || status=1; \
 	exit $$status
 
 # Small pictures for the documents, from the routed layouts
