@@ -441,9 +441,12 @@ at each clock edge that no port transfers while its reset is asserted.
    * - ``rst_n`` at 14 positions in a frame, then the DMA's restart
      - ``test=restart``
 
-The start state is unknown in the four-state simulator and random in the
-sign-off runs. The testbench cannot set the state inside the block, so the
-states that random traffic leaves stand in for other random starts.
+The start state is unknown in the project's four-state simulator. Sign-off
+runs the testbench from zeros on the RTL, and from three random starts and
+from all ones on the netlists. The testbench cannot set the state inside the
+block, so the states that random traffic leaves stand in for further random
+starts. The four reset runs also passed from three random starts of the
+simulator's two-state mode (commit 0973d8a).
 
 Ports of vsc_slice
 ------------------
