@@ -1,43 +1,136 @@
 Mutation runs
 =============
 
-The sign-off command's mutation check on the top (``--only mutants -j 6``,
-about ten minutes) drew 30 mutants over all modules and 20 in control logic.
-The first complete draw met both bars (26 of 30 and 18 of 20 caught) and left
-six survivors.
+The sign-off command's mutation check draws 30 mutants over all modules and 20
+in control logic at each level, and replaces a mutant that a proof shows to
+change no output. The top's draw runs in continuous integration
+(``--only lock,design,bench,coverage,mutants -j 6``, about ten minutes), the
+partition's in its full sign-off. The draw follows the text of each
+expression, so the bench changes below left it as it was.
+
+This page replaces the analysis of the first complete draw (survivors 2, 99,
+6, 94, 23 and 31 of the top), whose better tests are in the edges,
+back-pressure and malformed runs.
+
+Current draw
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught before
+     - Caught after
+     - Replaced as equivalent
+     - Survivors after
+   * - Top
+     - all
+     - 26 of 30
+     - 27 of 30
+     - 4
+     - 6, 23, 31
+   * - Top
+     - control
+     - 19 of 20
+     - 19 of 20
+     - 0
+     - 95
+   * - Partition
+     - all
+     - 29 of 30
+     - 30 of 30
+     - 0
+     - none
+   * - Partition
+     - control
+     - 19 of 20
+     - 20 of 20
+     - 0
+     - none
+
+"Before" is, for the top, ``signoff run signoff/vsc_top.toml --only
+lock,design,bench,coverage,mutants -j 6`` at commit de582e2, which drew the
+same mutants and left the same survivors as the last full sign-off, and for
+the partition that full sign-off (run record, Partition sign-off). "After" is
+the same top command at commit 0973d8a and ``signoff run
+signoff/vsc_slice.toml --only lock,design,bench,mutants -j 6`` at the same
+commit. Both levels drew the same mutants as before.
+
+Survivors
+---------
+
+Each survivor was read in the RTL and traced to the ports. Where a test can
+show it, the bench was changed and the mutant was checked on a mutated copy
+of the RTL in the simulator, failing the run on the copy and passing on the
+real RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
-     - Place
-     - Cause
-     - Answer
-   * - 2
-     - ``vsc_coord.sv``, blend weight 255 for a footprint of four grid steps
-       or more, in lane 4
-     - No brick reached lane 4 with a large footprint and enough contrast
-       between levels 1 and 2 for t = 253 and t = 255 to differ
-     - Three high-contrast bricks in the edges case, and every edge brick
-       sent to every lane: caught
-   * - 99
-     - ``vsc_coord.sv``, level pair stuck at (0, 1) in lane 6
-     - The router's preference for low lanes kept level-2 bricks off lanes 4
-       to 7
-     - The edges, back-pressure and malformed runs steer their bricks to
-       every lane: caught
-   * - 6, 94
-     - ``vsc_hdrq.sv``, the header credit of lane 3's queue stuck at 1 or
-       inverted
-     - A header is complete in the queue at least 39 cycles after its brick
-       is routed, and by then the lane's previous header has become active
-       and returned the credit, because the router sends a lane at most two
-       bricks. The credit never blocks a read at the ports.
-     - None possible; the credit stays as a guard of the specification's
-       flow control
-   * - 23, 31
-     - ``vsc_coord.sv``, a buffer's tag written again at a later voxel
-     - The rewrite holds a different tag only once a later brick has started
-       in the same buffer, about 70 cycles after every voxel of the older
-       brick has been pushed
+     - Place and change
+     - What could show it
+     - Outcome
+   * - Top 15 (all)
+     - ``vsc_sync_reset.sv``, the first stage of the register port's reset
+       synchronizer is never reset
+     - The port leaves reset one ``reg_clk`` edge after the release instead of
+       two, so a request raised at the release is answered one cycle early.
+       No run timed that answer.
+     - An access raised in the first cycle after ``reg_rst_n`` must now take
+       at least two ``reg_clk`` cycles more than one in a running port
+       (``test=reset_reg``, ``test=reset_min,seed=3``): caught by
+       ``test=reset_reg``
+   * - Top 6 (all), top 95 (control)
+     - ``vsc_hdrq.sv``, lane 3's header credit stuck at 1, or its register
+       inverted, which leaves it seen as always free after the first write
+     - Nothing. A header is complete in the queue at least 38 cycles after its
+       frame's first beat, and the router sends that frame only to a lane
+       that holds fewer than two bricks. By then the lane has started its
+       previous header and returned the credit, three cycles through the
+       boundary registers. The credit never holds back a read.
+     - None possible. The credit stays as a guard of the specification's
+       flow control.
+   * - Top 23 (all)
+     - ``vsc_coord.sv``, lane 1 of partition 0, buffer 0's output tag also
+       written at the first voxel of a buffer-1 brick
+     - Nothing. The write copies the tag of the last brick started in buffer
+       0. A later brick can start in buffer 0 only after its header is
+       preloaded, which needs its frame routed after the older buffer-0 brick
+       has issued its last voxel, and the buffer-1 brick's first voxel,
+       waiting at issue, stops the stepper until it issues. The write
+       therefore gives the register the value that it holds.
      - None possible
+   * - Top 31 (all)
+     - ``vsc_coord.sv``, lane 0 of partition 1, the first-voxel flag stays set
+       after a brick's first step, so every voxel writes its buffer's tag
+     - Nothing. The write copies the tag of the last brick started in the
+       buffer, which is the issuing brick's own tag for as long as it issues,
+       for the reason given for 23.
+     - None possible
+   * - Partition 19 (all)
+     - ``vsc_coord.sv``, lane 1, the last step of a row change needs
+       ``size_x`` = 0 instead of 1
+     - A box one voxel wide along x with at least two rows does not end at
+       its last voxel, and the lane steps on past the box. No case had such a
+       box.
+     - The edges case gains boxes of 1 x 5 x 3, 1 x 9 x 1 and 1 x 1 x 6,
+       which the edges run sends to every lane: caught by ``test=edges``
+   * - Partition 99 (control)
+     - ``vsc_coord.sv``, lane 0, stage 2's first-voxel flag inverts in every
+       cycle that the pipeline stands still
+     - A brick's first voxel held in stage 2 for an odd number of stalled
+       cycles loses its flag, the buffer's tag is not updated, and its voxels
+       leave with an older brick's tag. The tag is read about 15 cycles after
+       issue, so a later voxel whose flag turned on rewrites it in time
+       unless the pipeline then runs freely. Random ``tready`` stalls the lane
+       in pairs of voxels with short gaps, which hides it.
+     - A new phase of the back-pressure run takes one beat at a time on lanes
+       0 and 5, 16 or 17 cycles apart, while each lane holds two small
+       bricks: caught by ``test=backpressure,seed=1`` (on the copy also with
+       seeds 2 to 4, and with the mutation in lane 5 with seeds 1 to 5)
+
+The mutated copies changed only the named instance. The top's three
+remaining survivors in the draw over all modules are within the bar of 26 of
+30, and its one survivor in control logic within 14 of 20.
