@@ -187,8 +187,14 @@ include tools/equiv.mk
 # The partition at full size through detailed routing, the checks of its final
 # layout, its final DEF and GDS, the early checks and the equivalence of the
 # final netlist with the RTL
-flow-ci: kit place-slice route-slice final-slice check-final-slice gds-slice clock-slice views-slice pictures \
-  pictures-routed check-withdrawn early-slice equiv-slice
+flow-ci: kit place-slice check-slice route-slice final-slice check-final-slice gds-slice clock-slice views-slice \
+  pictures pictures-routed check-withdrawn early-slice equiv-slice
+
+# Floorplan, pins, layers and chains of the placed partition against their targets
+.PHONY: check-slice
+check-slice: place-slice
+	python3 flow/check_floorplan.py $(SLICE_DIR)/8_place.def --level vsc_slice --settings flow/slice/settings.tcl \
+	  --lef $(SLICE_LEFS)
 
 -include flow/top.mk
 include flow/handoff.mk

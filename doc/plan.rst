@@ -1191,8 +1191,10 @@ beat, ramp included, as a note (7.903 in the run of commit 70b0b27, against
 it is under 0.1% of a volume's 12.6 million cycles.
 ``FIGURE latency_cycles`` is the worst brick of the run that reached an idle
 lane with ``tready`` high, and must be at most 40. ``FIGURE
-nearfield_voxels_per_cycle`` counts the voxels from the first beat of the
-second brick to the last beat of the last brick, every cycle counted.
+nearfield_voxels_per_cycle`` counts the voxels of whole frames, the bricks
+from the third with voxels to the one before the last, over the cycles between
+the first beat of the first of them and the first beat of the brick after
+them, and must lie within 2% of V/264.
 
 Outside the testbench:
 
@@ -1464,8 +1466,6 @@ Misses and disagreements:
   lane's first beat). The definition now follows the window, in which the
   lanes and not the input stream set the rate, and gives the ramp-included
   rate (7.903) as a note.
-- The near-field run prints its rate as a note, not as ``FIGURE
-  nearfield_voxels_per_cycle``.
-- The partition's own floorplan check (the script behind ``make
-  check-top``) has no make target. Run by hand on the placed partition of
-  commit 70b0b27 it passed all 1,256 items.
+- The partition's own floorplan check had no make target. ``make
+  check-slice`` now runs it on the placed partition within ``make flow-ci``
+  (1,256 items passed on the layouts of this section's runs).

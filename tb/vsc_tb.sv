@@ -1564,6 +1564,7 @@ module vsc_tb;
       measured = real'(voxels) / real'(brick_first_beat[last] - brick_first_beat[first]);
       expected = real'(voxels) / real'(FrameBeats * (last - first));
       $display("BENCH NOTE near-field rate %0.4f voxels a cycle, V/264 gives %0.4f", measured, expected);
+      $display("FIGURE nearfield_voxels_per_cycle %0.4f", measured);
       if (measured < 0.98 * expected || measured > 1.02 * expected)
         fail($sformatf("near-field rate %0.4f is not within 2%% of V/264 = %0.4f", measured, expected));
     end
