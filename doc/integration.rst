@@ -666,8 +666,10 @@ block, and the top's netlist instantiates ``vsc_slice`` by name.
      - Content
    * - GDS
      - ``vsc_top.gds``
-     - The merged layout: the top's cells, the four partitions' layouts, the
-       eight header queues and the kit's cells
+     - The merged layout: the top's cells, the four partitions' layouts and
+       the kit's cells. The eight header queues and the partitions' register
+       files are empty cells of the right name, because the kit ships no
+       layout for them, and their LEF views stand for them.
    * - LEF abstract
      - ``vsc_top.lef``
      - Outline, 532 signal pins, VDD and VSS pins, and obstructions on M1 to
@@ -696,6 +698,20 @@ block, and the top's netlist instantiates ``vsc_slice`` by name.
      - ``MANIFEST.json``, ``SUMMARY.txt``
      - The commit, the source databases and a checksum of every view, and a
        summary of the abstracts' pins and the timing views' arcs
+
+The partition's abstract in the hand-off set is the one that the top places.
+It is written with ``write_abstract_lef -bloat_occupied_layers`` in the
+partition's SS timing session on its final routed database, and its
+obstructions are then clipped to the outline, which they overstepped by 23 nm
+on every layer. It gives the outline of 400.032 x 84.24 um (class BLOCK) and
+284 signal pins of 24 x 84 nm on the edges: ``clk`` on M5 in the middle of the
+north edge, the stream, control and scan inputs on M4 on the west edge, and
+the output stream on M4 on the east edge. VDD and VSS are its 93 M6 straps
+each. M1 to M6 and the threshold-voltage layers are blocked over the whole
+outline, so that the top routes over a partition on M7 and above only. It
+leaves out the inner wiring, antenna data for the pins, the M5 straps and the
+M1 and M2 rails as supply pins, a clock use on ``clk`` (it is a signal pin),
+and symmetry and site.
 
 The header queues in the top and the level-0 and level-1 register files in
 the partitions have typical-only views in the kit. Every corner uses them with
