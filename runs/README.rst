@@ -149,3 +149,43 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 142,376 um2
      - `Top sign-off <top_signoff.rst>`_
+   * - 14
+     - both
+     - rebuilt to GDS with a 20 ps setup repair margin in the partition; the top missed setup and the margin went back
+     - partition +26.1, top -93.2 (flow)
+     - top -28,682
+     - partition +14.2, top +10.6 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 15
+     - both
+     - rebuilt to GDS with the scan-out buffers released, margin 5 ps
+     - partition +10.5, top +12.3 (flow)
+     - 0
+     - partition +14.2, top +3.9 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 16
+     - vsc_slice
+     - release run of aeff5b3: clean checkout, ``make signoff``, then ``signoff run --release``; SIGNOFF PASS both times
+     - +14.7 (sign-off)
+     - 0
+     - +14.0 at FF (sign-off)
+     - 0
+     - 0
+     - 14,407 um2 of cells, 90,856 placed cells
+     - `Closure <closure.rst>`_
+   * - 17
+     - vsc_top
+     - release run of aeff5b3 as above; ``make signoff``: SIGNOFF PASS
+     - +9.3 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0
+     - 4,200 um2 of cells, 29,560 placed cells
+     - `Closure <closure.rst>`_
