@@ -11,11 +11,13 @@ the north edge. Clock, reset and scan enter at the south edge. What the ports
 carry, their handshakes and the behaviour under reset are specified in the
 interface specification, and the formats and registers in the specification.
 
-The block is not signed off yet (see Known limits). Unless a table names
-another source, its figures come from the full sign-off runs of both levels on
-the layouts of commit 70b0b27 and from the flow's reports on those same
-layouts. They will be replaced by the final run's figures, so each stands in a
-table with its source.
+Unless a table names another source, the figures below come from the release
+run of commit aeff5b3 (make signoff and signoff run --release). A clean clone
+rebuilt both levels to GDS and hand-off views, ran the sign-off command at
+both levels and then the project's own checks, and the figures are read from
+its sign-off reports and the flow's reports on its layouts. Both levels ended
+SIGNOFF PASS, and two of the own checks each missed one item (see Known
+limits).
 
 Die and layers
 --------------
@@ -65,7 +67,10 @@ Pins by edge
 Positions are along the edge from the die's origin, in um, from the final DEF
 of the top. Budgets are the share of the period left to the logic outside the
 block, counted from the mean clock arrival at the block's registers (see Port
-budgets). In ``shift`` every port gets 40% of 10 ns.
+budgets). In ``shift`` every port gets 40% of 10 ns. A range gives the
+first and last bit. Twelve bits on the north and south edges sit up to
+0.24 um off the stated pitch, so the chip's router should take each position
+from the abstract.
 
 West edge, input stream (M4, pitch 0.192 um, centred at mid-height):
 
@@ -316,44 +321,45 @@ there.
      - FF
      - Source
    * - ``clk`` to the top's registers, mean
-     - 514.7
-     - 384.6
-     - 310.0
+     - 524.3
+     - 391.4
+     - 314.9
      - top sign-off ``clocks``
    * - ``clk`` to the top's registers, earliest to latest, derated
-     - 463.6 to 570.4
+     - 475.5 to 590.6
      -
      -
      - ``make clock-top``
    * - ``clk`` to each partition's clock pin
-     - 186.3 to 231.3
+     - 188.2 to 242.0
      -
      -
      - ``make clock-top``
    * - Partition clock pin to its registers, mean
-     - 342.8
-     - 254.7
-     - 205.0
+     - 357.2
+     - 264.8
+     - 212.7
      - partition sign-off ``clocks``
-   * - Partition clock pin to its registers, earliest to latest
-     - 305.3 to 381.9
-     - 226.8 to 285.4
-     - 181.7 to 231.7
+   * - Partition clock pin to its registers and register files, earliest to
+       latest, derated
+     - 313.0 to 406.8
+     - 233.3 to 299.6
+     - 187.5 to 240.1
      - ``make clock-slice``
    * - ``clk`` clock tree path of the top's timing view, rising, min to max
-     - 428.3 to 507.4
-     - 327.4 to 389.6
-     - 263.8 to 322.7
+     - 441.6 to 541.5
+     - 334.4 to 405.8
+     - 270.0 to 330.7
      - ``make handoff``
    * - ``reg_clk`` to its registers, mean
-     - 70.5
-     - 50.8
-     - 39.6
+     - 63.1
+     - 45.7
+     - 35.9
      - top sign-off ``clocks``
    * - ``reg_clk`` clock tree path of the top's timing view, rising, min to max
-     - 56.6 to 61.2
-     - 43.3 to 46.5
-     - 34.8 to 37.6
+     - 44.8 to 50.4
+     - 34.2 to 38.7
+     - 27.6 to 31.6
      - ``make handoff``
 
 The top's tree is built against the partitions' own trees. Its trunk runs
@@ -362,20 +368,21 @@ which sit at the middle of each partition's north edge, and splits into two
 equal runs in the channel above ``u_slice2``. In each channel a drop buffer
 stands beside the partition's clock pin, and the strips' registers and clock
 gates take their own branches along the channels. The flow treats each
-partition, with the insertion that its slow timing view gives (about 326 ps),
+partition, with the insertion that its slow timing view gives (about 343 ps),
 and each strip branch as a group. It puts delay buffers in front of a group
 until the group comes within 12 ps of the latest one, and trims them again on
-the routed wires. On the routed top at SS the groups arrive from 537.0 to
-568.0 ps, partitions included. The partition's port budgets allow up to 60 ps
-between a top register and the partition register that it talks to, and flat
-timing across both levels (``make check-flat``) meets on the final layouts,
-setup +13.6 ps at SS and hold +3.8 ps at FF in both modes.
+the routed wires. On the routed top at SS the groups arrive from 553.6 to
+584.4 ps, partitions included. The partition's port budgets allow up to 60 ps
+between a top register and the partition register that it talks to. Flat
+timing across both levels (``make check-flat``) meets in both modes, setup
++9.3 ps at SS and hold +6.6 ps at FF, but it reads up to 79.4 ps on 35 of the
+1,092 paths that cross a partition's edge (see Known limits).
 
 For the chip the block behaves like one register bank whose clock arrives
-about 515 ps (SS) after the ``clk`` pin. The chip balances the DMA's and the
+about 524 ps (SS) after the ``clk`` pin. The chip balances the DMA's and the
 volume writer's registers against that insertion, which the timing views
 carry as their clock tree path, and likewise the register requester against
-the ``reg_clk`` insertion of about 70 ps.
+the ``reg_clk`` insertion of about 63 ps.
 
 Resets
 ------
@@ -440,27 +447,29 @@ assume the same outside world at every port.
      - 310 ps
      - 0
      - 359.6 ps
-     - setup +13.6 ps (``s_axis_tdata[123]``)
+     - setup +16.7 ps (``s_axis_tdata[54]``)
    * - ``m<p>_axis_*``
      - ``clk``
      - 345 ps
      - 0
      - 324.6 ps
-     - output setup +77.9 ps (``m3_axis_tdata[20]``), hold +3.8 ps at FF
-       (``m0_axis_tready``)
+     - input setup +9.3 ps and hold +6.6 ps at FF (``m2_axis_tready``),
+       output setup +80.8 ps (``m3_axis_tdata[30]``)
    * - ``reg_*``, ``reg_rst_n``
      - ``reg_clk``
      - 4.0 ns
      - 0
      - 5.98 ns
-     - output hold +59.4 ps at FF (``reg_rdata[27]``)
+     - input hold +9.9 ps at FF (``reg_wdata[0]``), output hold +58.4 ps
+       at FF (``reg_rdata[25]``)
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[18:0]``,
        ``scan_out[18:0]``
      - ``clk``
      - 275.8 ps
      - 0
      - 393.8 ps
-     - recovery +143.8 ps (``rst_n``)
+     - recovery +175.3 ps (``rst_n``), hold +40.6 ps at FF
+       (``scan_in[15]``)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``reg_clk``
      - 4.0 ns
@@ -472,7 +481,7 @@ assume the same outside world at every port.
      - 4.0 ns
      - 0
      - 5.98 ns
-     - setup +5.05 ns
+     - setup +5.01 ns (``scan_out[17]``)
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +499,7 @@ assume the same outside world at every port.
 
 In ``func`` the scan ports carry no data, so their setup is not timed there,
 but their hold is. ``scan_en`` and ``test_mode`` are held constant in each
-mode. The hold margin of +3.8 ps at FF on ``m<p>_axis_tready`` is the block's
+mode. The hold margin of +6.6 ps at FF on ``m<p>_axis_tready`` is the block's
 smallest, so the volume writer must not change ``tready`` before the mean
 clock arrival at the block's registers (the minimum of 0 ps).
 
@@ -620,18 +629,19 @@ their drops add. The chip's drop up to the bumps comes on top of it.
      - Where the worst drop sits
    * - Partition, from its M6 supply pins
      - 0.75%
-     - 0.48% (3.38 mV)
-     - 0.62% (4.33 mV)
-     - a register file's clock buffer in lane 0
+     - 0.44% (3.10 mV)
+     - 0.59% (4.16 mV)
+     - a hold buffer (VDD) and a clock buffer (VSS) in lane 0
    * - Top, from the bumps to the partitions' pins and the strips' cells
      - 1.75%
-     - 0.65% (4.54 mV)
-     - 1.52% (10.6 mV)
-     - ``u_slice2``'s supply pins (VSS)
+     - 0.63% (4.40 mV)
+     - 1.52% (10.7 mV)
+     - the clock trunk in the channel above ``u_slice1`` (VDD),
+       ``u_slice2``'s supply pins (VSS)
    * - Sum
      - 2.5%
-     - 1.13%
-     - 2.14%
+     - 1.07%
+     - 2.12%
      -
 
 .. list-table::
@@ -640,9 +650,9 @@ their drops add. The chip's drop up to the bumps comes on top of it.
    * - Power on the sustained workload at TT
      - Value
    * - Partition
-     - 145.4 mW
+     - 146.1 mW
    * - Block
-     - 617.6 mW, about 0.88 A on each rail, 8 mA a bump on average
+     - 619.8 mW, about 0.89 A on each rail, 8 mA a bump on average
    * - Specification's estimate at full activity
      - 750 mW
 
@@ -703,12 +713,13 @@ The partition's abstract in the hand-off set is the one that the top places.
 It is written with ``write_abstract_lef -bloat_occupied_layers`` in the
 partition's SS timing session on its final routed database, and its
 obstructions are then clipped to the outline, which they overstepped by 23 nm
-on every layer. It gives the outline of 400.032 x 84.24 um (class BLOCK) and
-284 signal pins of 24 x 84 nm on the edges: ``clk`` on M5 in the middle of the
-north edge, the stream, control and scan inputs on M4 on the west edge, and
-the output stream on M4 on the east edge. VDD and VSS are its 93 M6 straps
-each. M1 to M6 and the threshold-voltage layers are blocked over the whole
-outline, so that the top routes over a partition on M7 and above only. It
+at the north and south edges on every layer. It gives the outline of
+400.032 x 84.24 um (class BLOCK) and 284 signal pins of 24 x 84 nm on the
+edges: ``clk`` on M5 in the middle of the north edge, the stream, control and
+scan inputs on M4 on the west edge, and the output stream on M4 on the east
+edge. VDD and VSS are its 93 M6 straps each. M1 to M6 and the
+threshold-voltage layers are blocked over the whole outline, so that the top
+routes over a partition on M7 and above only. It
 leaves out the inner wiring, antenna data for the pins, the M5 straps and the
 M1 and M2 rails as supply pins, a clock use on ``clk`` (it is a signal pin),
 and symmetry and site.
@@ -722,9 +733,8 @@ constraints' derates, so a chip timer should not derate them again. Their
 clock-to-output arcs and clock tree paths hold none.
 
 ``make check-handoff`` fails if any hand-off view names the withdrawn
-fakeregfile_128x64 (GDS files are read by cell name). On the views that
-``make handoff`` wrote from the layouts of commit 70b0b27 it read 27 files
-and found none.
+fakeregfile_128x64 (GDS files are read by cell name). In the release run it
+read the 27 files that ``make handoff`` wrote and found none.
 
 Kit set-up
 ----------
@@ -755,21 +765,30 @@ the build folder for the withdrawn macro.
 Known limits
 ------------
 
-- Neither level is signed off. The partition's last full run ended SIGNOFF
-  OPEN on one row of its pending list, since removed, and the top's ended
-  SIGNOFF FAIL on ``levels``, which reads the partition's run.
-- The top's 2,506 port registers arrive from 469.8 to 569.7 ps at SS, 52.0 ps
-  from their mean against the specification's 34.5 ps (``make
-  check-targets``). Sign-off's port skew, latest arrival against the mean,
-  reads 13.0 ps.
-- Hold at FF on the collectors' ``m<p>_axis_tready`` paths is +3.8 ps.
+- ``make signoff`` ran on a clean clone of commit aeff5b3 in 2 h 02 min and
+  ended SIGNOFF PASS at both levels, with 27 checks passed in the partition
+  and 28 in the top. The clone stood outside the project folder, so the lock
+  check had no locked limits to compare and did not apply. The partition's
+  ``signoff run --release`` that followed, with the locked limits in reach,
+  ended SIGNOFF PASS with 29 checks passed, the lock check included. The
+  top's ``signoff run --release`` had not finished when these notes were
+  updated.
+- The block counts as signed off only when the project's own checks pass
+  too, and two of them miss one item each. Both items stand in the sign-off
+  pending list.
+- ``make check-targets`` passed 9 of its 10 items. The partition's latest
+  late-derated clock arrival is 406.8 ps at SS, at a register file's clock
+  pin, against the specification's 400 ps. ``make signoff`` stopped there, so
+  ``make check-flat`` and ``make check-handoff`` ran after it in the same
+  clone.
+- Flat timing meets in all four sessions, but the clock across a partition's
+  edge differs by up to 79.4 ps on 35 of 1,092 paths, against 60 ps. The worst
+  run from the partitions' status registers (``lane_busy``, ``lane_free``,
+  ``hdr_credit``), clocked about 590 ps after the ``clk`` pin, to the router
+  and header-queue registers, clocked about 510 ps after it.
+- Hold at FF on the collectors' ``m<p>_axis_tready`` paths is +6.6 ps.
 - The SRAMs' views are typical only, so timing through them, power and IR are
   estimates.
-- At the top, 4 of the last run's 30 mutants were not caught.
-- Each level's final netlist of commit 70b0b27 holds four ``BUFx2`` cells that
-  drive nothing. The flow now removes them, but the layouts above predate
-  that.
-- The sustained rate of 8.000 voxels per cycle is measured once every lane
-  holds two bricks. Counted from the first beat of the last lane to start,
-  the same run gives 7.903.
-- ``make signoff`` has not been run as one command from a clean checkout.
+- At the top, mutants 6, 23 and 31 of the draw over all modules (27 of 30
+  caught) and 95 of the control draw (19 of 20) were not caught. No output of
+  the block can show them (run record Mutation runs).
