@@ -213,7 +213,7 @@ signoff: flow-ci gds-top handoff
 	status=0; \
 	signoff run signoff/vsc_slice.toml -j 4 --record || status=1; \
 	signoff run signoff/vsc_top.toml -j 4 --record || status=1; \
-	$(MAKE) -k checks-signoff check-handoff || status=1; \
+	$(MAKE) -k checks-signoff check-handoff check-top check-final-top equiv-top || status=1; \
 	exit $$status
 
 # Small pictures for the documents, from the routed layouts

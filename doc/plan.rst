@@ -1186,7 +1186,7 @@ and closes with the last beat of the first lane to finish its last brick.
 Every cycle in the window counts, reloads included. Before the window the DMA
 has not yet filled the lanes, so that the input stream and not the converter
 sets the rate. The testbench also prints the rate from the last lane's first
-beat, ramp included, as a note (7.903 in the run of commit 70b0b27, against
+beat, ramp included, as a note (7.903 in the release run of commit aeff5b3, against
 8.000 in the window). The ramp occurs once a volume, and at about 2,000 cycles
 it is under 0.1% of a volume's 12.6 million cycles.
 ``FIGURE latency_cycles`` is the worst brick of the run that reached an idle
