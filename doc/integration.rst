@@ -770,9 +770,8 @@ Known limits
   and 28 in the top. The clone stood outside the project folder, so the lock
   check had no locked limits to compare and did not apply. The partition's
   ``signoff run --release`` that followed, with the locked limits in reach,
-  ended SIGNOFF PASS with 29 checks passed, the lock check included. The
-  top's ``signoff run --release`` had not finished when these notes were
-  updated.
+  ended SIGNOFF PASS with 29 checks passed, the lock check included, and the
+  top's with 30 checks passed.
 - The block counts as signed off only when the project's own checks pass
   too, and two of them miss one item each. Both items stand in the sign-off
   pending list.

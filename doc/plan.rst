@@ -1453,9 +1453,9 @@ sign-off checks by their check name and own checks by their make target.
      - sign-off
    * - Both levels sign off
      - ``signoff run`` in full and the own checks
-     - SIGNOFF PASS at both levels, and the partition's ``signoff run
-       --release`` SIGNOFF PASS with its lock check. Miss, two own checks
-       fail one item each, see below
+     - SIGNOFF PASS at both levels, and ``signoff run --release`` SIGNOFF
+       PASS at both levels with the lock check. Miss, two own checks fail
+       one item each, see below
      - release run
    * - The testbench measures the latency and eight voxels per cycle against
        the reference model
@@ -1476,9 +1476,9 @@ Misses and disagreements:
   clocked early in the top's. Flat setup and hold meet on every such path.
 - Volume rate. The 60 volumes a second follow only from the calculation in
   Volume rate with the measured rates above. No run converts a volume.
-- Both levels sign off. Both levels end SIGNOFF PASS, but the two items above
-  fail the own checks of the same run. The top's ``signoff run --release``
-  had not finished when this trace was updated.
+- Both levels sign off. Both levels end SIGNOFF PASS, in ``make signoff`` and
+  in ``signoff run --release``, but the two items above fail the own checks of
+  the same run.
 - Mutants at the top. Mutants 6, 23 and 31 of the draw over all modules and
   95 of the control draw survive. No output of the block can show them (run
   record Mutation runs), so no test can catch them.

@@ -181,7 +181,7 @@ ideal clocks and placement parasitics, so they are estimates.
      - `Closure <closure.rst>`_
    * - 17
      - vsc_top
-     - release run of aeff5b3 as above; ``make signoff``: SIGNOFF PASS
+     - release run of aeff5b3 as above; SIGNOFF PASS both times
      - +9.3 (sign-off)
      - 0
      - +6.6 at FF (sign-off)

@@ -1,0 +1,119 @@
+Turquoise-VSC release 1.0
+=========================
+
+Release 1.0 is the volume scan converter at full size, eight lanes in four
+copies of the partition ``vsc_slice`` under the top ``vsc_top``, 200 SRAM
+macros, on ASAP7 at 1.45 GHz. Its figures come from one run, the release run
+of commit aeff5b3: a clean checkout with an empty build folder ran ``make
+signoff``, and then ``signoff run --release`` at both levels (run record
+Closure).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, frozen at commit a51ee9b
+     - rtl/, with the SRAM models in models/
+   * - Reference model and its unit tests
+     - model/
+   * - Testbench of twelve runs and its vectors
+     - tb/, tests/
+   * - Constraints of both modes, synthesis, scan, floorplan, grid, placement,
+       clock tree, routing and final stages of both levels
+     - flow/, tools/
+   * - Sign-off configurations and the specification's limits
+     - signoff/
+   * - Own checks
+     - checks/
+   * - Hand-off views, built by ``make handoff`` and not committed
+     - build/handoff/ (see the integration notes, Hand-off views)
+   * - Specification, interface specification, design review, integration
+       notes
+     - doc/
+
+Signed off
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``vsc_slice``
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``vsc_top``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 30 passed (lock and record included)
+
+At both levels the runs met setup at SS and hold at SS and FF in ``func``
+and ``shift`` (partition +14.7 and +14.0 ps, top +9.3 and +6.6 ps), DRC and
+LVS, both IR shares (0.59% and 1.52% at worst against 0.75% and 1.75%), the
+clock checks, coverage and the mutation bars, and the testbench on the RTL and
+the netlists, with 8.000 voxels per cycle and 32 cycles of latency. The
+project's own checks passed scan shift through all 24 chains, the four-state
+run after reset, flat setup and hold across both levels in both modes, the
+one-cycle level-0 read, the targets that sign-off leaves out but one, and the
+withdrawn-macro check over 27 hand-off files.
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock across a partition's edge (``make check-flat``)
+     - -79.4 ps at worst, 35 of 1,092 paths over the plan's 60 ps
+     - The partitions' status outputs come from registers late in the
+       partition's tree (up to 589.7 ps at SS), and the router and
+       header-queue registers that take them are early in the top's (from
+       510 ps). Flat timing meets on all of these paths.
+   * - Partition clock latency (``make check-targets``)
+     - 406.8 ps at SS with the late derate, against 400 ps
+     - The partition rebuilt from a clean checkout came out about 14 ps later
+       than the layout of 70b0b27 (382.2 ps).
+   * - Margins of the top's ``m<p>_axis_tready`` paths
+     - +9.3 ps setup at SS, +6.6 ps hold at FF
+     - The collectors' gated clock arrives before the mean at SS and after it
+       at FF, so these paths sit in a narrow window between the two.
+   * - SRAM views
+     - typical only, 10% derate
+     - Timing through the macros, power and IR are estimates, and so are the
+       Liberty views of the hand-off that rest on them.
+   * - Mutants at the top
+     - 27 of 30 and 19 of 20 caught
+     - No output can show the survivors (run record Mutants).
+
+Both open check items stand in signoff/pending. No ECO was needed, and none
+was made.
+
+Not run
+-------
+
+- No ATPG: scan is checked by shift simulation through every chain only.
+- No dynamic IR drop, electromigration or signal-integrity analysis. IR is
+  static, with the specification's assumed SRAM power.
+- No chip-level timing of the hand-off Liberty and SPEF views; they were read
+  back in the timer and compared with the project's SDC at SS only.
+- The GDS holds the SRAMs as empty cells, because the kit ships no layout for
+  them; DRC and LVS take them as their LEF pins.
+- No run converts a whole volume, so the 60 volumes a second rest on the
+  measured rate and the calculation in the specification.
+
+Rebuilding
+----------
+
+Check out commit aeff5b3 or a later one, point build/ at an empty folder and
+run ``make signoff``, then ``signoff run signoff/vsc_slice.toml --release``
+and ``signoff run signoff/vsc_top.toml --release``. ``make signoff`` took 2
+hours on this machine. The flow repeats exactly at its fixed thread counts:
+both final DEFs of the release run equal those of a rebuild in another folder
+byte for byte.

@@ -1,0 +1,241 @@
+Closure
+=======
+
+After the full sign-off runs on the layouts of commit 70b0b27 the partition
+stood at SIGNOFF OPEN and the top at SIGNOFF FAIL on ``levels``. This record
+covers what was changed to close both, and why.
+
+Partition design description
+----------------------------
+
+The partition's pending ``design`` row said that the command read the
+module's own parameter list (``module vsc_slice #(parameter int LANES = 2)``)
+as an override. The cause was ours. The partition's design description listed
+the partition's RTL a second time among the testbench files, which the top's
+description does not do. With only the files outside the partition in that
+list (the top's RTL and the testbench), ``signoff run --only design`` passed
+all 14 items, and the testbench still runs the partition as
+``vsc_tb.dut.u_slice0`` to ``u_slice3``. The pending row went, and with it the
+script that had stood in for the command's own check.
+
+Cells that drive nothing
+------------------------
+
+Flat timing had counted four BUFx2 at each level whose output reached no
+load. Synthesis drives every ``scan_out`` port from a tie cell through a
+BUFx2. When scan stitching hands a port to a chain's last flop, it released
+the port's old net and the tie cell, but not the buffer. The stitch now
+removes a buffer left without a load and then its tie cell, if that has no
+other load. The final layout gate counts every cell with outputs but no load
+and fails on one. On the final partition database of 70b0b27 it found exactly
+the four buffers (``_140065_`` to ``_140068_``); on the rebuilt layouts of both
+levels it finds none.
+
+Port registers against the mean arrival
+---------------------------------------
+
+``make check-targets`` had failed the top's port registers at 52.0 ps against
+34.5 ps. It took the earliest early-derated and the latest late-derated clock
+arrival of the 2,506 port registers, so about 50 ps of it was the 5% derate on
+a 520 ps tree. The plan names the 34.5 ps rule as the sign-off command's, and
+the command's clocks check measures it (13.0 ps at the top, 14.0 ps in the
+partition, on 70b0b27), so the item was a copy and went.
+
+What the plan bounds and no single level sees is the clock arrival difference
+between a top register and the partition register that it talks to, 60 ps,
+which the partition's port budgets allow for. Flat timing now reads it in
+``func`` at SS on every path that crosses a partition's edge, with the derate
+taken off. On the layouts of 70b0b27 it read 1,092 paths, 7 of them over
+60 ps, the worst -68.0 ps::
+
+    flat:    -68.0 ps  u_slice2/lane_free[0]$_DFF_P_/QN at 565.3 ps
+                       to u_router.lane_free_q[4]$_DFF_P_/D at 497.3 ps
+
+Flat timing meets on those paths, so the difference costs slack but breaks no
+check of timing. The plan's bound stands and the item is listed as a miss.
+
+Two further checks
+------------------
+
+Two requirements had no test that could fail: one clock gate for each lane,
+and the one-cycle level-0 read. The targets check now counts the partition's
+clock gates by lane, and flat timing follows every path from the read clocks
+of one partition copy's 32 level-0 register files and fails unless all 1,024
+tap registers are reached. A DEF with lane 1's gate renamed into lane 0, and a
+netlist with one tap register's D pin tied to another register, failed them.
+
+Partition setup margin
+----------------------
+
+The partition signed off at +14.5 ps of setup, on the interpolator's
+multiplier paths, which still held LVT cells while SLVT stood at 12.6% of its
+32% limit. The flow had repaired setup to only 5 ps. A rebuild with a 20 ps
+repair margin took the partition's own final setup from +10.5 to +26.1 ps,
+but the top, resynthesized against the new partition views and placed again,
+ended at -93.2 ps:
+
+::
+
+    m0_axis_tready -> g_part[0].u_collector.count[1]   -93.2 ps at SS
+        input external delay 345.0 from the mean arrival of 576.5 ps
+        hold11105, hold11106, hold5715, hold11104 (BUFx2, BUFx4)  117 ps
+        capture clock 486.0 ps (early derate)
+
+Its hold repair had put four buffers on the ``m0_axis_tready`` paths, because
+at FF collector 0's gated branch arrived 46 ps after the mean (``out_valid``
+at -17.5 ps of hold after the tree), while at SS it arrives 37 ps before it.
+The ``tready`` paths have a window of about 110 to 200 ps at SS, and a swing
+of that size across corners leaves no room for hold buffers. The margin went
+back to 5 ps, and the top then met in the flow at +12.3 ps setup and +3.9 ps
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition setup margin in the flow
+     - Partition, final setup in the flow
+     - Top, setup at global route
+     - Top, final setup / hold in the flow
+   * - 5 ps (70b0b27)
+     - not recorded
+     - not recorded
+     - +13.6 / +3.8 ps at sign-off
+   * - 20 ps
+     - +26.1 ps
+     - -69.3 ps
+     - -93.2 / +10.6 ps
+   * - 5 ps, rebuilt with the other changes
+     - +10.5 ps
+     - -58.1 ps
+     - +12.3 / +3.9 ps
+
+Margins
+-------
+
+The worst path of each class on the final layouts, before (full sign-off runs
+of 70b0b27) and after (release run of aeff5b3), in ps. Shift mode gives the
+same hold paths as ``func`` and thousands of ps of setup at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, class
+     - 70b0b27
+     - aeff5b3
+     - Worst path after
+   * - partition, setup at SS
+     - +14.5
+     - +14.7
+     - ``u_pyramid.in_data[34]`` to ``beat_pair[1][15]`` (lane 1)
+   * - partition, hold at FF
+     - +13.5
+     - +14.0
+     - ``u_interp.z_product_high[0][0]`` to ``fraction_w[0][5][0]`` (lane 0)
+   * - top, setup at SS
+     - +13.6
+     - +9.3
+     - ``m2_axis_tready`` to ``g_part[2].u_collector.count[2]``
+   * - top, hold at FF
+     - +3.8
+     - +6.6
+     - ``m2_axis_tready`` to ``g_part[2].u_collector.vox_credit``
+
+Both of the top's worst paths now start at a collector's ``tready`` input,
+which counts 345 ps from the mean clock arrival of the top's registers both
+ways. The collectors' registers sit behind their clock gates, and their clock
+arrives before that mean at SS and after it at FF, so the path must be slow
+enough for hold at FF and fast enough for setup at SS. The input paths of
+the west edge had been the worst setup paths at 70b0b27 with eight hold
+buffers on them, and the partition's multiplier paths stay near +15 ps. No
+detour or long net was found on any of these paths: their delay is logic, the
+counter's adder chain and hold buffers. The one change tried, the partition's
+larger setup margin above, moved the top's window the wrong way and was taken
+back. Moving the collectors' clock relative to the mean would change the tree,
+which this closure left as it was.
+
+Release run
+-----------
+
+A clean clone of commit aeff5b3, with an empty build folder, ran ``make
+signoff`` in 2 hours 2 minutes: both levels to GDS and hand-off views, the
+partition's sign-off, the top's, then the own checks. The clone stood outside
+the project's folder, so the lock copy was out of reach and ``lock`` read
+not applicable in these two runs; ``--record`` wrote runs/signoff.csv, so
+``record`` read not applicable too. ``signoff run --release`` at both levels
+followed in the same clone with the lock copy reachable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - vsc_slice
+     - vsc_top
+   * - ``make signoff``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 passed (lock and record included)
+     - SIGNOFF PASS, 30 passed (lock and record included)
+
+The verdict lines, from the log of ``make signoff`` and the two release
+runs' logs:
+
+::
+
+    SIGNOFF PASS vsc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vsc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run took 73 minutes, 65 of them in the DRC deck
+(``PASS  drc  3 of 3 items passed, 3877 s``).
+
+Own checks of the same run:
+
+::
+
+    XPROP PASS
+    scan: slice passes, 4 chains
+    scan: top passes, 20 chains
+    targets: FAIL clock pin to registers and macros, partition: 406.8 ps at the latest, final at SS (at most 400 ps)
+    targets: 9 passed, 1 failed
+
+``make`` stopped at that failure, so ``check-flat`` and ``check-handoff``
+ran next in the same clone (``make -k check-flat check-handoff``), and
+``make signoff`` now passes ``-k`` so that every own check runs:
+
+::
+
+    flat: func SS: 1092 paths cross a partition's edge, worst clock arrival difference -79.4 ps against 60 ps
+    flat: func SS: 1024 of 1024 level-0 tap registers take the word read by one of 32 register files in the cycle after
+    flat: mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)  clk mean (ps)  no load
+    flat: func   SS                 9.3             0.0           15.1            0.0          524.3     1301  clock arrival difference -79.4 ps across a partition's edge
+    flat: shift  SS              5008.4             0.0           15.1            0.0          524.3     1301  met
+    flat: func   FF                   -               -            6.6            0.0          314.9     1301  met
+    flat: shift  FF                   -               -            6.6            0.0          314.9     1301  met
+    check_withdrawn: 27 files checked (2 layouts by cell name), 0 name the withdrawn macro, 0 unreadable
+
+The top's floorplan check, final layout gate and equivalence proof belong to
+``make flow-ci-top``, which ``make signoff`` did not call, so they ran in the
+same clone after it (``make -k check-top check-final-top equiv-top``), and
+``make signoff`` now calls them too:
+
+::
+
+    check: 2509 passed, 0 failed
+    vsc_top unused_cells                        0  ok
+    vsc_top: final layout checks pass
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The release run's final DEFs of both levels equal byte for byte those of a
+rebuild of the same scripts in the working build folder.
+
+The two failures stand in signoff/pending with their figures. The partition's
+latest late-derated clock arrival rose from 382.2 ps to 406.8 ps when the
+partition was rebuilt from a clean checkout with the scan stitch change, against the plan's 400 ps.
+The edge-skew bound is new and was missed from its first reading: the
+partitions' west-edge status registers (``lane_busy``, ``lane_free``,
+``hdr_credit``) arrive up to 589.7 ps at SS and the router and header-queue
+registers that take them from 510 ps, 35 paths over 60 ps with -79.4 ps at
+worst. Flat setup and hold meet on all of them. Neither was fixed, since
+both would need a change of the trees, and no attempt at either was made.

@@ -11,95 +11,100 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-The specification, the interface specification, the design review and the
-integration notes are in doc/. Every run that decided something has a record
-in runs/.
+This is release 1.0 (doc/release.rst). The specification, the interface
+specification, the design review and the integration notes are in doc/. Every
+run that decided something has a record in runs/.
 
 ## Targets and results
 
-Figures come from the sign-off command's full runs on the layouts of commit
-70b0b27 (runs/signoff.csv and the run records), unless the source column
-names a project check. The partition is `vsc_slice`, the
-top `vsc_top`.
+Figures come from the release run of commit aeff5b3: a clean checkout with an
+empty build folder ran `make signoff` (both levels rebuilt to GDS and their
+hand-off views, the sign-off command at each level, then the project's own
+checks), and then `signoff run --release` at both levels (runs/closure.rst,
+runs/signoff.csv). Where the source column names a project check, the figure
+comes from that check in the same run. The partition is `vsc_slice`, the top
+`vsc_top`.
 
 | Target | Specification | vsc_slice (partition) | vsc_top (top) | Source |
 |---|---|---|---|---|
-| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +14.5 ps | setup +13.6 ps | sign-off slack |
-| Hold, every mode and corner | at least 0 | +13.5 ps (FF) | +3.8 ps (FF) | sign-off slack |
-| Flat timing across both levels | at least 0 | | setup +13.6 ps (SS), hold +3.8 ps (FF), both modes | `make check-flat` |
+| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +14.7 ps | setup +9.3 ps | sign-off slack |
+| Hold, every mode and corner | at least 0 | +14.0 ps (FF) | +6.6 ps (FF) | sign-off slack |
+| Flat timing across both levels | at least 0 | | setup +9.3 ps (SS), hold +6.6 ps (FF), both modes | `make check-flat` |
+| Clock across a partition's edge | at most 60 ps | | **-79.4 ps, 35 of 1,092 paths over** | `make check-flat` |
 | Throughput, sustained workload | at least 8.0 voxels per cycle | | 8.000 | testbench `FIGURE voxels_per_cycle` |
 | Latency | at most 40 cycles | | 32 | testbench `FIGURE latency_cycles` |
+| Level-0 read in one cycle | every tap register | 1,024 of 1,024 | | `make check-flat` |
 | SRAM macros | 200 | 48 | 8, and 4 partitions | `make check-targets` |
-| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,500 | sign-off size |
-| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.48% / 0.62% | 0.65% / 1.52% | sign-off ir |
-| Power on the workload, TT | estimate 750 mW | 145.4 mW | 617.6 mW for the block | sign-off power, SRAMs at the specification's assumed power |
-| Port skew against the mean clock arrival | at most 34.5 ps | 14.0 ps | 13.0 ps | sign-off clocks |
-| Clock slew | at most 60 ps | 31.4 ps | 37.4 ps | sign-off clocks |
-| SLVT share of cells | at most 32% | 12.6% | 18.0% | `make check-targets` |
+| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,216 (322,226 in all) | sign-off size |
+| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.44% / 0.59% | 0.63% / 1.52% | sign-off ir |
+| Power on the workload, TT | estimate 750 mW | 146.1 mW | 619.8 mW for the block | sign-off power, SRAMs at the specification's assumed power |
+| Port skew against the mean clock arrival | at most 34.5 ps | 16.0 ps | 20.5 ps | sign-off clocks |
+| Clock slew | at most 60 ps | 29.6 ps | 47.9 ps | sign-off clocks (TT) |
+| Partition clock pin to its registers and macros, SS | at most 400 ps | **406.8 ps** (late derate) | | `make check-targets` |
+| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 242.0 ps | `make check-targets` |
+| SLVT share of cells | at most 32% | 13.6% | 9.5% | `make check-targets` |
 | Partition starting utilization | 62% | 62.0% | | `make check-targets` |
-| Die | about 1.3:1 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | floorplan report |
+| Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | sign-off goals |
 | Channels between partitions | at most 12 um | | 6.48 um | `make check-targets` |
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | sign-off coverage |
-| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Withdrawn fakeregfile_128x64 | in no netlist, GDS or view | none | none | `make check-targets`, `make check-handoff` |
 
 ## Status
 
-Neither level is signed off: only SIGNOFF PASS counts, and both runs end
-with items on the pending list (signoff/pending).
+Release 1.0. Both levels are signed off by the sign-off command: `make
+signoff` gave SIGNOFF PASS at `vsc_slice` (27 checks passed) and at `vsc_top`
+(28 passed, `levels` reading the partition's PASS), and `signoff run
+--release` gave SIGNOFF PASS at `vsc_slice` (29 passed) and SIGNOFF PASS at
+`vsc_top` (30 passed). Two of the project's own checks fail in that run, and both stand in
+signoff/pending with their figures, so the block is not yet closed as a whole.
 
-| Level | Last full run | Verdict | Open |
+| Level | `make signoff` | `signoff run --release` | Own checks |
 |---|---|---|---|
-| `vsc_slice` | commit 70b0b27, layout unchanged since 3f903f2 | SIGNOFF OPEN, 26 checks passed | `design`, then listed as a fault of the command. The cause was the partition's design description, whose testbench list named the partition's RTL a second time. Corrected after that run: `--only design` passes all 14 items, and the pending row is gone. |
-| `vsc_top` | commit 70b0b27 | SIGNOFF FAIL, 28 checks passed, failed only `levels` | `levels`: the partition's run had predated the RTL change of a51ee9b. After the partition's full run was repeated on 70b0b27, `signoff run --only levels` reads it as OPEN, because of the partition's pending row. |
+| `vsc_slice` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed | scan shift, four-state, final layout gate pass; `make check-targets` fails the partition's clock latency |
+| `vsc_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | scan shift, flat setup and hold, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass; `make check-flat` fails the clock across partition edges |
 
 Closed:
 
-- The specification, interface specification, design review (R1 to R11,
-  S1 to S3, P1 to P4, each with its test or run) and the bit-exact reference
-  model with its unit tests.
-- The RTL at full size, `LANES` = 2, with all 200 macros, and the testbench
-  of twelve runs, which prints 8.000 voxels per cycle and 32 cycles of
-  latency. Coverage and the mutation bars are met at both levels.
-- Both levels synthesized, placed, given clock trees and scan chains, routed
-  with no router violation, merged to GDS and signed off in full, with DRC,
-  LVS, slack at every corner in both modes and both IR shares met.
-- The project's own checks in make, and those that need only the placed
-  layouts also in continuous integration: scan shift through every chain, the four-state check after reset, flat timing, the
-  targets that sign-off does not measure (one item fails, below), the
-  floorplan check, the final layout gate, and the equivalence proofs of both
-  final netlists.
-- RTL freeze, declared at commit a51ee9b, the last RTL change. Its figures
-  are those in the table above (the layouts of commit 70b0b27, whose changes
-  after a51ee9b are flow settings only). After it, an RTL change needs a
-  reason from a report, a review or a failing test.
+- The specification, interface specification (every reset case and every
+  place where requests meet, with its outcome and the run that shows it),
+  design review, reference model and the requirements trace in the plan.
+- The RTL at full size with all 200 macros, frozen at commit a51ee9b, and the
+  testbench of twelve runs, which measures 8.000 voxels per cycle and 32
+  cycles of latency against the reference model.
+- Both levels built from a clean checkout by one `make signoff` to GDS and
+  signed off, with DRC, LVS, slack at every corner in both modes, both IR
+  shares and every mutation and coverage bar met.
+- The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at SS,
+  TT and FF, netlists with and without supplies, SPEF, SDC of each mode and a
+  manifest), described in the integration notes. None names the withdrawn
+  macro.
+- No cell of either final netlist drives nothing, and the partition's design
+  description no longer needs a pending row.
 
-Open and weak points:
+Open:
 
-- The items in the table above that end OPEN or FAIL.
-- `make check-targets` fails one item: the top's 2,506 port registers arrive
-  from 469.8 to 569.7 ps at SS with the 5% derate, 52.0 ps from their mean of
-  517.7 ps against 34.5 ps (the partition's read 34.2 ps). Sign-off's port
-  skew, which takes the latest arrival against the mean, reads 13.0 ps at the
-  top. The other ten target items pass.
-- The top's hold slack is +3.8 ps at FF, on the collectors' `m<p>_axis_tready`
-  paths, whose delay must fall between about 110 and 200 ps at SS.
-- The SRAM macros' views are the kit's typical-only views. Their power in
-  sign-off is the specification's assumption (1.5 mW a register file, 2 mW a
-  header queue) in place of the views' own, so the power and IR figures rest on
-  that assumption.
-- Mutants not caught at the top (26 of 30 caught in the last run, above the
-  bar): runs/mutants.rst gives, for those of an earlier draw, why no test can
-  catch them.
-- Four BUFx2 cells in the top's final netlist and four in the partition's
-  drive nothing and serve no function; they were found by the flat-timing
-  check and not yet traced to their source.
-- `make signoff` was not run as one command from a clean checkout; each of its
-  parts (the flow of both levels, both sign-off runs and the own checks) was
-  run separately on these commits. The `--release` run was not tried.
-
-The figures come from the runs recorded in runs/ (run table, Partition
-sign-off, Top sign-off).
+- The clock arrival across a partition's edge (`flat_edge_skew` in
+  signoff/pending): -79.4 ps at worst against the plan's 60 ps, on the
+  partitions' status outputs into the router and header queues. Flat timing
+  meets on those paths.
+- The partition's latest clock arrival (`targets_partition_latency`): 406.8 ps
+  at SS with the late derate, against 400 ps (382.2 ps on the earlier layouts
+  of 70b0b27).
+- The top's margins are thin on the collectors' `m<p>_axis_tready` paths,
+  +9.3 ps of setup at SS and +6.6 ps of hold at FF, because the collectors'
+  gated clock arrives before the mean at SS and after it at FF
+  (runs/closure.rst).
+- The SRAM views are typical only, so their timing, power and IR are
+  estimates.
+- Three of the top's 30 mutants and one of its 20 control mutants survive;
+  runs/mutants.rst shows why no output can show them.
+- In the release run `make signoff` stopped its own checks at the first
+  failure, and it did not call the top's floorplan check, final layout gate
+  and equivalence proof. The rest (flat timing, the hand-off check and those
+  three) ran next in the same checkout with `make -k`, and only the edge-skew
+  item above failed. The target now passes `-k` and calls all of them.
 
 ## Building and testing
 
@@ -112,8 +117,8 @@ function checks at both levels (lock, design, testbench, coverage and
 mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
-checks on the placed designs. A dry run on a clean clone of commit e2aaae7,
-with an empty HOME, passed all seven steps in 29 minutes.
+checks on the placed designs. A dry run on a clean clone of commit 290a1bb,
+with an empty HOME, passed all seven steps in 26 minutes.
 
 | Target | What it does |
 |---|---|
@@ -125,9 +130,18 @@ with an empty HOME, passed all seven steps in 29 minutes.
 | `make check-final-slice`, `make check-final-top` | Placement, macros, supply pins, unrouted nets, router violations and slack of each final layout |
 | `make equiv-slice`, `make equiv-top` | Equivalence of each final netlist with the RTL |
 | `make checks-ci`, `make checks-signoff` | The project's own checks (checks/README.rst) |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make check-slice` | The placed partition against its floorplan and scan targets |
+| `make handoff`, `make check-handoff` | The hand-off views of both levels in build/handoff/, and the withdrawn-macro check over them |
+| `make signoff` | Every level from a clean checkout to GDS and hand-off views, then the sign-off command at each level with `--record`, and every own check |
 
-A full rebuild of both levels to GDS takes about 15 minutes on 8 threads.
+To rebuild release 1.0, check out commit aeff5b3 (or any later commit, whose
+changes are records, documents and `-k` in `make signoff`), point build/ at an
+empty folder, and run `make signoff`, then `signoff run
+signoff/vsc_slice.toml --release` and `signoff run signoff/vsc_top.toml
+--release`. It took 2 hours on this machine, and the flow repeats exactly at
+its fixed thread counts.
+
+A full rebuild of both levels to GDS takes about 12 minutes on 8 threads.
 Builds land in build/, which may be a link to a folder outside the checkout,
 and each stage is redone only when the content of its inputs changes.
 
