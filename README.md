@@ -11,7 +11,7 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-This is release 1.0 (doc/release.rst). The specification, the interface
+This is release 1.0, described in the release notes in doc/. The specification, the interface
 specification, the design review and the integration notes are in doc/. Every
 run that decided something has a record in runs/.
 
@@ -20,7 +20,7 @@ run that decided something has a record in runs/.
 Figures come from the release run of commit aeff5b3: a clean checkout with an
 empty build folder ran `make signoff` (both levels rebuilt to GDS and their
 hand-off views, the sign-off command at each level, then the project's own
-checks), and then `signoff run --release` at both levels (runs/closure.rst,
+checks), and then `signoff run --release` at both levels (run record Closure, and
 runs/signoff.csv). Where the source column names a project check, the figure
 comes from that check in the same run. The partition is `vsc_slice`, the top
 `vsc_top`.
@@ -95,11 +95,11 @@ Open:
 - The top's margins are thin on the collectors' `m<p>_axis_tready` paths,
   +9.3 ps of setup at SS and +6.6 ps of hold at FF, because the collectors'
   gated clock arrives before the mean at SS and after it at FF
-  (runs/closure.rst).
+  (run record Closure).
 - The SRAM views are typical only, so their timing, power and IR are
   estimates.
 - Three of the top's 30 mutants and one of its 20 control mutants survive;
-  runs/mutants.rst shows why no output can show them.
+  the run record Mutation runs shows why no output can show them.
 - In the release run `make signoff` stopped its own checks at the first
   failure, and it did not call the top's floorplan check, final layout gate
   and equivalence proof. The rest (flat timing, the hand-off check and those
