@@ -135,7 +135,8 @@ with an empty HOME, passed all seven steps in 26 minutes.
 | `make signoff` | Every level from a clean checkout to GDS and hand-off views, then the sign-off command at each level with `--record`, and every own check |
 
 To rebuild release 1.0, check out commit aeff5b3 (or any later commit, whose
-changes are records, documents and `-k` in `make signoff`), point build/ at an
+changes are records, documents, the own checks that `make signoff` calls and
+`-k`, and the manifest's hashing, which gives the same checksums), point build/ at an
 empty folder, and run `make signoff`, then `signoff run
 signoff/vsc_slice.toml --release` and `signoff run signoff/vsc_top.toml
 --release`. It took 2 hours on this machine, and the flow repeats exactly at
