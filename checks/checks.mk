@@ -16,7 +16,7 @@ SLICE_SIGNOFF = $(BUILD)/signoff/vsc_slice
 TOP_SIGNOFF = $(BUILD)/signoff/vsc_top
 
 .PHONY: check-xprop check-scan check-scan-final check-targets-placed check-targets \
-  check-flat check-flat-placed checks-ci checks-signoff
+  check-flat check-flat-placed check-flat-fault checks-ci checks-signoff
 
 XPROP_FILES = $(CHECK_DIR)/xprop/files.f
 check-xprop:
@@ -66,3 +66,14 @@ check-flat-placed:
 checks-ci: check-xprop check-scan check-targets-placed
 
 checks-signoff: check-xprop check-scan-final clock-top check-targets check-flat
+
+# The edge measure of check-flat on a planted fault, which it must fail: the drop
+# buffer ahead of one partition's clock pin annotated 100 ps slow
+check-flat-fault:
+	! FLAT_EDGE_FAULT=clock_drop_1 python3 checks/flat_timing.py --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+	  --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
+	  --top-parasitics $(TOP_SIGNOFF) --slice-parasitics $(SLICE_SIGNOFF) --work $(CHECK_DIR)/flat_fault \
+	  > $(CHECK_DIR)/flat_fault.log
+	grep -q "^flat: planted fault" $(CHECK_DIR)/flat_fault/func_SS.log
+	grep -q "clock arrival difference .* across a partition's edge" $(CHECK_DIR)/flat_fault.log
+	@echo "check-flat-fault: the edge measure failed on the planted fault, as it must"

@@ -183,9 +183,19 @@ if {$::env(FLAT_SETUP) && $::SIGNOFF_MODE eq "func"} {
 # Clock arrival on both sides of a partition's edge
 # Every path that crosses a partition's edge is launched and captured by port
 # registers on two different trees. The difference of their clock arrivals is
-# read without the derate, since the timing checks above already carry it.
+# read without the derate, since the timing checks above already carry it, and
+# in one analysis: the late rising arrival at each register's clock pin. A path
+# end's own clock skew is not that figure, since it holds the setup uncertainty
+# and the pessimism credit of the shared trunk, and takes the capture clock from
+# the early analysis, whose input slew at the clock port is another.
 if {$::env(FLAT_SETUP) && $::SIGNOFF_MODE eq "func"} {
   unset_timing_derate
+  # A planted fault for the check's own test: one clock buffer made five times slower
+  if {[info exists ::env(FLAT_EDGE_FAULT)] && $::env(FLAT_EDGE_FAULT) ne ""} {
+    set cell $::env(FLAT_EDGE_FAULT)
+    set_timing_derate -late -cell_delay 5.0 [get_cells $cell]
+    puts "flat: planted fault, the late delay of $cell made five times its own"
+  }
   set edge_pins {}
   foreach partition $partitions {
     foreach pin [get_pins $partition/*] {
@@ -196,13 +206,33 @@ if {$::env(FLAT_SETUP) && $::SIGNOFF_MODE eq "func"} {
   }
   set ends [find_timing_paths -path_delay max -through $edge_pins -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set crossings {}
+  set pairs {}
   foreach end $ends {
     if {[$end target_clk] eq "NULL"} continue
-    set capture [sta::time_sta_ui [$end target_clk_delay]]
-    set launch [expr {$capture + [sta::time_sta_ui [$end clk_skew]]}]
-    lappend crossings [list [expr {$capture - $launch}] [get_full_name [get_property $end startpoint]] $launch \
-      [get_full_name [get_property $end endpoint]] $capture]
+    lappend pairs [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  # Arrivals are read once the path ends are no longer in use, since reading them
+  # can bring the timer up to date and free those ends.
+  proc clock_pin_arrival {pin_name} {
+    set clock_pin [sta::find_pin "[file dirname $pin_name]/CLK"]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      puts "flat: no clock pin beside $pin_name"
+      exit 1
+    }
+    # The property is in the user's unit, ps
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "flat: no clock arrival at [file dirname $pin_name]/CLK"
+      exit 1
+    }
+    return $arrival
+  }
+  set crossings {}
+  foreach pair $pairs {
+    lassign $pair from to
+    set launch [clock_pin_arrival $from]
+    set capture [clock_pin_arrival $to]
+    lappend crossings [list [expr {$capture - $launch}] $from $launch $to $capture]
   }
   set crossings [lsort -real -decreasing -index 0 [lmap crossing $crossings {
     linsert $crossing 0 [expr {abs([lindex $crossing 0])}]
