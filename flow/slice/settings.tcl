@@ -64,14 +64,17 @@ set place_density 0.80
 # Estimates take the M5 values for clock wires, where the tree is routed, in
 # place of the platform's far higher default. Skew is bounded, or the tree
 # builder spends it on timing, and the slew aim holds the clock pins under the
-# 60 ps limit at SS already.
+# 60 ps limit at SS already. The tree's buffers are SLVT: its delay at SS is
+# mostly buffer delay, and in LVT the latest register file saw the clock
+# 406.8 ps after the partition's pin (late derate), over the plan's 400 ps. In
+# SLVT the same tree takes about a fifth less, for some 700 cells of SLVT.
 set clock_wire_layer M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_max_skew 25
 set clock_max_slew 50
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 
 # Repair after the tree
 # Sign-off reads hold at FF some 5 ps worse than the flow, and flat timing
