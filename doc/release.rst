@@ -71,15 +71,20 @@ Open
      - Figure
      - Cause
    * - Clock across a partition's edge (``make check-flat``)
-     - -79.4 ps at worst, 35 of 1,092 paths over the plan's 60 ps
-     - The partitions' status outputs come from registers late in the
-       partition's tree (up to 589.7 ps at SS), and the router and
-       header-queue registers that take them are early in the top's (from
-       510 ps). Flat timing meets on all of these paths.
+     - -79.4 ps at worst in the release run, 35 of 1,092 paths over the
+       plan's 60 ps; +58.6 ps at worst, none over, as corrected
+     - Closed after the release: the release run's reading took each path's
+       clock skew, which holds the setup uncertainty and the trunk's
+       pessimism credit and sets an early capture arrival against a late
+       launch one. The script of commit 3687eb7 reads the difference of the
+       two registers' late clock arrivals, as the plan defines it, on the
+       same sign-off exports (run record Closure).
    * - Partition clock latency (``make check-targets``)
      - 406.8 ps at SS with the late derate, against 400 ps
      - The partition rebuilt from a clean checkout came out about 14 ps later
-       than the layout of 70b0b27 (382.2 ps).
+       than the layout of 70b0b27 (382.2 ps). Three other trees were built
+       after the release; none reached a signed-off layout (run record
+       Closure).
    * - Margins of the top's ``m<p>_axis_tready`` paths
      - +9.3 ps setup at SS, +6.6 ps hold at FF
      - The collectors' gated clock arrives before the mean at SS and after it
@@ -92,8 +97,8 @@ Open
      - 27 of 30 and 19 of 20 caught
      - No output can show the survivors (run record Mutants).
 
-Both open check items stand in signoff/pending. No ECO was needed, and none
-was made.
+The partition's clock latency stands in signoff/pending. No ECO was needed,
+and none was made.
 
 Not run
 -------

@@ -189,3 +189,73 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 4,200 um2 of cells, 29,560 placed cells
      - `Closure <closure.rst>`_
+   * - 18
+     - both
+     - rebuilt to GDS with the partition's clock tree in SLVT buffers; flat timing on the flow's extraction, edge measure corrected: +53.7 ps at worst, none over 60 ps
+     - partition +7.8, top +12.1 (flow)
+     - 0
+     - partition +14.3, top +8.4 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 19
+     - vsc_top
+     - as run 18, with the top's branches balanced to the partition's mean port-register arrival; the ``tready`` window broke and the change was reverted
+     - -53.1 (flow)
+     - -9,588
+     - +10.6 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 20
+     - vsc_slice
+     - ``make signoff`` on a clean clone of d6357cf (tree built in SLVT): SIGNOFF FAIL on ir, VSS 0.833% against 0.75% at a leaf clock buffer; the run was stopped
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 21
+     - vsc_slice
+     - tree built in SLVT with the leaves turned LVT; ``signoff run --only power,ir``: VSS 0.793%, fails at the same leaf
+     - +11.3 (flow)
+     - 0
+     - +14.3 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 22
+     - vsc_slice
+     - tree built in LVT with its 147 inner buffers turned SLVT; ``signoff run --only power,ir``: 0.49% / 0.60%; latest clock arrival 365.0 ps
+     - +12.8 (flow)
+     - 0
+     - +14.2 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 23
+     - both
+     - ``make signoff`` on a clean clone of 048b6fa (run 22's tree): vsc_slice SIGNOFF FAIL on electrical (clock-gate SE slew 0.340 ns against 0.32 ns), 27 passed; the top's run stopped; the flow went back to the released tree
+     - partition +12.8, top +12.7 (flow)
+     - 0
+     - partition +14.2, top +9.3 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 24
+     - vsc_top
+     - the corrected flat timing script on the sign-off exports of the release run of aeff5b3: four sessions met, clock across partition edges +58.6 ps at worst, none over 60 ps
+     - +9.3 (flat)
+     - 0
+     - +6.6 at FF (flat)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_

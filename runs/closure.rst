@@ -239,3 +239,126 @@ partitions' west-edge status registers (``lane_busy``, ``lane_free``,
 registers that take them from 510 ps, 35 paths over 60 ps with -79.4 ps at
 worst. Flat setup and hold meet on all of them. Neither was fixed, since
 both would need a change of the trees, and no attempt at either was made.
+
+Clock budgets
+-------------
+
+Both own-check misses of the release run of aeff5b3 were taken up at their
+causes. Each attempt was judged first on the flow's own extraction of the
+final layouts, with the flat timing script run on those parasitics in a
+scratch folder (it read -80.8 ps on the release layouts, where the sign-off
+extraction gave -79.4 ps).
+
+The edge measure. Reading the worst crossing's path in full showed what
+``make check-flat`` had measured. It took a path end's clock skew, and that
+figure holds the setup uncertainty (20 ps) less the pessimism credit of the
+shared trunk (5.6 ps), and sets the capture register's clock from the early
+analysis against the launch register's from the late one. With the derate
+off the two analyses still differ by some 14 ps at a register, because the
+clock port's input slew differs between them. The plan bounds the difference
+of the two registers' clock arrivals, so the script now reads the late rising
+arrival at both clock pins. The worst crossing of the partition's status
+register ``u_slice3/hdr_credit[0]`` into ``g_hdrq[6].u_hdrq.credit_pulse``
+showed it:
+
+::
+
+    launch clock pin, late   512.4 ps     capture clock pin, late   471.7 ps
+    launch clock pin, early  498.3 ps     capture clock pin, early  456.7 ps
+    old measure: 456.7 - (512.4 + 20.0 - 5.6) = -70.1 ps
+    arrival minus arrival:  471.7 - 512.4     = -40.7 ps
+
+The corrected script, run on the sign-off exports of the release run of
+aeff5b3 (its netlists and SPEF of both levels), meets in all four sessions and
+reads the clock across partition edges at +58.6 ps at worst, no path over
+60 ps, the worst now from the router's sample registers into the partition's
+input registers (+52.6 ps on the flow's extraction of the same layouts)::
+
+    flat: func SS: 1092 paths cross a partition's edge, worst clock arrival difference 58.6 ps against 60 ps
+    flat: func   SS                 9.3             0.0           15.1            0.0          524.3     1301  met
+    flat: func   FF                   -               -            6.6            0.0          314.9     1301  met
+    flat: 4 of 4 mode and corner sessions met
+
+``make check-flat-fault`` plants a slow drop buffer ahead of ``u_slice1`` (its
+late delay five times its own) and expects the measure to fail; on the flow's
+extraction of the same layouts it read 154.5 ps, 273 paths over 60 ps, and
+failed. The bound is met with 1.4 ps to spare, so it stays a thin margin.
+
+The partition's tree. The latest late-derated arrival in the partition,
+406.8 ps at a register file, is mostly buffer delay: about ten BUFx12 stages
+at 20 to 40 ps each at SS. Three further trees were built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest arrival, registers / register files (ps, SS, late)
+     - IR drop VDD / VSS
+     - Partition flow setup / hold at FF (ps)
+     - Top flow setup / hold at FF (ps)
+   * - LVT (release 1.0, aeff5b3)
+     - 403.2 / 406.8
+     - 0.44% / 0.59% (release run)
+     - +10.5 / +14.2
+     - +12.3 / +3.9
+   * - built in SLVT (commit d6357cf)
+     - 322.9 / 320.4
+     - VSS 0.833%, fails (full sign-off run)
+     - +7.8 / +14.3
+     - +12.1 / +8.4
+   * - built in SLVT, leaves turned LVT
+     - 336.9 / 333.3
+     - VSS 0.793%, fails (``--only power,ir``)
+     - +11.3 / +14.3
+     - +5.1 / +10.1
+   * - built in LVT, inner buffers turned SLVT (commit 048b6fa)
+     - 361.4 / 365.0
+     - 0.49% / 0.60% (``--only power,ir``)
+     - +12.8 / +14.2
+     - +12.7 / +9.3
+
+The tree built in SLVT met the 400 ps easily, but its full sign-off run
+failed IR at one leaf buffer, ``clkbuf_leaf_68__022364_`` at (75.2, 25.9) um,
+which that tree had placed in the thin rails between the M5 straps. Turning
+the leaves back to LVT on the same tree left the leaf where it was, and the
+drop there still failed. The third tree was built in LVT, so that its leaves
+and the register files' buffers stood where the released tree put them, and
+its 147 inner buffers (root to the last level above the leaves) then turned
+SLVT on the same footprint. That met both, 365.0 ps and 0.60%, and a clean
+clone of 048b6fa passed the continuous-integration run (7 of 7 steps in
+22 minutes, empty HOME). Its ``make signoff`` then ended the partition at
+SIGNOFF FAIL on ``electrical`` alone, 27 checks passed:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 948 s
+            fail slew/func/SS: 2 pins over; worst g_lane[1].u_clkgate.u_icg/SE 0.3403 ns (at most 0.32), g_lane[0].u_clkgate.u_icg/SE 0.3242 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 950 s
+    PASS  ir           2 of 2 items passed, 1306 s
+
+The two pins are the lanes' clock-gate test enables on the ``test_mode`` net,
+which both modes hold constant by case analysis and which the flow left over
+the limit; in the released layout both stayed under it. The top's run had
+passed ``electrical``, ``slack`` (42 of 42) and ``clocks`` when it was
+stopped. Both levels could not be rebuilt and signed
+off again in the time left, so the flow went back to the released tree
+(commit 6d2fa2e, whose layout scripts equal those of aeff5b3; a rebuild of
+its scripts in the working build folder gave final DEFs of both levels equal
+byte for byte to those of the release run), and the partition's clock latency
+stays a miss at 406.8 ps. What it needs next is the third tree with the
+clock gates' ``test_mode`` net buffered to the library's slew limit, and a
+full sign-off of both levels.
+
+With the tree built in SLVT, an attempt to centre the top's registers on the
+partition's port registers was tried and taken back. The top balances its
+branches to the middle of the shortest and longest tree path that the
+partition's timing view gives
+(273.3 ps at SS), while the partition's port registers arrive 18.9 ps (input)
+and 18.3 ps (output) later on average. The partition's view stage wrote both
+offsets beside the view and the top balanced to the mean port-register
+arrival. That moved every top branch about 19 ps later, and the collectors'
+``m<p>_axis_tready`` window broke once more: the top ended at -53.1 ps setup in
+the flow (TNS -9,588 ps), on ``m0_axis_tready`` to
+``g_part[0].u_collector.count[2]``, whose gated clock arrived 82 ps before the
+mean that the port budget counts from. The change was reverted; with the
+corrected measure the edge bound is met without it.

@@ -22,15 +22,17 @@ empty build folder ran `make signoff` (both levels rebuilt to GDS and their
 hand-off views, the sign-off command at each level, then the project's own
 checks), and then `signoff run --release` at both levels (run record Closure, and
 runs/signoff.csv). Where the source column names a project check, the figure
-comes from that check in the same run. The partition is `vsc_slice`, the top
-`vsc_top`.
+comes from that check in the same run, except the clock across a partition's
+edge: the flat timing script of commit 3687eb7, which reads it as the plan
+defines it, ran on that run's sign-off exports afterwards. The partition is
+`vsc_slice`, the top `vsc_top`.
 
 | Target | Specification | vsc_slice (partition) | vsc_top (top) | Source |
 |---|---|---|---|---|
 | Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +14.7 ps | setup +9.3 ps | sign-off slack |
 | Hold, every mode and corner | at least 0 | +14.0 ps (FF) | +6.6 ps (FF) | sign-off slack |
 | Flat timing across both levels | at least 0 | | setup +9.3 ps (SS), hold +6.6 ps (FF), both modes | `make check-flat` |
-| Clock across a partition's edge | at most 60 ps | | **-79.4 ps, 35 of 1,092 paths over** | `make check-flat` |
+| Clock across a partition's edge | at most 60 ps | | 58.6 ps, none of 1,092 paths over | `make check-flat` (script of 3687eb7) |
 | Throughput, sustained workload | at least 8.0 voxels per cycle | | 8.000 | testbench `FIGURE voxels_per_cycle` |
 | Latency | at most 40 cycles | | 32 | testbench `FIGURE latency_cycles` |
 | Level-0 read in one cycle | every tap register | 1,024 of 1,024 | | `make check-flat` |
@@ -57,13 +59,14 @@ Release 1.0. Both levels are signed off by the sign-off command: `make
 signoff` gave SIGNOFF PASS at `vsc_slice` (27 checks passed) and at `vsc_top`
 (28 passed, `levels` reading the partition's PASS), and `signoff run
 --release` gave SIGNOFF PASS at `vsc_slice` (29 passed) and SIGNOFF PASS at
-`vsc_top` (30 passed). Two of the project's own checks fail in that run, and both stand in
-signoff/pending with their figures, so the block is not yet closed as a whole.
+`vsc_top` (30 passed). One item of the project's own checks fails on those
+layouts, the partition's clock latency, and stands in signoff/pending with its
+figure, so the block is not yet closed as a whole.
 
 | Level | `make signoff` | `signoff run --release` | Own checks |
 |---|---|---|---|
 | `vsc_slice` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed | scan shift, four-state, final layout gate pass; `make check-targets` fails the partition's clock latency |
-| `vsc_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | scan shift, flat setup and hold, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass; `make check-flat` fails the clock across partition edges |
+| `vsc_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | scan shift, flat setup and hold, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass; the clock across partition edges passes as corrected (58.6 ps), after failing as first measured (-79.4 ps) |
 
 Closed:
 
@@ -85,13 +88,19 @@ Closed:
 
 Open:
 
-- The clock arrival across a partition's edge (`flat_edge_skew` in
-  signoff/pending): -79.4 ps at worst against the plan's 60 ps, on the
-  partitions' status outputs into the router and header queues. Flat timing
-  meets on those paths.
-- The partition's latest clock arrival (`targets_partition_latency`): 406.8 ps
-  at SS with the late derate, against 400 ps (382.2 ps on the earlier layouts
-  of 70b0b27).
+- The partition's latest clock arrival (`targets_partition_latency` in
+  signoff/pending): 406.8 ps at SS with the late derate, against 400 ps
+  (382.2 ps on the earlier layouts of 70b0b27). Three other trees were built
+  (run record Closure): in SLVT (322.9 ps, but IR 0.833% at a leaf buffer),
+  in SLVT with LVT leaves (IR 0.793%), and in LVT with its inner buffers
+  turned SLVT (365.0 ps, IR 0.60%, but sign-off failed the slew at the clock
+  gates' test enables, 0.340 ns against 0.32 ns). Both levels could not be
+  signed off again in that session, so the flow keeps the released tree.
+  Next: the third tree with the `test_mode` net to the clock gates buffered.
+- The clock across a partition's edge meets the plan's 60 ps with 1.4 ps to
+  spare (58.6 ps). The release run's own check had reported -79.4 ps because
+  it read each path's clock skew, which holds the setup uncertainty; the
+  script now reads the two registers' clock arrivals (run record Closure).
 - The top's margins are thin on the collectors' `m<p>_axis_tready` paths,
   +9.3 ps of setup at SS and +6.6 ps of hold at FF, because the collectors'
   gated clock arrives before the mean at SS and after it at FF
@@ -134,10 +143,12 @@ with an empty HOME, passed all seven steps in 26 minutes.
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in build/handoff/, and the withdrawn-macro check over them |
 | `make signoff` | Every level from a clean checkout to GDS and hand-off views, then the sign-off command at each level with `--record`, and every own check |
 
-To rebuild release 1.0, check out commit aeff5b3 (or any later commit, whose
-changes are records, documents, the own checks that `make signoff` calls and
-`-k`, and the manifest's hashing, which gives the same checksums), point build/ at an
-empty folder, and run `make signoff`, then `signoff run
+To rebuild release 1.0, check out commit aeff5b3 or 6d2fa2e and later (whose
+layout scripts equal those of aeff5b3; the changes are records, documents,
+the own checks that `make signoff` calls, `-k`, the flat timing script's edge
+measure and the manifest's hashing, which gives the same checksums; commits
+d6357cf and 048b6fa built other partition trees and are not release 1.0),
+point build/ at an empty folder, and run `make signoff`, then `signoff run
 signoff/vsc_slice.toml --release` and `signoff run signoff/vsc_top.toml
 --release`. It took 2 hours on this machine, and the flow repeats exactly at
 its fixed thread counts.
