@@ -280,9 +280,9 @@ input registers (+52.6 ps on the flow's extraction of the same layouts)::
     flat: 4 of 4 mode and corner sessions met
 
 ``make check-flat-fault`` plants a slow drop buffer ahead of ``u_slice1`` (its
-late delay five times its own) and expects the measure to fail; on the flow's
-extraction of the same layouts it read 154.5 ps, 273 paths over 60 ps, and
-failed. The bound is met with 1.4 ps to spare, so it stays a thin margin.
+late delay five times its own) and expects the measure to fail; its command on
+the sign-off exports of the release run read 160.3 ps, 273 of 1,092 paths
+over 60 ps, and failed (154.5 ps on the flow's extraction). The bound is met with 1.4 ps to spare, so it stays a thin margin.
 
 The partition's tree. The latest late-derated arrival in the partition,
 406.8 ps at a register file, is mostly buffer delay: about ten BUFx12 stages
