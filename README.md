@@ -126,8 +126,8 @@ function checks at both levels (lock, design, testbench, coverage and
 mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
-checks on the placed designs. A dry run on a clean clone of commit 290a1bb,
-with an empty HOME, passed all seven steps in 26 minutes.
+checks on the placed designs. A dry run on a clean clone of commit 8fddf7f,
+with an empty HOME, passed all seven steps in 22 minutes.
 
 | Target | What it does |
 |---|---|
