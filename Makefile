@@ -42,7 +42,7 @@ synth-slice: kit
 	python3 flow/common/cell_mix.py $(SLICE_NETLIST) --json $(SLICE_DIR)/synth/cells.json --max-slvt-pct 32
 
 # Layout stages, each reading the database of the one before
-SLICE_SCRIPTS := flow/slice/settings.tcl flow/common/libraries.tcl flow/common/open.tcl flow/common/save.tcl \
+SLICE_SCRIPTS := flow/slice/settings.tcl flow/common/libraries.tcl flow/common/open.tcl flow/common/save.tcl flow/common/repair.tcl \
   flow/common/timing.tcl flow/scan/scan_swap.tcl flow/scan/scan_stitch.tcl
 SLICE_ENV = FLOW_DIR=$(CURDIR)/flow KIT_DIR=$(KIT_DIR) DESIGN=vsc_slice MACROS="$(SLICE_MACROS)" \
   SDC_FILE=$(abspath $(SLICE_SDC)) NETLIST=$(abspath $(SLICE_NETLIST)) REPORT_DIR=$(abspath $(SLICE_DIR)/reports)

@@ -4,6 +4,7 @@ set lib_corners {SS FF}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/slice/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -14,7 +15,7 @@ global_route -congestion_report_file $reports/10_groute_congestion.rpt -verbose
 
 # Repair on the routes, then legal places for what moved and routes for them
 estimate_parasitics -global_routing
-repair_design
+repair_design_all_nets $test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

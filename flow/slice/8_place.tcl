@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/slice/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
@@ -9,7 +10,7 @@ estimate_parasitics -placement
 # A buffer at each data port, so that a port's load and slew don't depend on
 # how far its register stands from the pin
 buffer_ports
-repair_design
+repair_design_all_nets $test_ports
 repair_timing -setup
 
 # Spare slack goes to leakage, which also holds SLVT under its 32% share

@@ -3,6 +3,7 @@
 set lib_corners {SS FF}
 source $::env(FLOW_DIR)/slice/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -48,6 +49,23 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Inner buffers of the tree in the faster flavour, on the same footprint: every
+# buffer that the tree builder added, but the leaves
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]
+      && [regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$clock_inner_flavour" faster]} {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+  }
+}
+if {$swapped == 0} {
+  error "9_cts: no inner buffer of the tree found"
+}
+puts "9_cts: $swapped inner tree buffers in the $clock_inner_flavour flavour"
 
 # Leaves of the tree: buffers that drive register clock pins, by clock gate
 set leaves [dict create]
@@ -218,7 +236,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets $test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -48,6 +48,8 @@ set supply_pin_layer M6
 
 # Scan, four chains on the core clock
 set scan_enable_port scan_en
+# Test controls, held at a constant in each mode and freed for design repair
+set test_ports {scan_en test_mode}
 set scan_chains {
   {clk scan_in[0] scan_out[0]}
   {clk scan_in[1] scan_out[1]}
@@ -64,10 +66,19 @@ set place_density 0.80
 # Estimates take the M5 values for clock wires, where the tree is routed, in
 # place of the platform's far higher default. Skew is bounded, or the tree
 # builder spends it on timing, and the slew aim holds the clock pins under the
-# 60 ps limit at SS already.
+# 60 ps limit at SS already. The tree is built in LVT, and its inner
+# buffers, from the root down to the last level above the leaves, then turn
+# SLVT on the same footprint: the tree's delay at SS is mostly buffer delay,
+# and in LVT the latest register file saw the clock 406.8 ps after the
+# partition's pin (late derate), over the plan's 400 ps. The leaves and the
+# register files' buffers stay LVT where the LVT tree put them: they are most
+# of the tree's current, and a tree built in SLVT put a leaf in the thin rails
+# between the straps, where VSS dropped 0.79% to 0.83% against the
+# partition's 0.75%.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_inner_flavour SL
 set clock_max_skew 25
 set clock_max_slew 50
 set macro_clock_pins {rclk wclk}
