@@ -19,6 +19,12 @@ its sign-off reports and the flow's reports on its layouts. Both levels ended
 SIGNOFF PASS, and two of the own checks each missed one item (see Known
 limits).
 
+Commit 7c04895 rebuilt the partition's clock tree and commit 18b2e5b
+corrected the top's GDS merge, after release 1.0. The closure run of those
+commits (the run record Closure, and the README) met both of those items; its
+figures are in the README's targets table. Below, a figure comes from that
+run only where its row says so; the rest are release 1.0's.
+
 Die and layers
 --------------
 
@@ -342,10 +348,11 @@ there.
      - partition sign-off ``clocks``
    * - Partition clock pin to its registers and register files, earliest to
        latest, derated
-     - 313.0 to 406.8
-     - 233.3 to 299.6
-     - 187.5 to 240.1
-     - ``make clock-slice``
+     - 285.1 to 364.4
+     - 217.2 to 275.4
+     - 179.0 to 227.5
+     - ``make clock-slice``, closure run of 7c04895 (313.0 to 406.8 at SS
+       in release 1.0)
    * - ``clk`` clock tree path of the top's timing view, rising, min to max
      - 441.6 to 541.5
      - 334.4 to 405.8
@@ -774,20 +781,26 @@ Known limits
   ended SIGNOFF PASS with 29 checks passed, the lock check included, and the
   top's with 30 checks passed.
 - The block counts as signed off only when the project's own checks pass
-  too, and one of them misses one item, which stands in the sign-off pending
-  list.
-- ``make check-targets`` passed 9 of its 10 items. The partition's latest
-  late-derated clock arrival is 406.8 ps at SS, at a register file's clock
-  pin, against the specification's 400 ps. ``make signoff`` stopped there, so
-  ``make check-flat`` and ``make check-handoff`` ran after it in the same
-  clone.
+  too. In release 1.0 one of them missed one item: ``make check-targets``
+  passed 9 of its 10 items, the partition's latest late-derated clock arrival
+  being 406.8 ps at SS, at a register file's clock pin, against the
+  specification's 400 ps. ``make signoff`` stopped there, so ``make
+  check-flat`` and ``make check-handoff`` ran after it in the same clone.
+  The closure run of 7c04895 passed all 10 items, at 364.4 ps.
+- The closure run's ``make signoff`` ended SIGNOFF PASS in the partition and
+  SIGNOFF FAIL in the top on one DRC rule, which the top's GDS merge caused
+  and commit 18b2e5b corrects; the top's GDS and hand-off views of that
+  commit differ from release 1.0's merge in the partition's via cell names
+  (run record Closure).
 - Flat timing meets in all four sessions. The release run's flat timing read
   the clock across a partition's edge from each path's clock skew, which
   holds the setup uncertainty, and reported up to 79.4 ps against 60 ps. Read
   as the difference of the two registers' clock arrivals, the same layouts
   give at most 58.6 ps, from the router's sample registers into the
   partitions' input registers: within the bound, with little to spare.
-- Hold at FF on the collectors' ``m<p>_axis_tready`` paths is +6.6 ps.
+- Hold at FF on the collectors' ``m<p>_axis_tready`` paths is +6.6 ps in
+  release 1.0, and +2.4 ps at TT (+4.7 ps at FF) in the closure run of
+  7c04895. The clock across a partition's edge reads 49.4 ps there.
 - The SRAMs' views are typical only, so timing through them, power and IR are
   estimates.
 - At the top, mutants 6, 23 and 31 of the draw over all modules (27 of 30

@@ -1311,10 +1311,11 @@ sign-off checks by their check name and own checks by their make target.
    * - Clock budgets of 400 ps inside the partition and 250 ps to its pin
        (Clock tree)
      - ``make check-targets``
-     - miss, 406.8 ps inside the partition (latest, late-derated, at a
-       register file's clock pin), see below. Met, 242.0 ps to the pin
-     - ``make check-targets`` in the release run; three other trees in the
-       run record Closure
+     - met in the closure run of 7c04895, 364.4 ps inside the partition
+       (latest, late-derated, at a register file's clock pin) and 243.5 ps
+       to the pin; a miss in the release run, 406.8 ps, see below
+     - ``make check-targets`` in the closure run of 7c04895 and in the
+       release run; the trees tried in the run record Closure
    * - A top register and the partition register that it talks to within
        60 ps (Clock tree)
      - ``make check-flat`` (clock across partition edges)
@@ -1460,8 +1461,10 @@ sign-off checks by their check name and own checks by their make target.
      - ``signoff run`` in full and the own checks
      - SIGNOFF PASS at both levels, and ``signoff run --release`` SIGNOFF
        PASS at both levels with the lock check. Miss, ``make check-targets``
-       fails the partition's clock latency, see below
-     - release run
+       fails the partition's clock latency, see below. In the closure run of
+       7c04895 every own check passed and the partition signed off; the
+       top's one-command run failed one DRC rule, see below
+     - release run, and the closure run of 7c04895 and 18b2e5b
    * - The testbench measures the latency and eight voxels per cycle against
        the reference model
      - ``test=latency``, ``test=workload``
@@ -1470,13 +1473,21 @@ sign-off checks by their check name and own checks by their make target.
 
 Misses and disagreements:
 
-- Clock inside the partition. ``make check-targets`` reads the latest
-  late-derated arrival at 406.8 ps at SS, at a register file's clock pin,
-  against 400 ps (382.2 ps on the layouts of commit 70b0b27). Without the
-  derate the latest arrival is about 387 ps. A tree built in LVT with its
-  inner buffers turned SLVT read 365.0 ps and met IR, but its sign-off failed
-  the slew at the clock gates' test enables, and it was not carried into a
-  signed-off layout (run record Closure).
+- Clock inside the partition. In the release run ``make check-targets``
+  read the latest late-derated arrival at 406.8 ps at SS, at a register
+  file's clock pin, against 400 ps (382.2 ps on the layouts of commit
+  70b0b27). Commit 7c04895 builds the tree in LVT with its inner buffers
+  turned SLVT and repairs the clock gates' test-enable net, which the
+  constants had hidden from design repair; its closure run read 364.4 ps,
+  the partition signed off (SIGNOFF PASS, and 29 checks passed at
+  ``--release``) and every own check passed (run record Closure).
+- Closure run of 7c04895 and 18b2e5b. The top's ``make signoff`` failed one
+  DRC rule (M6 may not bend, 8 markers), caused by the top's GDS merge giving
+  eight of its cut arrays the partition's via shape of the same name; commit
+  18b2e5b corrects the merge and the top's ``signoff run --release`` of the
+  same layouts gave SIGNOFF PASS, 30 checks passed. Its setup and hold margins are +17.7
+  and +2.4 ps (at TT, on ``m1_axis_tready``), and the clock across partition
+  edges 49.4 ps. The rest of this table keeps the release run's figures.
 - Clock across partition edges. The release run read -79.4 ps at worst with
   35 of 1,092 paths over 60 ps, but that reading took each path's clock skew,
   which holds the setup uncertainty and the trunk's pessimism credit and sets

@@ -8,6 +8,37 @@ of commit aeff5b3: a clean checkout with an empty build folder ran ``make
 signoff``, and then ``signoff run --release`` at both levels (run record
 Closure).
 
+After release 1.0
+-----------------
+
+Commit 7c04895 changes the partition's clock tree, and commit 18b2e5b the
+top's GDS merge; neither changes the RTL. Their closure run (run record
+Closure, sections Release run of 7c04895 and Top GDS of 18b2e5b) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (7c04895, clean clone)
+     - ``signoff run --release``
+   * - ``vsc_slice``
+     - SIGNOFF PASS, 28 checks passed (lock included)
+     - SIGNOFF PASS, 29 checks passed (7c04895)
+   * - ``vsc_top``
+     - SIGNOFF FAIL, 28 passed, ``drc`` failed on M6.AUX.3 (8 markers, the
+       GDS merge gave eight of the top's cut arrays the partition's via
+       shape of the same name)
+     - SIGNOFF PASS, 30 checks passed (lock, drc, levels and record included) (18b2e5b, the same layouts with the GDS merged again)
+
+Every own check passed in that run, the partition's clock latency included
+(364.4 ps at SS, late-derated, against 400 ps), so signoff/pending lists
+nothing. The partition's figures change little: setup +13.5 ps, hold +12.2
+ps, IR 0.49% and 0.60%, 146.3 mW. The top meets setup by +17.7 ps and hold by
++2.4 ps at TT on ``m1_axis_tready``, thinner than release 1.0's +6.6 ps. The
+clock across a partition's edge reads 49.4 ps against 60 ps. ``make signoff``
+has not yet run as one command on a clean checkout of 18b2e5b; that run is
+what closes the block.
+
 Contents
 --------
 
@@ -97,8 +128,9 @@ Open
      - 27 of 30 and 19 of 20 caught
      - No output can show the survivors (run record Mutants).
 
-The partition's clock latency stands in signoff/pending. No ECO was needed,
-and none was made.
+At release 1.0 the partition's clock latency stood in signoff/pending; after
+it, the tree of commit 7c04895 meets it (above). No ECO was needed, and none
+was made.
 
 Not run
 -------

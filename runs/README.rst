@@ -259,3 +259,33 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - not read
      - `Closure <closure.rst>`_
+   * - 25
+     - vsc_slice
+     - commit 7c04895: run 22's tree, with design repair seeing the test controls' nets; clock-gate test enables 126 and 150 ps free; latest clock arrival 364.4 ps
+     - +9.8 (flow)
+     - 0
+     - +13.8 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - `Closure <closure.rst>`_
+   * - 26
+     - both
+     - ``make signoff`` on a clean clone of 7c04895: vsc_slice SIGNOFF PASS (28 passed), then ``--release`` SIGNOFF PASS (29); vsc_top SIGNOFF FAIL on drc alone (M6.AUX.3, 8 markers, from the GDS merge), 28 passed; every own check passed
+     - partition +13.5, top +17.7 (sign-off)
+     - 0
+     - partition +12.2 at FF, top +2.4 at TT (sign-off)
+     - 0
+     - partition 0, top 8
+     - partition 14,355 um2 of cells
+     - `Closure <closure.rst>`_
+   * - 27
+     - vsc_top
+     - commit 18b2e5b: the top's GDS merge renames the partition's via cells; GDS and hand-off views rebuilt in the same clone, then ``signoff run --release``: SIGNOFF PASS, 30 passed (drc 3 of 3, levels reading the partition's PASS, record 18 of 18)
+     - +17.7 (sign-off)
+     - 0
+     - +2.4 at TT (sign-off)
+     - 0
+     - 0
+     - 4,280.6 um2 of cells
+     - `Closure <closure.rst>`_

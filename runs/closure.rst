@@ -362,3 +362,105 @@ the flow (TNS -9,588 ps), on ``m0_axis_tready`` to
 ``g_part[0].u_collector.count[2]``, whose gated clock arrived 82 ps before the
 mean that the port budget counts from. The change was reverted; with the
 corrected measure the edge bound is met without it.
+
+The test controls' nets
+-----------------------
+
+The third tree had failed sign-off on the slew at the two clock gates' test
+enables. Reading that net on the released layout showed the cause: both modes
+hold ``scan_en`` and ``test_mode`` by case analysis, and the timer gives a net
+under a constant no slew, so design repair never saw the OR gate that drives
+both lanes' gates 95 um apart. It read 71 ps with the constants set and 324 ps
+without them, on the released layout too, where sign-off had read 0.3162 ns,
+just under the limit. Commit 7c04895 builds the third tree again (LVT, its
+147 inner buffers turned SLVT) and runs every design repair of the partition
+(placement, tree, global route) with the two test controls free, setting the
+mode's constants again after it (flow/common/repair.tcl). On the flow's
+extraction the two pins then read 126 and 150 ps, and the latest late-derated
+arrival 360.9 ps at a register and 364.4 ps at a register file.
+
+Release run of 7c04895
+----------------------
+
+A clean clone of commit 7c04895, with an empty build folder and the locked
+limits in reach, ran ``make signoff`` (3 h 53 min, with the continuous
+integration run of the same commit and the partition's release run beside it
+on the same machine):
+
+::
+
+    SIGNOFF PASS vsc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL vsc_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  drc          3 of 4 items passed, 7268 s
+            fail rule/M6.AUX.3: 8 of 'M6 may not bend' at (21.05, 335.55) in vsc_top, (21.16, 335.55) in vsc_top, (23.21, 335.55) in vsc_top and 5 more; stock blocks have none
+
+Every own check passed:
+
+::
+
+    XPROP PASS
+    scan: slice passes, 4 chains
+    scan: top passes, 20 chains
+    targets: pass clock pin to registers and macros, partition: 364.4 ps at the latest, final at SS (at most 400 ps)
+    targets: pass die clock pin to partition clock pins, top: u_slice0/clk 228.9 ps, u_slice1/clk 242.0 ps, u_slice2/clk 229.5 ps, u_slice3/clk 243.5 ps (at most 250 ps)
+    targets: 10 passed, 0 failed
+    flat: func SS: 1092 paths cross a partition's edge, worst clock arrival difference 49.4 ps against 60 ps
+    flat: func SS: 1024 of 1024 level-0 tap registers take the word read by one of 32 register files in the cycle after
+    flat: 4 of 4 mode and corner sessions met
+    check_withdrawn: 27 files checked (2 layouts by cell name), 0 name the withdrawn macro, 0 unreadable
+    check: 2509 passed, 0 failed
+    vsc_top: final layout checks pass
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+``signoff run signoff/vsc_slice.toml --release`` in the same clone then gave
+``SIGNOFF PASS vsc_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``. The top's release run was stopped once the DRC
+fault was read, since it ran on the same GDS.
+
+The DRC fault. The eight markers sit on the lower edge of the top's M6 VDD
+strap at 335.553 to 335.841 um, over the two northern header queues. A
+merged M6 shape there was no longer a rectangle: the M6 plates of eight
+M5-M6 cut arrays stood 11 nm below the strap. The top's DEF defines that
+array, ``VIA56_3_2_66_58``, with a plate of 0.206 um, inside the strap; the
+GDS held 0.230 um. The partition's DEF defines an array of the same name with
+a 0.230 um plate, and the top's GDS merge read the partition's GDS with
+cells of the same name overwritten, so the top's arrays took the partition's
+shape. The layout was right and its GDS was not. Commit 18b2e5b renames a
+hardened block's via cells apart from the top's before the merge (10 of the
+partition's via cells share a name with one of the top's); the partition's
+own GDS does not change. A scan of the top's new GDS for merged M4 to M7
+shapes that are not rectangles found none (one, this strap, in the old GDS),
+and none in the partition's GDS.
+
+Why release 1.0 passed with the same names is not settled: its scripts
+merged the GDS the same way, and the grid is unchanged. The sign-off
+command's help says that a die of over 36 windows of 10 um is checked on a
+fifth of them, drawn by a seed, so that run may not have checked the window
+that holds this strap. The release 1.0 GDS was not kept, so this was not
+checked.
+
+Top GDS of 18b2e5b
+------------------
+
+In the same clone, commit 18b2e5b was pulled and ``make gds-top handoff``
+rebuilt only the top's GDS and the hand-off views that rest on it; every
+stage of both layouts read current. The merge said ``gds: 10 via cells of
+vsc_slice renamed apart from this level's``. ``signoff run
+signoff/vsc_top.toml --release`` then ran on those layouts:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3763 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The deck ran on 356 of the die's 1,776 windows, as in the failed run; the
+window that held the eight markers was among them (its cut of the GDS is of
+the same size in both runs). The scan for merged M4 to M7 shapes that are not
+rectangles covers the whole die of both levels and found none.
+
+The flow's and sign-off's figures of the top do not depend on the GDS, so
+they are those of the run of 7c04895 above. What remains is one ``make
+signoff`` from a clean checkout of 18b2e5b or later.

@@ -11,62 +11,61 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-This is release 1.0, described in the release notes in doc/. The specification, the interface
-specification, the design review and the integration notes are in doc/. Every
-run that decided something has a record in runs/.
+This is release 1.0 with the closure changes that follow it, described in the
+release notes in doc/. The specification, the interface specification, the
+design review and the integration notes are in doc/. Every run that decided
+something has a record in runs/.
 
 ## Targets and results
 
-Figures come from the release run of commit aeff5b3: a clean checkout with an
-empty build folder ran `make signoff` (both levels rebuilt to GDS and their
-hand-off views, the sign-off command at each level, then the project's own
-checks), and then `signoff run --release` at both levels (run record Closure, and
-runs/signoff.csv). Where the source column names a project check, the figure
-comes from that check in the same run, except the clock across a partition's
-edge: the flat timing script of commit 3687eb7, which reads it as the plan
-defines it, ran on that run's sign-off exports afterwards. The partition is
-`vsc_slice`, the top `vsc_top`.
+Figures come from the closure run of commit 7c04895 and its GDS fix 18b2e5b
+(run record Closure, sections Release run of 7c04895 and Top GDS of 18b2e5b):
+a clean checkout of 7c04895 with an empty build folder ran `make signoff`
+(both levels rebuilt to GDS and their hand-off views, the sign-off command at
+each level with `--record`, then the project's own checks), and `signoff run
+--release` of the partition followed. The top's sign-off failed there on one
+DRC rule, caused by the top's GDS merge; commit 18b2e5b corrected the merge,
+the same clone rebuilt the top's GDS and hand-off views (the layouts did not
+change), and `signoff run --release` of the top ran on them. Where the source
+column names a project check, the figure comes from that check in the run of
+7c04895. The partition is `vsc_slice`, the top `vsc_top`.
 
 | Target | Specification | vsc_slice (partition) | vsc_top (top) | Source |
 |---|---|---|---|---|
-| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +14.7 ps | setup +9.3 ps | sign-off slack |
-| Hold, every mode and corner | at least 0 | +14.0 ps (FF) | +6.6 ps (FF) | sign-off slack |
-| Flat timing across both levels | at least 0 | | setup +9.3 ps (SS), hold +6.6 ps (FF), both modes | `make check-flat` |
-| Clock across a partition's edge | at most 60 ps | | 58.6 ps, none of 1,092 paths over | `make check-flat` (script of 3687eb7) |
+| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +13.5 ps | setup +17.7 ps | sign-off slack |
+| Hold, every mode and corner | at least 0 | +12.2 ps (FF) | **+2.4 ps** (TT; +4.0 SS, +4.7 FF) | sign-off slack |
+| Flat timing across both levels | at least 0 | | setup +13.5 ps (SS), hold +4.0 ps (SS) and +4.7 ps (FF), both modes | `make check-flat` |
+| Clock across a partition's edge | at most 60 ps | | 49.4 ps, none of 1,092 paths over | `make check-flat` |
 | Throughput, sustained workload | at least 8.0 voxels per cycle | | 8.000 | testbench `FIGURE voxels_per_cycle` |
 | Latency | at most 40 cycles | | 32 | testbench `FIGURE latency_cycles` |
 | Level-0 read in one cycle | every tap register | 1,024 of 1,024 | | `make check-flat` |
 | SRAM macros | 200 | 48 | 8, and 4 partitions | `make check-targets` |
-| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,216 (322,226 in all) | sign-off size |
-| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.44% / 0.59% | 0.63% / 1.52% | sign-off ir |
-| Power on the workload, TT | estimate 750 mW | 146.1 mW | 619.8 mW for the block | sign-off power, SRAMs at the specification's assumed power |
-| Port skew against the mean clock arrival | at most 34.5 ps | 16.0 ps | 20.5 ps | sign-off clocks |
-| Clock slew | at most 60 ps | 29.6 ps | 47.9 ps | sign-off clocks (TT) |
-| Partition clock pin to its registers and macros, SS | at most 400 ps | **406.8 ps** (late derate) | | `make check-targets` |
-| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 242.0 ps | `make check-targets` |
-| SLVT share of cells | at most 32% | 13.6% | 9.5% | `make check-targets` |
+| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,285 (323,633 in all) | sign-off figure `synth_cells` |
+| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.49% / 0.60% | 0.66% / 1.52% | sign-off ir |
+| Power on the workload, TT | estimate 750 mW | 146.3 mW | 620.5 mW for the block | sign-off power, SRAMs at the specification's assumed power |
+| Port skew against the mean clock arrival | at most 34.5 ps | 12.8 ps (FF) | 20.2 ps (SS) | sign-off clocks |
+| Clock slew | at most 60 ps | 30.8 ps | 41.4 ps | sign-off clocks (TT) |
+| Partition clock pin to its registers and macros, SS | at most 400 ps | 364.4 ps (late derate) | | `make check-targets` |
+| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 243.5 ps | `make check-targets` |
+| SLVT share of cells | at most 32% | 12.2% | 13.5% | `make check-targets` |
 | Partition starting utilization | 62% | 62.0% | | `make check-targets` |
 | Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | sign-off goals |
 | Channels between partitions | at most 12 um | | 6.48 um | `make check-targets` |
-| DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
+| DRC, LVS, routing | clean | clean | clean (release run of 18b2e5b) | sign-off drc, lvs, routing |
 | Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | sign-off coverage |
 | Mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | Withdrawn fakeregfile_128x64 | in no netlist, GDS or view | none | none | `make check-targets`, `make check-handoff` |
 
 ## Status
 
-Release 1.0. Both levels are signed off by the sign-off command: `make
-signoff` gave SIGNOFF PASS at `vsc_slice` (27 checks passed) and at `vsc_top`
-(28 passed, `levels` reading the partition's PASS), and `signoff run
---release` gave SIGNOFF PASS at `vsc_slice` (29 passed) and SIGNOFF PASS at
-`vsc_top` (30 passed). One item of the project's own checks fails on those
-layouts, the partition's clock latency, and stands in signoff/pending with its
-figure, so the block is not yet closed as a whole.
+The partition is signed off; the top is signed off by `--release` on the
+corrected GDS, but not yet by one `make signoff` from a clean checkout, which
+is what closes the block.
 
-| Level | `make signoff` | `signoff run --release` | Own checks |
+| Level | `make signoff` (7c04895, clean clone) | `signoff run --release` | Own checks |
 |---|---|---|---|
-| `vsc_slice` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 29 passed | scan shift, four-state, final layout gate pass; `make check-targets` fails the partition's clock latency |
-| `vsc_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | scan shift, flat setup and hold, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass; the clock across partition edges passes as corrected (58.6 ps), after failing as first measured (-79.4 ps) |
+| `vsc_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (7c04895) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
+| `vsc_top` | SIGNOFF FAIL, 28 passed, `drc` failed (M6.AUX.3, 8 markers from the GDS merge) | SIGNOFF PASS, 30 passed (18b2e5b, the same layouts with the GDS merged again) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
 
 Closed:
 
@@ -76,9 +75,16 @@ Closed:
 - The RTL at full size with all 200 macros, frozen at commit a51ee9b, and the
   testbench of twelve runs, which measures 8.000 voxels per cycle and 32
   cycles of latency against the reference model.
-- Both levels built from a clean checkout by one `make signoff` to GDS and
+- The partition built from a clean checkout by `make signoff` to GDS and
   signed off, with DRC, LVS, slack at every corner in both modes, both IR
-  shares and every mutation and coverage bar met.
+  shares and every mutation and coverage bar met, and `--release` passing.
+- The partition's clock latency: 364.4 ps at SS, late-derated, against
+  400 ps (406.8 ps in release 1.0). The tree is built in LVT and its 147
+  inner buffers turned SLVT, and design repair now sees the clock gates'
+  test-enable net, which the modes' constants had hidden from it (run
+  record Closure). signoff/pending lists nothing.
+- Every own check of the closure run passed, including the clock across a
+  partition's edge (49.4 ps against 60 ps).
 - The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at SS,
   TT and FF, netlists with and without supplies, SPEF, SDC of each mode and a
   manifest), described in the integration notes. None names the withdrawn
@@ -88,32 +94,26 @@ Closed:
 
 Open:
 
-- The partition's latest clock arrival (`targets_partition_latency` in
-  signoff/pending): 406.8 ps at SS with the late derate, against 400 ps
-  (382.2 ps on the earlier layouts of 70b0b27). Three other trees were built
-  (run record Closure): in SLVT (322.9 ps, but IR 0.833% at a leaf buffer),
-  in SLVT with LVT leaves (IR 0.793%), and in LVT with its inner buffers
-  turned SLVT (365.0 ps, IR 0.60%, but sign-off failed the slew at the clock
-  gates' test enables, 0.340 ns against 0.32 ns). Both levels could not be
-  signed off again in that session, so the flow keeps the released tree.
-  Next: the third tree with the `test_mode` net to the clock gates buffered.
-- The clock across a partition's edge meets the plan's 60 ps with 1.4 ps to
-  spare (58.6 ps). The release run's own check had reported -79.4 ps because
-  it read each path's clock skew, which holds the setup uncertainty; the
-  script now reads the two registers' clock arrivals (run record Closure).
-- The top's margins are thin on the collectors' `m<p>_axis_tready` paths,
-  +9.3 ps of setup at SS and +6.6 ps of hold at FF, because the collectors'
-  gated clock arrives before the mean at SS and after it at FF
-  (run record Closure).
+- One `make signoff` from a clean checkout of 18b2e5b or later, giving
+  SIGNOFF PASS at both levels. The run of 7c04895 failed the top's DRC on
+  M6.AUX.3 (M6 may not bend): the top's GDS merge overwrote eight of the
+  top's M5-M6 cut arrays with the partition's via cell of the same name,
+  whose M6 plate is 24 nm taller, and the plates stood 11 nm out of an M6
+  strap. The layouts were right; commit 18b2e5b renames the partition's via
+  cells before the merge, and the top's release run on the same layouts
+  gave SIGNOFF PASS with 30 checks passed, DRC, levels and record included. Both levels' layouts of 18b2e5b equal those of 7c04895,
+  since only the top's GDS merge changed.
+- The top's hold margin is thin on the collectors' `m<p>_axis_tready`
+  paths: +2.4 ps at TT, +4.0 ps at SS and +4.7 ps at FF (release 1.0: +6.6
+  ps), because the collectors' gated clock arrives before the mean at SS and
+  after it at FF (run record Closure).
 - The SRAM views are typical only, so their timing, power and IR are
   estimates.
 - Three of the top's 30 mutants and one of its 20 control mutants survive;
   the run record Mutation runs shows why no output can show them.
-- In the release run `make signoff` stopped its own checks at the first
-  failure, and it did not call the top's floorplan check, final layout gate
-  and equivalence proof. The rest (flat timing, the hand-off check and those
-  three) ran next in the same checkout with `make -k`, and only the edge-skew
-  item above failed. The target now passes `-k` and calls all of them.
+
+Release 1.0 (commit aeff5b3) stays described in the release notes, with its
+own figures.
 
 ## Building and testing
 
@@ -126,8 +126,10 @@ function checks at both levels (lock, design, testbench, coverage and
 mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
-checks on the placed designs. A dry run on a clean clone of commit 8fddf7f,
-with an empty HOME, passed all seven steps in 22 minutes.
+checks on the placed designs. A dry run on a clean clone of commit 2594f20,
+the last that changes what it runs, with an empty HOME, passed all seven steps
+in 39 minutes, beside a sign-off run on the same machine (22 minutes alone for
+commit 8fddf7f).
 
 | Target | What it does |
 |---|---|
@@ -143,15 +145,17 @@ with an empty HOME, passed all seven steps in 22 minutes.
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in build/handoff/, and the withdrawn-macro check over them |
 | `make signoff` | Every level from a clean checkout to GDS and hand-off views, then the sign-off command at each level with `--record`, and every own check |
 
-To rebuild release 1.0, check out commit aeff5b3 or 6d2fa2e and later (whose
-layout scripts equal those of aeff5b3; the changes are records, documents,
-the own checks that `make signoff` calls, `-k`, the flat timing script's edge
-measure and the manifest's hashing, which gives the same checksums; commits
-d6357cf and 048b6fa built other partition trees and are not release 1.0),
-point build/ at an empty folder, and run `make signoff`, then `signoff run
+To rebuild release 1.0, check out commit aeff5b3 or one from 6d2fa2e to
+0c3d9bb (whose layout scripts equal those of aeff5b3; the changes are records,
+documents, the own checks that `make signoff` calls, `-k`, the flat timing
+script's edge measure and the manifest's hashing, which gives the same
+checksums; commits d6357cf and 048b6fa built other partition trees), point
+build/ at an empty folder, and run `make signoff`, then `signoff run
 signoff/vsc_slice.toml --release` and `signoff run signoff/vsc_top.toml
 --release`. It took 2 hours on this machine, and the flow repeats exactly at
-its fixed thread counts.
+its fixed thread counts. The closure state (the partition's new tree and the
+corrected top GDS merge) is rebuilt the same way from commit 18b2e5b or
+later.
 
 A full rebuild of both levels to GDS takes about 12 minutes on 8 threads.
 Builds land in build/, which may be a link to a folder outside the checkout,
