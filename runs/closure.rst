@@ -225,9 +225,9 @@ same clone after it (``make -k check-top check-final-top equiv-top``), and
     check: 2509 passed, 0 failed
     vsc_top unused_cells                        0  ok
     vsc_top: final layout checks pass
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-The release run's final DEFs of both levels equal byte for byte those of a
+and the equivalence proof (``make equiv-top``) found the top's final netlist
+equivalent to the RTL. The release run's final DEFs of both levels equal byte for byte those of a
 rebuild of the same scripts in the working build folder.
 
 The two failures stand in signoff/pending with their figures. The partition's
@@ -410,9 +410,10 @@ Every own check passed:
     check_withdrawn: 27 files checked (2 layouts by cell name), 0 name the withdrawn macro, 0 unreadable
     check: 2509 passed, 0 failed
     vsc_top: final layout checks pass
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-``signoff run signoff/vsc_slice.toml --release`` in the same clone then gave
+The equivalence proofs (``make equiv-slice`` inside the flow, ``make
+equiv-top`` among the own checks) found both final netlists equivalent to
+the RTL. ``signoff run signoff/vsc_slice.toml --release`` in the same clone then gave
 ``SIGNOFF PASS vsc_slice: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults``. The top's release run was stopped once the DRC
 fault was read, since it ran on the same GDS.
