@@ -101,8 +101,9 @@ Open:
   whose M6 plate is 24 nm taller, and the plates stood 11 nm out of an M6
   strap. The layouts were right; commit 18b2e5b renames the partition's via
   cells before the merge, and the top's release run on the same layouts
-  gave SIGNOFF PASS with 30 checks passed, DRC, levels and record included. Both levels' layouts of 18b2e5b equal those of 7c04895,
-  since only the top's GDS merge changed.
+  gave SIGNOFF PASS with 30 checks passed, DRC, levels and record
+  included. Commit 18b2e5b changes only the top's GDS merge, so its layouts
+  come from the same scripts as those of 7c04895.
 - The top's hold margin is thin on the collectors' `m<p>_axis_tready`
   paths: +2.4 ps at TT, +4.0 ps at SS and +4.7 ps at FF (release 1.0: +6.6
   ps), because the collectors' gated clock arrives before the mean at SS and
