@@ -20,9 +20,11 @@ SIGNOFF PASS, and two of the own checks each missed one item (see Known
 limits).
 
 Commit 7c04895 rebuilt the partition's clock tree and commit 18b2e5b
-corrected the top's GDS merge, after release 1.0. The closure run of those
-commits (the run record Closure, and the README) met both of those items; its
-figures are in the README's targets table. Below, a figure comes from that
+corrected the top's GDS merge, after release 1.0. The closure runs of those
+commits (the run record Closure, and the README) met both of those items, and
+the closure run of 0117f4f gave SIGNOFF PASS at both levels from one ``make
+signoff`` with every own check passing; its figures are in the README's
+targets table. Below, a figure comes from that
 run only where its row says so; the rest are release 1.0's.
 
 Die and layers
@@ -791,7 +793,8 @@ Known limits
   SIGNOFF FAIL in the top on one DRC rule, which the top's GDS merge caused
   and commit 18b2e5b corrects; the top's GDS and hand-off views of that
   commit differ from release 1.0's merge in the partition's via cell names
-  (run record Closure).
+  (run record Closure). The closure run of 0117f4f, on the same layouts with
+  the corrected merge, ended SIGNOFF PASS at both levels.
 - Flat timing meets in all four sessions. The release run's flat timing read
   the clock across a partition's edge from each path's clock skew, which
   holds the setup uncertainty, and reported up to 79.4 ps against 60 ps. Read

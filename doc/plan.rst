@@ -1463,8 +1463,10 @@ sign-off checks by their check name and own checks by their make target.
        PASS at both levels with the lock check. Miss, ``make check-targets``
        fails the partition's clock latency, see below. In the closure run of
        7c04895 every own check passed and the partition signed off; the
-       top's one-command run failed one DRC rule, see below
-     - release run, and the closure run of 7c04895 and 18b2e5b
+       top's one-command run failed one DRC rule, see below. Met in the
+       closure run of 0117f4f: SIGNOFF PASS at both levels from one ``make
+       signoff``, every own check passing
+     - release run, and the closure runs of 7c04895, 18b2e5b and 0117f4f
    * - The testbench measures the latency and eight voxels per cycle against
        the reference model
      - ``test=latency``, ``test=workload``
@@ -1487,7 +1489,10 @@ Misses and disagreements:
   18b2e5b corrects the merge and the top's ``signoff run --release`` of the
   same layouts gave SIGNOFF PASS, 30 checks passed. Its setup and hold margins are +17.7
   and +2.4 ps (at TT, on ``m1_axis_tready``), and the clock across partition
-  edges 49.4 ps. The rest of this table keeps the release run's figures.
+  edges 49.4 ps. The closure run of 0117f4f, on the same layouts with the
+  corrected merge, gave SIGNOFF PASS at both levels from one ``make
+  signoff``, with every own check passing. The rest of this table keeps the
+  release run's figures.
 - Clock across partition edges. The release run read -79.4 ps at worst with
   35 of 1,092 paths over 60 ps, but that reading took each path's clock skew,
   which holds the setup uncertainty and the trunk's pessimism credit and sets

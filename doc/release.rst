@@ -12,32 +12,32 @@ After release 1.0
 -----------------
 
 Commit 7c04895 changes the partition's clock tree, and commit 18b2e5b the
-top's GDS merge; neither changes the RTL. Their closure run (run record
-Closure, sections Release run of 7c04895 and Top GDS of 18b2e5b) gave:
+top's GDS merge; neither changes the RTL. A first closure run, of 7c04895,
+failed the top's DRC on M6.AUX.3 (8 markers: the GDS merge gave eight of the
+top's cut arrays the partition's via shape of the same name), which 18b2e5b
+corrects. The closure run of 0117f4f (run record Closure, section Closure
+run of 0117f4f), whose layout scripts are those of 18b2e5b, gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - ``make signoff`` (7c04895, clean clone)
+     - ``make signoff`` (0117f4f, clean clone)
      - ``signoff run --release``
    * - ``vsc_slice``
      - SIGNOFF PASS, 28 checks passed (lock included)
-     - SIGNOFF PASS, 29 checks passed (7c04895)
+     - SIGNOFF PASS, 29 checks passed
    * - ``vsc_top``
-     - SIGNOFF FAIL, 28 passed, ``drc`` failed on M6.AUX.3 (8 markers, the
-       GDS merge gave eight of the top's cut arrays the partition's via
-       shape of the same name)
-     - SIGNOFF PASS, 30 checks passed (lock, drc, levels and record included) (18b2e5b, the same layouts with the GDS merged again)
+     - SIGNOFF PASS, 29 checks passed (lock, drc and levels included)
+     - SIGNOFF PASS, 30 checks passed (lock, drc, levels and record included)
 
 Every own check passed in that run, the partition's clock latency included
-(364.4 ps at SS, late-derated, against 400 ps), so signoff/pending lists
-nothing. The partition's figures change little: setup +13.5 ps, hold +12.2
-ps, IR 0.49% and 0.60%, 146.3 mW. The top meets setup by +17.7 ps and hold by
-+2.4 ps at TT on ``m1_axis_tready``, thinner than release 1.0's +6.6 ps. The
-clock across a partition's edge reads 49.4 ps against 60 ps. ``make signoff``
-has not yet run as one command on a clean checkout of 18b2e5b; that run is
-what closes the block.
+(364.4 ps at SS, late-derated, against 400 ps), and signoff/pending lists
+nothing. The partition's figures change little from release 1.0: setup
++13.5 ps, hold +12.2 ps, IR 0.49% and 0.60%, 146.3 mW. The top meets setup by
++17.7 ps and hold by +2.4 ps at TT on ``m1_axis_tready``, thinner than
+release 1.0's +6.6 ps. The clock across a partition's edge reads 49.4 ps
+against 60 ps. This run signs the block off.
 
 Contents
 --------

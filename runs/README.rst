@@ -289,3 +289,23 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 4,280.6 um2 of cells
      - `Closure <closure.rst>`_
+   * - 28
+     - both
+     - ``make signoff`` on a clean clone of 0117f4f (layout scripts of 18b2e5b): vsc_slice SIGNOFF PASS (28 passed), vsc_top SIGNOFF PASS (29 passed, drc and levels included); every own check passed; final DEFs byte-identical to run 26's; then the partition's ``--release``: SIGNOFF PASS (29)
+     - partition +13.5, top +17.7 (sign-off)
+     - 0
+     - partition +12.2 at FF, top +2.4 at TT (sign-off)
+     - 0
+     - 0
+     - partition 14,355 um2, top 4,280.6 um2 of cells
+     - `Closure <closure.rst>`_
+   * - 29
+     - vsc_top
+     - ``signoff run --release`` on run 28's layouts, GDS and hand-off views, in a second clone of 0117f4f beside the partition's release run: SIGNOFF PASS, 30 passed (drc 3 of 3 on 356 of 1,776 windows, levels reading the partition's release PASS, record 18 of 18)
+     - +17.7 (sign-off)
+     - 0
+     - +2.4 at TT (sign-off)
+     - 0
+     - 0
+     - 4,280.6 um2 of cells
+     - `Closure <closure.rst>`_

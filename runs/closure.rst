@@ -465,3 +465,71 @@ rectangles covers the whole die of both levels and found none.
 The flow's and sign-off's figures of the top do not depend on the GDS, so
 they are those of the run of 7c04895 above. What remains is one ``make
 signoff`` from a clean checkout of 18b2e5b or later.
+
+Closure run of 0117f4f
+----------------------
+
+A clean clone of commit 0117f4f (whose layout scripts are those of 18b2e5b;
+the later commits change records and documents only), with an empty build
+folder and the locked limits in reach, ran ``make signoff`` in 3 h 39 min (the
+layouts on 8 threads, the sign-off command at ``-j 4``); the partition's
+release run shared the machine with it for 37 minutes of its last hour and
+a half. It ended with exit 0:
+
+::
+
+    SIGNOFF PASS vsc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vsc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  drc          3 of 3 items passed, 6964 s
+            note: the deck ran on 356 of the die's 1776 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+
+Every own check passed:
+
+::
+
+    XPROP PASS
+    scan: slice passes, 4 chains
+    scan: top passes, 20 chains
+    targets: pass clock pin to registers and macros, partition: 364.4 ps at the latest, final at SS (at most 400 ps)
+    targets: pass die clock pin to partition clock pins, top: u_slice0/clk 228.9 ps, u_slice1/clk 242.0 ps, u_slice2/clk 229.5 ps, u_slice3/clk 243.5 ps (at most 250 ps)
+    targets: 10 passed, 0 failed
+    flat: func SS: 1092 paths cross a partition's edge, worst clock arrival difference 49.4 ps against 60 ps
+    flat: func SS: 1024 of 1024 level-0 tap registers take the word read by one of 32 register files in the cycle after
+    flat: 4 of 4 mode and corner sessions met
+    check_withdrawn: 27 files checked (2 layouts by cell name), 0 name the withdrawn macro, 0 unreadable
+    check: 2509 passed, 0 failed
+    vsc_top: final layout checks pass
+
+The equivalence proofs of both final netlists (``make equiv-slice`` in the
+flow, ``make equiv-top`` among the own checks) found them equivalent to the
+RTL.
+
+The final DEFs of both levels are byte-identical to those of the run of
+7c04895 above, and ``--record`` left runs/signoff.csv unchanged, so every
+figure of that run stands: setup +13.5 ps (partition) and +17.7 ps (top),
+hold +12.2 ps (partition, FF) and +2.4 ps (top, TT), IR 0.49/0.60% and
+0.66/1.52%, mutants 30 of 30 and 20 of 20 (partition), 27 of 30 and 19 of 20
+(top, the same survivors as in the run record Mutation runs).
+
+``signoff run signoff/vsc_slice.toml --release`` ran on a copy of that build
+folder in a second clone of 0117f4f, beside the top's sign-off, and gave
+``SIGNOFF PASS vsc_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` in 37 minutes. Once the own checks had ended,
+the top's final layouts, GDS and hand-off views of the first clone were
+copied into the second, and ``signoff run signoff/vsc_top.toml --release``
+ran there in 48 minutes, its ``levels`` check reading the partition's
+release run:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2855 s
+            note: the deck ran on 356 of the die's 1776 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This run closes the block: one ``make signoff`` from a clean checkout gave
+SIGNOFF PASS at both levels, the ``levels`` check reading the partition's
+passing run, and the project's own checks passed.

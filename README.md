@@ -18,17 +18,15 @@ something has a record in runs/.
 
 ## Targets and results
 
-Figures come from the closure run of commit 7c04895 and its GDS fix 18b2e5b
-(run record Closure, sections Release run of 7c04895 and Top GDS of 18b2e5b):
-a clean checkout of 7c04895 with an empty build folder ran `make signoff`
-(both levels rebuilt to GDS and their hand-off views, the sign-off command at
-each level with `--record`, then the project's own checks), and `signoff run
---release` of the partition followed. The top's sign-off failed there on one
-DRC rule, caused by the top's GDS merge; commit 18b2e5b corrected the merge,
-the same clone rebuilt the top's GDS and hand-off views (the layouts did not
-change), and `signoff run --release` of the top ran on them. Where the source
-column names a project check, the figure comes from that check in the run of
-7c04895. The partition is `vsc_slice`, the top `vsc_top`.
+Figures come from the closure run of commit 0117f4f (run record Closure,
+section Closure run of 0117f4f): a clean checkout with an empty build folder
+ran `make signoff` (both levels rebuilt to GDS and their hand-off views, the
+sign-off command at each level with `--record`, then the project's own
+checks), and gave SIGNOFF PASS at both levels with every own check passing.
+Its final DEFs are byte-identical to those of the earlier closure run of
+7c04895, and its recorded figures equal that run's. Where the source column
+names a project check, the figure comes from that check in the run of
+0117f4f. The partition is `vsc_slice`, the top `vsc_top`.
 
 | Target | Specification | vsc_slice (partition) | vsc_top (top) | Source |
 |---|---|---|---|---|
@@ -51,21 +49,22 @@ column names a project check, the figure comes from that check in the run of
 | Partition starting utilization | 62% | 62.0% | | `make check-targets` |
 | Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | sign-off goals |
 | Channels between partitions | at most 12 um | | 6.48 um | `make check-targets` |
-| DRC, LVS, routing | clean | clean | clean (release run of 18b2e5b) | sign-off drc, lvs, routing |
+| DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 | Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | sign-off coverage |
 | Mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | Withdrawn fakeregfile_128x64 | in no netlist, GDS or view | none | none | `make check-targets`, `make check-handoff` |
 
 ## Status
 
-The partition is signed off; the top is signed off by `--release` on the
-corrected GDS, but not yet by one `make signoff` from a clean checkout, which
-is what closes the block.
+The block is signed off: one `make signoff` from a clean checkout of commit
+0117f4f gave SIGNOFF PASS at both levels, the top's `levels` check reading
+the partition's passing run, and every own check passed; `signoff run
+--release` then gave SIGNOFF PASS at both levels on the same layouts.
 
-| Level | `make signoff` (7c04895, clean clone) | `signoff run --release` | Own checks |
+| Level | `make signoff` (0117f4f, clean clone) | `signoff run --release` | Own checks |
 |---|---|---|---|
-| `vsc_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (7c04895) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
-| `vsc_top` | SIGNOFF FAIL, 28 passed, `drc` failed (M6.AUX.3, 8 markers from the GDS merge) | SIGNOFF PASS, 30 passed (18b2e5b, the same layouts with the GDS merged again) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (0117f4f) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
+| `vsc_top` | SIGNOFF PASS, 29 passed (drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
 
 Closed:
 
@@ -75,15 +74,20 @@ Closed:
 - The RTL at full size with all 200 macros, frozen at commit a51ee9b, and the
   testbench of twelve runs, which measures 8.000 voxels per cycle and 32
   cycles of latency against the reference model.
-- The partition built from a clean checkout by `make signoff` to GDS and
-  signed off, with DRC, LVS, slack at every corner in both modes, both IR
-  shares and every mutation and coverage bar met, and `--release` passing.
+- Both levels built from a clean checkout by one `make signoff` to GDS and
+  signed off (commit 0117f4f), with DRC, LVS, slack at every corner in both
+  modes, both IR shares and every mutation and coverage bar met.
+- The top's GDS merge: the closure run of 7c04895 failed the top's DRC on
+  M6.AUX.3 (M6 may not bend), because the merge overwrote eight of the top's
+  M5-M6 cut arrays with the partition's via cell of the same name, whose M6
+  plate is 24 nm taller. Commit 18b2e5b renames a hardened block's via cells
+  apart from the top's before the merge; the run of 0117f4f passed DRC.
 - The partition's clock latency: 364.4 ps at SS, late-derated, against
   400 ps (406.8 ps in release 1.0). The tree is built in LVT and its 147
   inner buffers turned SLVT, and design repair now sees the clock gates'
   test-enable net, which the modes' constants had hidden from it (run
   record Closure). signoff/pending lists nothing.
-- Every own check of the closure run passed, including the clock across a
+- Every own check of the closure run of 0117f4f passed, including the clock across a
   partition's edge (49.4 ps against 60 ps).
 - The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at SS,
   TT and FF, netlists with and without supplies, SPEF, SDC of each mode and a
@@ -92,18 +96,8 @@ Closed:
 - No cell of either final netlist drives nothing, and the partition's design
   description no longer needs a pending row.
 
-Open:
+Open, none of which fails a bar of the specification:
 
-- One `make signoff` from a clean checkout of 18b2e5b or later, giving
-  SIGNOFF PASS at both levels. The run of 7c04895 failed the top's DRC on
-  M6.AUX.3 (M6 may not bend): the top's GDS merge overwrote eight of the
-  top's M5-M6 cut arrays with the partition's via cell of the same name,
-  whose M6 plate is 24 nm taller, and the plates stood 11 nm out of an M6
-  strap. The layouts were right; commit 18b2e5b renames the partition's via
-  cells before the merge, and the top's release run on the same layouts
-  gave SIGNOFF PASS with 30 checks passed, DRC, levels and record
-  included. Commit 18b2e5b changes only the top's GDS merge, so its layouts
-  come from the same scripts as those of 7c04895.
 - The top's hold margin is thin on the collectors' `m<p>_axis_tready`
   paths: +2.4 ps at TT, +4.0 ps at SS and +4.7 ps at FF (release 1.0: +6.6
   ps), because the collectors' gated clock arrives before the mean at SS and
