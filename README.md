@@ -121,10 +121,10 @@ function checks at both levels (lock, design, testbench, coverage and
 mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
-checks on the placed designs. A dry run on a clean clone of commit 2594f20,
-the last that changes what it runs, with an empty HOME, passed all seven steps
-in 39 minutes, beside a sign-off run on the same machine (22 minutes alone for
-commit 8fddf7f).
+checks on the placed designs. A dry run on a clean clone of commit e0d22e4,
+with an empty HOME and a bare PATH, passed all seven steps in 40 minutes with
+no other run on the machine, over the aim of 30 minutes (22 minutes for
+commit 8fddf7f; what the difference comes from was not traced).
 
 | Target | What it does |
 |---|---|
