@@ -106,6 +106,8 @@ Open, none of which fails a bar of the specification:
   estimates.
 - Three of the top's 30 mutants and one of its 20 control mutants survive;
   the run record Mutation runs shows why no output can show them.
+- Continuous integration took 40 minutes on a clean clone of e0d22e4, over
+  its aim of 30 minutes (see Building and testing).
 
 Release 1.0 (commit aeff5b3) stays described in the release notes, with its
 own figures.
