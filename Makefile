@@ -197,6 +197,7 @@ check-slice: place-slice
 	  --lef $(SLICE_LEFS)
 
 -include flow/top.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # Project checks and continuous integration

@@ -29,17 +29,23 @@ abstract-top: $(TOP_NEEDS)
 	$(REDO) --stamp $(TOP_DIR)/abstract.stamp --inputs flow/top/clip_abstract.py $(SLICE_LEF) \
 	  --outputs $(TOP_SLICE_LEF) -- python3 flow/top/clip_abstract.py $(SLICE_LEF) --macro vsc_slice -o $(TOP_SLICE_LEF)
 
-synth-top: kit abstract-top
-	@mkdir -p $(TOP_DIR)/synth
-	$(REDO) --stamp $(TOP_DIR)/synth.stamp --log $(TOP_DIR)/logs/synth.log \
-	  --inputs $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BUILD)/kit/manifest.json $(SLICE_LIB) $(TOP_SLICE_LEF) \
-	  --outputs $(TOP_NETLIST) --settings SYNTH_THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) -- \
-	  env KIT_DIR=$(KIT_DIR) SYNTH_TOP=vsc_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=vsc_slice \
+# $(1) is the RTL, $(2) the folder of the level's build, so that the ECO's patched RTL
+# goes through the same synthesis
+define top_synthesis
+	@mkdir -p $(2)/synth
+	$(REDO) --stamp $(2)/synth.stamp --log $(2)/logs/synth.log \
+	  --inputs $(1) $(TOP_SDC) tools/synth.tcl $(BUILD)/kit/manifest.json $(SLICE_LIB) $(TOP_SLICE_LEF) \
+	  --outputs $(2)/synth/vsc_top.v --settings SYNTH_THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) -- \
+	  env KIT_DIR=$(KIT_DIR) SYNTH_TOP=vsc_top SYNTH_FILES="$(1)" SYNTH_BLACKBOXES=vsc_slice \
 	    SYNTH_MACROS="$(TOP_MACROS)" SYNTH_BLOCK_LIBS=$(abspath $(SLICE_LIB)) SYNTH_BLOCK_LEFS=$(abspath $(TOP_SLICE_LEF)) \
-	    SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_OUT_DIR=$(TOP_DIR)/synth \
+	    SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$(2)/synth/vsc_top.v SYNTH_OUT_DIR=$(2)/synth \
 	    SYNTH_THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(SYNTH_RUN)
-	python3 flow/common/cell_mix.py $(TOP_NETLIST) --json $(TOP_DIR)/synth/cells.json --max-slvt-pct 32
+	python3 flow/common/cell_mix.py $(2)/synth/vsc_top.v --json $(2)/synth/cells.json --max-slvt-pct 32
+endef
+
+synth-top: kit abstract-top
+	$(call top_synthesis,$(TOP_RTL),$(TOP_DIR))
 
 # Layout stages, each reading the database of the one before
 TOP_SCRIPTS := flow/top/settings.tcl flow/top/open.tcl flow/common/libraries.tcl flow/common/save.tcl \
@@ -106,14 +112,20 @@ final-top: route-top
 # Clock arrival at the partitions' clock pins and the port registers, on the final
 # database with extracted wires at the slow corner. Like the project checks, it reads the
 # final database as it stands and leaves the layout stages alone.
+# $(1) is the folder of the final database, $(2) the folder of the level's build, $(3) the
+# layout tool's environment
+define top_clock
+	$(REDO) --stamp $(2)/clock_final.stamp --log $(2)/logs/clock_final.log \
+	  --inputs flow/top/clock_report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(SLICE_LIB) $(1)/vsc_top.odb \
+	  --outputs $(2)/reports/clock_final.txt -- \
+	  env $(3) STAGE_IN=$(abspath $(1)/vsc_top.odb) \
+	    CLOCK_REPORT=$(abspath $(2)/reports/clock_final.txt) $(PNR_RUN) flow/top/clock_report.tcl
+	@cat $(2)/reports/clock_final.txt
+endef
+
 clock-top: private PNR_THREADS := $(TOP_THREADS)
 clock-top:
-	$(REDO) --stamp $(TOP_DIR)/clock_final.stamp --log $(TOP_DIR)/logs/clock_final.log \
-	  --inputs flow/top/clock_report.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(SLICE_LIB) $(TOP_DIR)/final/vsc_top.odb \
-	  --outputs $(TOP_DIR)/reports/clock_final.txt -- \
-	  env $(TOP_ENV) STAGE_IN=$(abspath $(TOP_DIR)/final/vsc_top.odb) \
-	    CLOCK_REPORT=$(abspath $(TOP_DIR)/reports/clock_final.txt) $(PNR_RUN) flow/top/clock_report.tcl
-	@cat $(TOP_DIR)/reports/clock_final.txt
+	$(call top_clock,$(TOP_DIR)/final,$(TOP_DIR),$(TOP_ENV))
 
 # Static IR drop of the top grid, fed at the bumps, with each partition drawing the power that
 # its sign-off measured on the workload at the typical corner
@@ -137,14 +149,19 @@ TOP_GDS_LEFS = $(KIT_DIR)/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/asap7/lef/$(macro).lef) $(abspath $(TOP_SLICE_LEF))
 TOP_GDS_LAYOUTS = $(foreach vt,L R SL,$(KIT_DIR)/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(wildcard $(abspath $(SLICE_GDS)))
-gds-top: final-top
-	$(REDO) --stamp $(TOP_DIR)/gds.stamp --log $(TOP_DIR)/logs/gds.log \
-	  --inputs flow/top/gds.py $(TOP_DIR)/final/vsc_top.def $(TOP_SLICE_LEF) $(wildcard $(SLICE_GDS)) \
-	  --outputs $(TOP_DIR)/final/vsc_top.gds -- \
-	  klayout -zz -r flow/top/gds.py -rd design=vsc_top -rd def_file=$(abspath $(TOP_DIR)/final/vsc_top.def) \
+# $(1) is the folder of the final database, $(2) the folder of the level's build
+define top_gds
+	$(REDO) --stamp $(2)/gds.stamp --log $(2)/logs/gds.log \
+	  --inputs flow/top/gds.py $(1)/vsc_top.def $(TOP_SLICE_LEF) $(wildcard $(SLICE_GDS)) \
+	  --outputs $(1)/vsc_top.gds -- \
+	  klayout -zz -r flow/top/gds.py -rd design=vsc_top -rd def_file=$(abspath $(1)/vsc_top.def) \
 	    -rd lyt=$(KIT_DIR)/asap7/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" -rd layouts="$(TOP_GDS_LAYOUTS)" \
-	    -rd out_file=$(abspath $(TOP_DIR)/final/vsc_top.gds)
-	@grep "^gds:" $(TOP_DIR)/logs/gds.log
+	    -rd out_file=$(abspath $(1)/vsc_top.gds)
+	@grep "^gds:" $(2)/logs/gds.log
+endef
+
+gds-top: final-top
+	$(call top_gds,$(TOP_DIR)/final,$(TOP_DIR))
 
 # Sign-off's early checks on the placed top
 early-top: place-top
@@ -158,14 +175,20 @@ flow-ci-top: check-top early-top final-top check-final-top equiv-top
 # The partition's final layout checks on the top (see check-final-slice), with keys
 # vsc_top:CHECK. The top's summary gives the router's violations, the wiring check's
 # faults and the worst setup and hold slack over the slow and the fast corner.
+# $(1) is the folder of the final database, $(2) the folder of the level's build, $(3) the
+# level's name in the pending list and $(4) the layout tool's environment
+define top_final_checks
+	$(REDO) --stamp $(2)/final_checks.stamp --log $(2)/logs/final_checks.log \
+	  --inputs flow/common/final_checks.tcl flow/common/libraries.tcl $(SLICE_LIB) $(1)/vsc_top.odb \
+	  --outputs $(2)/reports/final_checks.txt -- \
+	  env $(4) STAGE_IN=$(abspath $(1)/vsc_top.odb) $(PNR_RUN) flow/common/final_checks.tcl
+	python3 flow/common/final_gate.py --level $(3) $(2)/reports/final_checks.txt \
+	  $(2)/reports/final_summary.txt
+endef
+
 check-final-top: private PNR_THREADS := $(TOP_THREADS)
 check-final-top: final-top
-	$(REDO) --stamp $(TOP_DIR)/final_checks.stamp --log $(TOP_DIR)/logs/final_checks.log \
-	  --inputs flow/common/final_checks.tcl flow/common/libraries.tcl $(SLICE_LIB) $(TOP_DIR)/final/vsc_top.odb \
-	  --outputs $(TOP_DIR)/reports/final_checks.txt -- \
-	  env $(TOP_ENV) STAGE_IN=$(abspath $(TOP_DIR)/final/vsc_top.odb) $(PNR_RUN) flow/common/final_checks.tcl
-	python3 flow/common/final_gate.py --level vsc_top $(TOP_DIR)/reports/final_checks.txt \
-	  $(TOP_DIR)/reports/final_summary.txt
+	$(call top_final_checks,$(TOP_DIR)/final,$(TOP_DIR),vsc_top,$(TOP_ENV))
 
 # Floorplan, pins, layers and chains of the placed top against their targets
 check-top: place-top

@@ -1,0 +1,90 @@
+# Release 1.1: the counter-clear ECO on the routed top of the release
+
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_FINAL = $(ECO_DIR)/final
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_START = $(TOP_DIR)/final/vsc_top.odb
+
+# What the ECO starts from: the routed top of the release and the partition's views and
+# GDS. Set it empty to take them as they stand.
+ECO_NEEDS ?= final-top views-slice gds-slice
+
+.PHONY: eco-src synth-eco place-eco route-eco final-eco gds-eco check-final-eco eco
+
+# The released sources stay as they are. The ECO's RTL, model, testbench and vector
+# changes are patches, applied here to a copy.
+# The copy is replaced only when it changes, since checks may be reading it.
+eco-src:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model tests $(ECO_SRC).new/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $(patch) &&) true
+	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).new; \
+	  else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
+
+# The patched RTL through the release's synthesis. Its netlist is what both equivalence
+# checks compare the edited layout with.
+synth-eco: private PNR_THREADS := $(TOP_THREADS)
+synth-eco: eco-src $(ECO_NEEDS)
+	$(call top_synthesis,$(ECO_RTL),$(ECO_DIR))
+
+# Layout stages on the routed top, each reading the database of the one before
+ECO_SCRIPTS := flow/eco/settings.tcl $(TOP_LATE_SCRIPTS)
+ECO_ENV = $(TOP_ENV) REPORT_DIR=$(abspath $(ECO_DIR)/reports) FINAL_DIR=$(abspath $(ECO_FINAL))
+
+# $(1) is the stage, $(2) what it reads
+define eco_stage
+	$(REDO) --stamp $(ECO_DIR)/$(1).stamp --log $(ECO_DIR)/logs/$(1).log \
+	  --inputs flow/eco/$(1).tcl $(ECO_SCRIPTS) $(TOP_SDC) $(TOP_SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST) $(2) \
+	  --outputs $(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def --settings PNR_THREADS=$(PNR_THREADS) -- \
+	  env $(ECO_ENV) STAGE_IN=$(abspath $(2)) STAGE_OUT=$(abspath $(ECO_DIR)/$(1)) $(PNR_RUN) flow/eco/$(1).tcl
+endef
+
+place-eco: private PNR_THREADS := $(TOP_THREADS)
+place-eco: $(ECO_NEEDS)
+	@mkdir -p $(ECO_DIR)/reports
+	$(call eco_stage,1_edit,$(ECO_START))
+	$(call eco_stage,2_place,$(ECO_DIR)/1_edit.odb)
+	$(call eco_stage,3_repair,$(ECO_DIR)/2_place.odb)
+	@cat $(ECO_DIR)/reports/eco_edit.txt
+
+route-eco: private PNR_THREADS := $(TOP_THREADS)
+route-eco: place-eco
+	$(call eco_stage,4_route,$(ECO_DIR)/3_repair.odb)
+	$(call eco_stage,5_fill,$(ECO_DIR)/4_route.odb)
+
+# Final database, DEF, netlist and reports, by the release's final stage
+final-eco: private PNR_THREADS := $(TOP_THREADS)
+final-eco: route-eco
+	$(REDO) --stamp $(ECO_FINAL)/final.stamp --log $(ECO_DIR)/logs/6_final.log \
+	  --inputs flow/top/11_final.tcl $(ECO_SCRIPTS) $(TOP_SDC) $(TOP_SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST) \
+	    $(ECO_DIR)/5_fill.odb \
+	  --outputs $(ECO_FINAL)/vsc_top.odb $(ECO_FINAL)/vsc_top.def $(ECO_FINAL)/vsc_top.v \
+	  --settings PNR_THREADS=$(PNR_THREADS) -- \
+	  env $(ECO_ENV) STAGE_IN=$(abspath $(ECO_DIR)/5_fill.odb) $(PNR_RUN) flow/top/11_final.tcl
+	@cat $(ECO_DIR)/reports/final_summary.txt
+
+gds-eco: final-eco
+	$(call top_gds,$(ECO_FINAL),$(ECO_DIR))
+
+# The final layout checks of the top (see check-final-slice), with keys vsc_top_eco:CHECK
+check-final-eco: private PNR_THREADS := $(TOP_THREADS)
+check-final-eco: final-eco
+	$(call top_final_checks,$(ECO_FINAL),$(ECO_DIR),vsc_top_eco,$(ECO_ENV))
+
+# The ECO at full size: every stage, its final checks and GDS
+eco: gds-eco check-final-eco
+
+# Clock arrival at the partitions' pins and the port registers on the changed top, as
+# clock-top reads the release
+.PHONY: clock-eco handoff-eco pictures-eco
+clock-eco: private PNR_THREADS := $(TOP_THREADS)
+clock-eco:
+	$(call top_clock,$(ECO_FINAL),$(ECO_DIR),$(ECO_ENV))
+
+# Hand-off views of the changed top, made as the release's are, into build/handoff/vsc_top_eco/
+handoff-eco: gds-eco
+	$(MAKE) handoff-top HANDOFF_NEEDS= TOP_FINAL=$(ECO_FINAL) HANDOFF_TOP=$(HANDOFF_DIR)/vsc_top_eco \
+	  HANDOFF_WORK=$(HANDOFF_DIR)/work_eco
+	$(HANDOFF_PYTHON) flow/kit/check_withdrawn.py $(HANDOFF_DIR)/vsc_top_eco
