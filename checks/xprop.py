@@ -17,7 +17,8 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--root", default=".", help="project root whose design.json, rtl/ and models/ are read")
+    parser.add_argument("--root", default=".", help="project root whose design description, rtl/ and models/ are read")
+    parser.add_argument("--design", default="design.json", help="design description, from the root")
     parser.add_argument("--files", required=True, help="file list to write")
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=600)
@@ -29,7 +30,7 @@ def main():
         fail("no simulator command given")
 
     root = Path(options.root).resolve()
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((root / options.design).read_text())
     sources = [root / name for name in design["files"]]
     sources += sorted((root / "models").glob("*.v"))
     sources += [CHECKS / "xprop_cells.v", CHECKS / "xprop_tb.sv"]
