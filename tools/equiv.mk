@@ -52,14 +52,15 @@ EQUIV_TOP_LIBS = $(EQUIV_CELL_LIBS) $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/asa
 # stages cannot guide the check. With two clocks the control rule must be off,
 # so glitches on clocks and clears and the crossings between clk and reg_clk go
 # unchecked here.
-.PHONY: equiv-top
-equiv-top: final-top
-	@rm -rf $(EQUIV_TOP_DIR) && mkdir -p $(EQUIV_TOP_DIR)/in
+# $(1) is the RTL, $(2) the final netlist, $(3) the folder of the synthesis stages, $(4) the
+# work folder and $(5) the target's name
+define equiv_top_run
+	@rm -rf $(4) && mkdir -p $(4)/in
 	gatesyn ref --top vsc_top $(foreach lib,$(EQUIV_TOP_LIBS),--lib $(realpath $(lib))) --blackbox vsc_slice \
-	  --remove-port scan_out -o $(EQUIV_TOP_DIR)/in/ref.v --findings $(EQUIV_TOP_DIR)/in/findings.txt $(TOP_RTL) \
-	  > $(EQUIV_TOP_DIR)/ref.log 2>&1
-	python3 flow/common/strip_ports.py $(TOP_DIR)/final/vsc_top.v --top vsc_top --ports scan_out -o $(EQUIV_TOP_DIR)/in/net.v
-	cp -r $(TOP_DIR)/synth/stages $(EQUIV_TOP_DIR)/in/stages
+	  --remove-port scan_out -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(1) \
+	  > $(4)/ref.log 2>&1
+	python3 flow/common/strip_ports.py $(2) --top vsc_top --ports scan_out -o $(4)/in/net.v
+	cp -r $(3) $(4)/in/stages
 	@{ echo "input_paths: ['in/ref.v', 'in/net.v']"; \
 	  echo "verilog_design1_top: 'vsc_top'"; \
 	  echo "verilog_design2_top: 'vsc_top'"; \
@@ -74,6 +75,16 @@ equiv-top: final-top
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
 	  echo "threads: 4"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_TOP_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_TOP_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -5 run.log; echo "equiv-top: eqcheck exit $$status"; exit $$status
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(4)/job.yaml
+	cd "$$(realpath $(4))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "$(5): eqcheck exit $$status"; exit $$status
+endef
+
+.PHONY: equiv-top equiv-eco
+equiv-top: final-top
+	$(call equiv_top_run,$(TOP_RTL),$(TOP_DIR)/final/vsc_top.v,$(TOP_DIR)/synth/stages,$(EQUIV_TOP_DIR),equiv-top)
+
+# The top after the counter-clear ECO: the edited netlist against the patched RTL, guided
+# by the synthesis stages of the patched RTL
+equiv-eco: final-eco synth-eco
+	$(call equiv_top_run,$(ECO_RTL),$(ECO_FINAL)/vsc_top.v,$(ECO_DIR)/synth/stages,$(ECO_DIR)/equiv,equiv-eco)
