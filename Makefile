@@ -207,14 +207,19 @@ include flow/handoff.mk
 ci:
 	python3 scripts/ci.py
 
-# Both levels from a clean checkout to GDS and their hand-off views, then sign-off one
-# level at a time, the partition first, and the own checks. Each sign-off run records its
-# figures in runs/signoff.csv.
-signoff: flow-ci gds-top handoff
+# Both levels from a clean checkout to GDS and their hand-off views, the release 1.1 ECO on
+# the routed top with its own views, then sign-off: the partition first, then the released
+# top and the changed top side by side, and the own checks of both tops. Each sign-off run
+# records its figures in runs/signoff.csv.
+signoff: flow-ci gds-top handoff eco synth-eco handoff-eco
 	status=0; \
 	signoff run signoff/vsc_slice.toml -j 4 --record || status=1; \
-	signoff run signoff/vsc_top.toml -j 4 --record || status=1; \
-	$(MAKE) -k checks-signoff check-handoff check-top check-final-top equiv-top || status=1; \
+	signoff run signoff/vsc_top.toml -j 4 --record > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/vsc_top_eco.toml -j 4 --record > $(BUILD)/signoff_top_eco.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(BUILD)/signoff_top.log; \
+	wait $$eco || status=1; cat $(BUILD)/signoff_top_eco.log; \
+	$(MAKE) -k checks-signoff check-handoff check-top check-final-top equiv-top \
+	  checks-eco check-final-eco equiv-eco || status=1; \
 	exit $$status
 
 # Small pictures for the documents, from the routed layouts

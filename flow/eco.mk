@@ -88,3 +88,15 @@ handoff-eco: gds-eco
 	$(MAKE) handoff-top HANDOFF_NEEDS= TOP_FINAL=$(ECO_FINAL) HANDOFF_TOP=$(HANDOFF_DIR)/vsc_top_eco \
 	  HANDOFF_WORK=$(HANDOFF_DIR)/work_eco
 	$(HANDOFF_PYTHON) flow/kit/check_withdrawn.py $(HANDOFF_DIR)/vsc_top_eco
+
+# Continuous integration of the ECO: its bench on the patched copy, then the ECO at full
+# size through detailed routing with its final checks, the early checks on its placed
+# database and the equivalence of its netlist with the patched RTL
+.PHONY: ci-eco-function early-eco ci-eco
+ci-eco-function: eco-src
+	signoff run signoff/vsc_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+
+early-eco: place-eco
+	signoff run signoff/vsc_top_eco.toml --early $(ECO_DIR)/3_repair.def -j $(TOP_THREADS)
+
+ci-eco: eco check-final-eco early-eco equiv-eco

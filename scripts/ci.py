@@ -15,6 +15,8 @@ STEPS = [
     ("partition flow", ["make", "flow-ci"]),
     ("top flow", ["make", "flow-ci-top"]),
     ("own checks", ["make", "checks-ci"]),
+    ("ECO function", ["make", "ci-eco-function"]),
+    ("ECO flow", ["make", "ci-eco"]),
 ]
 
 

@@ -24,16 +24,17 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The edit's own count is 118 cells: a clear gate on each of the 96 counter bits, 8
-# increment inverters, 8 decode gates and 6 for the ID. Repair may add as many again.
+# The edit's own count is 128 cells: a clear gate on each of the 96 counter bits, 8
+# increment inverters, 8 decode gates, 6 for the ID and 10 tap buffers on the nets that
+# it reads. Repair may add as many again.
 [[goal]]
 figure = "cells_added"
-max = 236
+max = 256
 
-# The edit touches 234 nets: the output of each of its 118 cells, the 98 old D nets it
-# now reads, and 18 nets it taps (state, write, the six selects, the reset and the 8
-# increment bits). Each repair cell that the goal above allows adds one more (118), and
-# about 50 are left for neighbours that the router moves to clear a violation.
+# The edit touches 244 nets: the output of each of its 128 cells, the 98 old D nets that
+# it now reads, and 18 nets that it taps (state, write, the six selects, the reset and the
+# eight increment bits). Each repair cell that the goal above allows adds one more (128),
+# and about 50 are left for neighbours that the router moves to clear a violation.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 422

@@ -14,6 +14,7 @@ set eco_cells {
   and2  AND2x2_ASAP7_75t_L
   and5  AND5x1_ASAP7_75t_L
   ao22  AO22x1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
   inv   INVx1_ASAP7_75t_L
   nand2 NAND2x1_ASAP7_75t_L
   nand3 NAND3x1_ASAP7_75t_L
