@@ -100,3 +100,31 @@ early-eco: place-eco
 	signoff run signoff/vsc_top_eco.toml --early $(ECO_DIR)/3_repair.def -j $(TOP_THREADS)
 
 ci-eco: eco check-final-eco early-eco equiv-eco
+
+# The register block of the changed top, with the ECO's cells and the nets it routed again
+pictures-eco: final-eco
+	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_eco_region.stamp --inputs flow/eco/picture.tcl $(ECO_FINAL)/vsc_top.def \
+	  $(TOP_SLICE_LEF) --outputs $(PICTURE_DIR)/vsc_top_eco_region.png -- \
+	  env KIT_DIR=$(KIT_DIR) MACROS="$(TOP_MACROS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+	    PICTURE_DEF=$(ECO_FINAL)/vsc_top.def PICTURE_PNG=$(PICTURE_DIR)/vsc_top_eco_region.png $(VIEWER_RUN) flow/eco/picture.tcl
+
+# Slack at every endpoint before and after the ECO, in each mode at each corner, on the
+# parasitics that sign-off extracted from each top. It reads both tops' sign-off runs.
+ECO_SLACK_DIR = $(ECO_DIR)/slack
+ECO_MODES := func shift
+ECO_EDITED := u_regs.bricks_in[ u_regs.bricks_done[ u_regs.voxels_out[ u_regs.read_data[0] u_regs.read_data[1]
+.PHONY: compare-eco
+compare-eco: private PNR_THREADS := $(TOP_THREADS)
+compare-eco:
+	@rm -rf $(ECO_SLACK_DIR) && mkdir -p $(ECO_SLACK_DIR)
+	$(foreach mode,$(ECO_MODES),$(foreach corner,$(CORNERS),$(foreach side,release eco, \
+	  env $(TOP_ENV) LIB_CORNER=$(corner) SLICE_LIB=$(abspath $(SLICE_VIEWS)/vsc_slice_$(corner).lib) SIGNOFF_MODE=$(mode) \
+	    STAGE_IN=$(abspath $(if $(filter eco,$(side)),$(ECO_FINAL),$(TOP_DIR)/final)/vsc_top.odb) \
+	    SPEF_FILE=$(abspath $(BUILD)/signoff/$(if $(filter eco,$(side)),vsc_top_eco,vsc_top)/parasitics/$(corner).spef) \
+	    SLACK_FILE=$(abspath $(ECO_SLACK_DIR)/$(side)_$(mode)_$(corner).tsv) \
+	    $(PNR_RUN) flow/eco/endpoint_slack.tcl > $(ECO_SLACK_DIR)/$(side)_$(mode)_$(corner).log 2>&1 &&) \
+	  python3 flow/eco/compare_slack.py $(ECO_SLACK_DIR)/release_$(mode)_$(corner).tsv \
+	    $(ECO_SLACK_DIR)/eco_$(mode)_$(corner).tsv --label $(mode)_$(corner) --edited $(ECO_EDITED) \
+	    >> $(ECO_SLACK_DIR)/compare.txt &&)) true
+	@grep -v " moved " $(ECO_SLACK_DIR)/compare.txt
+	@echo "endpoints moved by more than 1 ps outside the edit: $$(grep -c ' moved .* outside$$' $(ECO_SLACK_DIR)/compare.txt)"
