@@ -272,8 +272,66 @@ The requester does not drop ``reg_req`` before ``reg_ack`` rises, and an
 access cannot be cancelled except by ``reg_rst_n``. Addresses are byte
 addresses of 32-bit registers. The map, the fields and the reset values stand
 in the specification (Registers). An address outside the map reads as 0 and
-ignores writes, and a write to a read-only register is ignored. Reads have no
-side effects, and a 32-bit register is read whole from one ``clk`` cycle.
+ignores writes, and a write to a read-only register is ignored. A write of any
+value to a counter clears it. Reads have no side effects, and a 32-bit
+register is read whole from one ``clk`` cycle.
+
+Counters
+~~~~~~~~
+
+``BRICKS_IN``, ``BRICKS_DONE`` and ``VOXELS_OUT`` count events at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Events at one ``clk`` edge
+   * - ``BRICKS_IN``
+     - A frame's first beat taken at the west port
+     - 0 or 1
+   * - ``BRICKS_DONE``
+     - A beat with ``tlast`` taken at an east port
+     - 0 to 4
+   * - ``VOXELS_OUT``
+     - Each voxel of a beat taken at an east port, two a beat, or one for the
+       last beat of an odd box
+     - 0 to 8
+
+A counter adds the events of a ``clk`` edge three ``clk`` cycles after that
+edge. A read returns the counter's value at one ``clk`` edge, and a clear
+acts at one ``clk`` edge, both once the request has crossed into the ``clk``
+domain. Seen at the ports, each therefore has a window. Let R be the rising
+edge of ``reg_clk`` at which the block takes the request, and F the first
+rising edge of ``clk`` at or after R. Then:
+
+- A clear removes the events of every ``clk`` edge before F and keeps those
+  of every edge from F + 1 on. The events of F are kept or removed, all
+  together.
+- A read includes the events of every ``clk`` edge before F and none from
+  F + 1 on. The events of F are included or not, all together.
+
+The edge F can go either way because the synchronizer takes the request at F,
+or at F + 1 where R comes too close before F. Inside the block a clear and an
+increment in the same ``clk`` cycle leave the counter at that cycle's
+increment, so no event is lost or counted twice across a clear. For example,
+while every east port takes a beat in each cycle, a clear of ``VOXELS_OUT``
+keeps no voxel of the edges before F, 0 or 8 of F, and 8 of each later edge.
+A read raised in the first ``reg_clk`` cycle after the clear's ``reg_ack``
+falls returns what the clear kept up to the read's own window.
+
+In a running port, R is the first rising edge of ``reg_clk`` at which
+``reg_req`` is high. The window holds while the core runs, which here means
+that ``rst_n`` was released at least 8 ``clk`` cycles before R and stays high
+until ``reg_ack`` rises. Where requests meet gives the outcome when a reset
+meets a clear. R and F are compared as the block's registers see the two
+clocks, so at the ports the window moves by the difference of the two clocks'
+insertion delays. The testbench's simulation has no delays and compares them
+at the ports.
+
+A frame whose first beat meets a ``CTRL`` write that disables every lane that
+could take it waits inside the block, and ``BRICKS_IN`` counts it when a lane
+takes it.
 
 Resets
 ------
@@ -366,9 +424,36 @@ case that it checks as a ``BENCH CASE`` line with its result.
        reads 0, and in between either holds.
      - ``test=malformed``
    * - A counter read while it counts
-     - The value before or after the increment, both legal. All 32 bits come
-       from one cycle.
-     - ``test=registers``
+     - The value at one ``clk`` edge, within the read's window (Counters). All
+       32 bits come from one cycle.
+     - ``test=registers``, ``test=workload``
+   * - A counter clear and an event in the same ``clk`` cycle
+     - The counter keeps that cycle's events, so no event is lost or counted
+       twice. Seen at the ports, the clear's window applies (Counters).
+     - ``test=workload``, ``test=registers``
+   * - A counter clear and a read of that counter
+     - One transfer carries one access, so they come one after the other. A
+       read after the clear, from the first ``reg_clk`` cycle after its
+       ``reg_ack`` falls, returns what the clear kept up to the read's window.
+       A read before it returns the count without the clear.
+     - ``test=registers``, ``test=workload``
+   * - ``rst_n`` during a counter clear, or released less than 8 ``clk``
+       cycles before the ``reg_clk`` edge that takes it
+     - The clear completes exactly once, as any access that meets ``rst_n``.
+       The reset clears the counter too, and a clear made again after the
+       reset removes what was counted since the release. The counter then
+       holds no event from before the release of ``rst_n``, every event of
+       the ``clk`` edges after ``reg_ack`` rises, and any of those in between.
+     - ``test=reset_core``
+   * - ``reg_rst_n`` during a counter clear
+     - The clear is abandoned and may or may not take effect. If it does, it
+       takes effect with the window of the ``reg_clk`` edge that took its
+       request, so the counter holds either the count without the clear or
+       the count that the window gives. A clear raised in the first
+       ``reg_clk`` cycle after the release is taken from the second rising
+       edge of ``reg_clk`` after it, and its window applies at the edge that
+       takes it.
+     - ``test=reset_reg``
    * - A ``CTRL.lane_enable`` write while the router picks a lane
      - The pick uses the old or the new value.
      - ``test=registers``
@@ -431,6 +516,13 @@ at each clock edge that no port transfers while its reset is asserted.
    * - A register access in the first ``reg_clk`` cycle after ``reg_rst_n``
        ends
      - ``test=reset_reg``, ``test=reset_min,seed=3``
+   * - A counter clear in the first cycle after ``rst_n`` ends, and in the
+       first ``reg_clk`` cycle after ``reg_rst_n`` ends
+     - ``test=reset_core``, ``test=reset_reg``
+   * - A counter clear met by ``rst_n``, and by ``reg_rst_n``, at the minimum
+       length in every third ``clk`` cycle of its transfer, with frames
+       flowing
+     - ``test=reset_core``, ``test=reset_reg``
    * - Both resets at their minimum length from the start state, and alone
        and together from states left by random traffic
      - ``test=reset_min,seed=3``

@@ -510,8 +510,8 @@ write are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x56534301
-     - block identifier and version
+     - 0x56534302
+     - block identifier and version (0x56534301 in release 1.0)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -525,24 +525,31 @@ write are ignored.
        (RO), 23:16 ``lane_free`` (RO)
    * - 0x000C
      - ``BRICKS_IN``
-     - RO
+     - WC (RO in release 1.0)
      - 0
      - frames accepted, wrapping
    * - 0x0010
      - ``BRICKS_DONE``
-     - RO
+     - WC (RO in release 1.0)
      - 0
      - bricks whose last beat left an east port (empty bricks produce none),
        wrapping
    * - 0x0014
      - ``VOXELS_OUT``
-     - RO
+     - WC (RO in release 1.0)
      - 0
      - voxels that left the east ports, wrapping
 
 The registers are in the ``clk`` domain and are reset by ``rst_n``. The reset
 value of ``STATUS`` is the one read once every lane has left reset, with the
 W1C bits at 0 and every lane free.
+
+A write of any value to a WC register clears it, and reads are as for RO.
+Release 1.1 made the three counters WC, so that software can zero them at the
+start of each volume without the core reset, which would drop the bricks in
+flight. In release 1.0 they were read-only and ignored writes. The interface
+specification (Counters) gives the window of ``clk`` edges within which a
+clear or a read takes the events at the ports.
 
 Clocks, resets and modes
 ------------------------
@@ -1124,7 +1131,9 @@ its reset is asserted.
    * - ``test=workload``
      - Far-field bricks of 12 x 12 x 16, several a lane, ``tready`` high
      - The rate, and 264 accepted beats a frame with no ``s_axis_tready`` drop
-       inside a frame. Gives the activity for power.
+       inside a frame. Clears of each counter at the full rate, the request
+       stepped through a ``clk`` period, each read against the window. Gives
+       the activity for power.
      - ``FIGURE voxels_per_cycle``
    * - ``test=latency``
      - Bricks spaced so that each reaches an idle lane, every lane in turn
@@ -1151,14 +1160,18 @@ its reset is asserted.
      -
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic (loading, converting, beats held at the
-       east ports), a register access during it and in the first cycle after
-     - The reset table's behaviour, the held access, traffic after the reset
+       east ports), a register access during it and in the first cycle after,
+       counter clears that the reset meets and one in the first cycle after
+     - The reset table's behaviour, the held access, traffic after the reset,
+       the counters after each clear
      -
    * - ``test=reset_reg``
      - ``reg_rst_n`` alone in mid-traffic and mid-access, an access in the
-       first ``reg_clk`` cycle after it
+       first ``reg_clk`` cycle after it, counter clears that the reset meets
+       and clears in the first ``reg_clk`` cycle after
      - Core traffic undisturbed, ``reg_ack`` low at once, the new access
-       correct and never answered by the old acknowledgement
+       correct and never answered by the old acknowledgement, each counter
+       with or without the abandoned clear
      -
    * - ``test=reset_min,seed=3``
      - Both resets at their minimum length, alone and together, from a random
@@ -1166,9 +1179,11 @@ its reset is asserted.
      - Every register and port as after a long reset, and traffic after it
      -
    * - ``test=registers``
-     - Every address, read and written, while bricks flow
-     - Reset values, RW, RO and W1C behaviour, unmapped addresses, the
-       four-phase protocol, counters against the traffic
+     - Every address, read and written, while bricks flow, and counter
+       clears while idle and against one event at each ``clk`` edge around
+       the window
+     - Reset values, RW, RO, W1C and WC behaviour, unmapped addresses, the
+       four-phase protocol, counters against the traffic and the window
      -
    * - ``test=busy``
      - More bricks than free lanes, and lanes disabled in ``CTRL``
