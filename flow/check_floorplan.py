@@ -127,7 +127,10 @@ def read_def(path):
     design["nets"] = {}
     for entry in statements(text, "NETS"):
         name = unescape(entry.split()[1])
-        design["nets"][name] = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+        # Only the connections, which come before the first '+': a routed net's wiring
+        # follows with points of its own in parentheses.
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        design["nets"][name] = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     design["soft_blockages"] = [
         tuple(int(v) / units for v in box)
         for box in re.findall(r"- PLACEMENT \+ SOFT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
@@ -249,7 +252,9 @@ def main():
     cell_area = 0.0
     for name in cells:
         cx0, cy0, cx1, cy1 = box(name)
-        cell_area += (cx1 - cx0) * (cy1 - cy0)
+        # Fill and decap of a finished layout take no share of the utilization
+        if macros.get(comps[name]["master"], {}).get("class") != "CORE SPACER":
+            cell_area += (cx1 - cx0) * (cy1 - cy0)
         for kx0, ky0, kx1, ky1 in grid.get((int(cx0 // 20), int(cy0 // 20)), []):
             if cx0 < kx1 - 1e-6 and cx1 > kx0 + 1e-6 and cy0 < ky1 - 1e-6 and cy1 > ky0 + 1e-6:
                 intruders.append(name)
