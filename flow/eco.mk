@@ -15,13 +15,14 @@ ECO_NEEDS ?= final-top views-slice gds-slice
 
 # The released sources stay as they are. The ECO's RTL, model, testbench and vector
 # changes are patches, applied here to a copy.
-# The copy is replaced only when it changes, since checks may be reading it.
+# The copy is replaced only when it changes, since checks may be reading it, and is
+# built in a folder of its own, since CI may ask for it from two steps at once.
 eco-src:
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	cp -r rtl tb model tests $(ECO_SRC).new/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $(patch) &&) true
-	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).new; \
-	  else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
+	@mkdir -p $(ECO_DIR)
+	@work=$$(mktemp -d $(ECO_DIR)/src.XXXXXX) && cp -r rtl tb model tests $$work/ && \
+	  for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $$work < $$patch || exit 1; done && \
+	  if diff -r -q $$work $(ECO_SRC) > /dev/null 2>&1; then rm -rf $$work; \
+	  else rm -rf $(ECO_SRC) && mv -T $$work $(ECO_SRC) && echo "eco-src: patched copy written"; fi
 
 # The patched RTL through the release's synthesis. Its netlist is what both equivalence
 # checks compare the edited layout with.

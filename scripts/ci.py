@@ -1,40 +1,86 @@
 #!/usr/bin/env python3
-"""Runs the integration steps in order and counts what passed."""
+"""Runs the integration steps and counts what passed.
+
+The function steps read only the sources, so they run beside the layout steps, each
+lane in its own order. Each step's output goes to build/ci/STEP.log, and the log of a
+failed step is printed at the end.
+"""
 
 import subprocess
 import sys
+import threading
 import time
+from pathlib import Path
 
-STEPS = [
+FIRST = [
     ("tools", ["make", "check-tools"]),
-    ("model", [sys.executable, "-m", "unittest", "discover", "-s", "model"]),
-    ("top function", ["signoff", "run", "signoff/vsc_top.toml", "--only", "lock,design,bench,coverage,mutants",
-                      "-j", "6", "--out", "build/signoff/ci_top"]),
-    ("partition function", ["signoff", "run", "signoff/vsc_slice.toml", "--only", "lock,design,bench",
-                            "--out", "build/signoff/ci_slice"]),
-    ("partition flow", ["make", "flow-ci"]),
-    ("top flow", ["make", "flow-ci-top"]),
-    ("own checks", ["make", "checks-ci"]),
-    ("ECO function", ["make", "ci-eco-function"]),
-    ("ECO flow", ["make", "ci-eco"]),
+    ("ECO sources", ["make", "eco-src"]),
 ]
+
+LANES = [
+    [
+        ("model", [sys.executable, "-m", "unittest", "discover", "-s", "model"]),
+        ("top function", ["signoff", "run", "signoff/vsc_top.toml", "--only", "lock,design,bench,coverage,mutants",
+                          "-j", "6", "--out", "build/signoff/ci_top"]),
+        ("partition function", ["signoff", "run", "signoff/vsc_slice.toml", "--only", "lock,design,bench",
+                                "--out", "build/signoff/ci_slice"]),
+        ("ECO function", ["make", "ci-eco-function"]),
+    ],
+    [
+        ("partition flow", ["make", "flow-ci"]),
+        ("top flow", ["make", "flow-ci-top"]),
+        ("ECO flow", ["make", "ci-eco"]),
+        ("own checks", ["make", "checks-ci"]),
+    ],
+]
+
+LOG_DIR = Path("build/ci")
+lock = threading.Lock()
+results = {}
+
+
+def run(name, command):
+    log = LOG_DIR / f"{name.replace(' ', '_')}.log"
+    with lock:
+        print(f"== {name}: {' '.join(command)}", flush=True)
+    start = time.time()
+    with open(log, "w") as handle:
+        returncode = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+    seconds = time.time() - start
+    verdict = "passed" if returncode == 0 else f"failed ({returncode})"
+    with lock:
+        print(f"== {name}: {verdict} in {seconds:.0f} s, log {log}", flush=True)
+        results[name] = (returncode, log)
+
+
+def lane(steps):
+    for name, command in steps:
+        run(name, command)
 
 
 def main():
-    passed = []
-    failed = []
-    for name, command in STEPS:
-        start = time.time()
-        print(f"== {name}: {' '.join(command)}", flush=True)
-        result = subprocess.run(command)
-        seconds = time.time() - start
-        verdict = "passed" if result.returncode == 0 else f"failed ({result.returncode})"
-        print(f"== {name}: {verdict} in {seconds:.0f} s", flush=True)
-        (passed if result.returncode == 0 else failed).append(name)
+    LOG_DIR.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    for name, command in FIRST:
+        run(name, command)
+    threads = [threading.Thread(target=lane, args=(steps,)) for steps in LANES]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
 
+    failed = [name for name, (returncode, _) in results.items() if returncode != 0]
+    for name in failed:
+        print(f"\n== log of the failed step {name}")
+        print(results[name][1].read_text(), end="")
+    expected = len(FIRST) + sum(len(steps) for steps in LANES)
+    if len(results) != expected:
+        print(f"only {len(results)} of {expected} steps reported")
+        failed.append("missing steps")
+    passed = sum(1 for returncode, _ in results.values() if returncode == 0)
     for name in failed:
         print(f"failed: {name}")
-    print(f"{len(passed)} passed, {len(failed)} failed")
+    print(f"{passed} passed, {len(failed)} failed, {time.time() - start:.0f} s in all")
     return 1 if failed else 0
 
 
