@@ -219,7 +219,7 @@ signoff: flow-ci gds-top handoff eco synth-eco handoff-eco
 	wait $$top || status=1; cat $(BUILD)/signoff_top.log; \
 	wait $$eco || status=1; cat $(BUILD)/signoff_top_eco.log; \
 	$(MAKE) -k checks-signoff check-handoff check-top check-final-top equiv-top \
-	  checks-eco check-final-eco equiv-eco || status=1; \
+	  checks-eco check-final-eco equiv-eco compare-eco || status=1; \
 	exit $$status
 
 # Small pictures for the documents, from the routed layouts
