@@ -43,6 +43,17 @@ def main():
 
     print(f"{options.label} setup_wns_ps {worst(before, 0):.1f} {worst(after, 0):.1f}")
     print(f"{options.label} hold_wns_ps {worst(before, 1):.1f} {worst(after, 1):.1f}")
+    cells_file = options.after.rsplit(".", 1)[0] + ".cells.tsv"
+    cells = []
+    with open(cells_file) as handle:
+        for line in handle:
+            if not line.startswith("#") and line.strip():
+                name, master, setup, hold = line.rstrip("\n").split("\t")
+                cells.append((name, float(setup), float(hold)))
+    if not cells:
+        sys.exit(f"compare_slack: {cells_file} lists no new cell")
+    print(f"{options.label} new_cells {len(cells)} worst_setup_ps {min(cell[1] for cell in cells):.1f} "
+          f"worst_hold_ps {min(cell[2] for cell in cells):.1f}")
     edited = tuple(options.edited)
     for endpoint in sorted(before):
         for column, check in ((0, "setup"), (1, "hold")):

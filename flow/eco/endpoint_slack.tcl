@@ -1,5 +1,6 @@
-# Setup and hold slack at every timing endpoint of a top database, in one mode at one corner,
-# on the parasitics that sign-off extracted
+# Setup and hold slack at every timing endpoint of a top database, and at the output of
+# every cell that the ECO added, in one mode at one corner, on the parasitics that
+# sign-off extracted
 
 set ::clock_tree_built 1
 set lib_corners $::env(LIB_CORNER)
@@ -22,5 +23,13 @@ foreach pin [concat [get_pins -of_objects [all_registers] -filter "direction == 
     continue
   }
   puts $out "[get_full_name $pin]\t$setup\t$hold"
+}
+close $out
+
+set out [open [file rootname $::env(SLACK_FILE)].cells.tsv w]
+puts $out "# cell\tmaster\tsetup_ps\thold_ps"
+foreach inst [get_cells eco_*] {
+  set pin [get_pins [get_full_name $inst]/Y]
+  puts $out "[get_full_name $inst]\t[get_property $inst ref_name]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
 }
 close $out
