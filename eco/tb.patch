@@ -468,7 +468,7 @@
    endtask
  
    bit random_registers = 1'b0;
-@@ -2191,6 +2452,412 @@
+@@ -2191,6 +2452,454 @@
          end
    endfunction
  
@@ -478,15 +478,21 @@
 +  localparam int PhaseSteps = 16;
 +
 +  // Called at a reg_clk edge: the next reg_clk edge, the first clk edge at or after it, and how
-+  // far that clk edge lies after it, predicted from the last clk edge
++  // far that clk edge lies after it. Rising clk edge j comes at (2j + 1) half periods, to the ps.
++  function automatic longint edge_ps(input int j);
++    return longint'($floor(real'(2 * j + 1) * clk_period_ns * 500.0 + 0.5));
++  endfunction
++
 +  function automatic void next_request_edge(output realtime request_edge, output int f, output realtime lead);
-+    realtime last;
-+    int steps;
++    longint request_ps;
 +    request_edge = $realtime + reg_period_ns;
-+    last = edge_time[cycle - 1];
-+    steps = int'($ceil((request_edge - last) / clk_period_ns - 0.0001));
-+    f = cycle - 1 + steps;
-+    lead = last + real'(steps) * clk_period_ns - request_edge;
++    request_ps = longint'($floor(request_edge * 1000.0 + 0.5));
++    f = int'($floor(request_edge / clk_period_ns - 0.5)) - 1;
++    if (f < 0)
++      f = 0;
++    while (edge_ps(f) < request_ps)
++      f = f + 1;
++    lead = real'(edge_ps(f) - request_ps) / 1000.0;
 +  endfunction
 +
 +  // A clear of counter c while the block is idle, the read in the first reg_clk cycle after it
@@ -522,8 +528,9 @@
 +
 +  // A clear of counter c whose window opens at clk edge F, against one event at edge F + offset:
 +  // the first header beat of frame copy, or the last beat of brick copy held at m0 until then.
-+  // Returns the event's edge against the window's actual F, and the read after the clear.
-+  task automatic clear_against(input int c, input int offset, input int copy, output int shift, output logic [31:0] value);
++  // With on_edge, the request waits for a reg_clk edge that falls on a clk edge, where F is that
++  // clk edge. Returns the event's edge against the window's actual F, and the read after the clear.
++  task automatic clear_against(input int c, input int offset, input int copy, input bit on_edge, output int shift, output logic [31:0] value);
 +    realtime request_edge;
 +    realtime lead;
 +    logic [31:0] unused;
@@ -533,8 +540,10 @@
 +    int f;
 +    int fit;
 +    int at;
-+    @(posedge reg_clk);
-+    next_request_edge(request_edge, f, lead);
++    do begin
++      @(posedge reg_clk);
++      next_request_edge(request_edge, f, lead);
++    end while (on_edge && lead != 0);
 +    target = f + offset;
 +    fork
 +      begin
@@ -543,6 +552,9 @@
 +        if (!completed || !access_clean)
 +          fail($sformatf("the clear of %s against an event did not complete cleanly", counter_name(c)));
 +        f = edge_at_or_after(access_taken_time);
++        if (on_edge && edge_time[f] != access_taken_time)
++          fail($sformatf("the clear of %s meant for a reg_clk edge on a clk edge came %0.0f ps before one", counter_name(c),
++                         1000.0 * (edge_time[f] - access_taken_time)));
 +        counter_read(c, 1'b1, $sformatf("%s cleared against an event %0d clk edges from its window", counter_name(c), offset), value, fit);
 +      end
 +      begin
@@ -556,18 +568,23 @@
 +      end
 +    join
 +    at = (c == CountIn) ? ((brick_route[copy] >= 0) ? route_cycle[brick_route[copy]] : -1) : brick_last_beat[copy];
-+    if (at != target)
++    if (at != target && !(on_edge && at == f + offset))
 +      fail($sformatf("the %s event was meant for clk edge %0d and came at %0d", counter_name(c), target, at));
 +    shift = at - f;
 +  endtask
 +
 +  // Clears against single port events at each clk edge from two before F to two after it, each
 +  // brick alone on lane 0: BRICKS_IN against the brick's first header beat, then BRICKS_DONE or
-+  // VOXELS_OUT against its last beat, held at m0 until its edge
++  // VOXELS_OUT against its last beat, held at m0 until its edge. Three more steps put the event
++  // at F + 1 with the reg_clk edge on a clk edge, the one phase at which the simulation's
++  // synchronizer takes the request at F + 1.
 +  task automatic clears_at_events(input int b);
 +    int cleared [Counters][5];
 +    int counted [Counters][5];
-+    int marks [Counters];
++    int errors [Counters];
++    int edge_steps [Counters];
++    bit on_edge;
++    int mark;
 +    int copy;
 +    int offset;
 +    int c;
@@ -576,24 +593,31 @@
 +    logic [31:0] value;
 +    string outcome;
 +    for (int k = 0; k < Counters; k++) begin
-+      marks[k] = error_count;
++      errors[k] = 0;
++      edge_steps[k] = 0;
 +      for (int j = 0; j < 5; j++) begin
 +        cleared[k][j] = 0;
 +        counted[k][j] = 0;
 +      end
 +    end
 +    reg_write(AddrCtrl, 32'h01);
-+    for (int step = 0; step < 10; step++) begin
-+      offset = step % 5 - 2;
++    for (int step = 0; step < 13; step++) begin
++      offset = (step < 10) ? step % 5 - 2 : 1;
 +      copy = make_twin(b);
 +      hold_brick_end[0] = 1'b1;
 +      for (int pass = 0; pass < 2; pass++) begin
-+        c = (pass == 0) ? CountIn : (step % 2 == 0) ? CountDone : CountVoxels;
++        if (step < 10)
++          c = (pass == 0) ? CountIn : (step % 2 == 0) ? CountDone : CountVoxels;
++        else
++          c = (pass == 0) ? CountIn : (step == 12) ? CountVoxels : CountDone;
++        on_edge = (step == 10 && pass == 0) || (step > 10 && pass == 1);
++        edge_steps[c] += on_edge ? 1 : 0;
 +        if (pass == 1)
 +          wait (brick_state[copy] == Pending && brick_next[copy] == brick_beats[copy] - 1 && east_valid[0] === 1'b1 &&
 +                east_last[0] === 1'b1 && east_ready[0] === 1'b0);
 +        weight = (c == CountVoxels) ? brick_voxels[copy] - 2 * (brick_beats[copy] - 1) : 1;
-+        clear_against(c, offset, copy, shift, value);
++        mark = error_count;
++        clear_against(c, offset, copy, on_edge, shift, value);
 +        if (shift < -2 || shift > 2) begin
 +          fail($sformatf("the %s event came %0d clk edges from the window, outside the sweep", counter_name(c), shift));
 +        end else if (value == 0) begin
@@ -607,6 +631,7 @@
 +          if (value != weight)
 +            fail($sformatf("%s reads %0d after its clear, the one event counts %0d", counter_name(c), value, weight));
 +        end
++        errors[c] += error_count - mark;
 +      end
 +      wait_brick(copy, 2000);
 +    end
@@ -615,25 +640,28 @@
 +    for (int k = 0; k < Counters; k++) begin
 +      outcome = "";
 +      for (int j = 0; j < 5; j++)
-+        outcome = {outcome, $sformatf("%s %0d: %0d cleared, %0d counted", (j == 0) ? "" : ";", j - 2, cleared[k][j], counted[k][j])};
-+      case_end($sformatf("a clear of %s against %s at each clk edge around its window", counter_name(k),
-+                         choose(k == CountIn, "a first header beat", choose(k == CountDone, "a brick's last beat", "a beat's voxels"))),
-+               marks[k], $sformatf("the event at edges F - 2 to F + 2, F the first clk edge at or after the reg_clk edge that took the request, each read in the first reg_clk cycle after the clear (edge %s)",
-+                                  outcome));
++        outcome = {outcome, (j == 0) ? "" : "; ", $sformatf("%0d: %0d cleared, %0d counted", j - 2, cleared[k][j], counted[k][j])};
++      case_errors($sformatf("a clear of %s against %s at each clk edge around its window", counter_name(k),
++                            choose(k == CountIn, "a first header beat", choose(k == CountDone, "a brick's last beat", "a beat's voxels"))),
++                  errors[k], $sformatf("the event at edges F - 2 to F + 2, F the first clk edge at or after the reg_clk edge that took the request, %0d of the steps with that reg_clk edge on F, each read in the first reg_clk cycle after the clear (edge %s)",
++                                  edge_steps[k], outcome));
 +    end
 +  endtask
 +
 +  // Clears of each counter while all four east ports move a beat every cycle and frames wait at
 +  // the west port for a lane. The reg_clk edge that takes each request is stepped through a clk
-+  // period by choosing the edge, and a read follows in the first reg_clk cycle after each clear.
++  // period by choosing the edge, once for VOXELS_OUT on a clk edge, and a read follows in the
++  // first reg_clk cycle after each clear.
 +  task automatic full_rate_clears(input int give_up);
 +    bit stepped [Counters][PhaseSteps];
 +    int clears [Counters];
-+    int marks [Counters];
++    int errors [Counters];
 +    int near [Counters];
++    int on_edge [Counters];
 +    int least [Counters];
 +    int most [Counters];
 +    int remaining;
++    int mark;
 +    int step;
 +    int c;
 +    int f;
@@ -647,30 +675,35 @@
 +    bit full;
 +    for (int k = 0; k < Counters; k++) begin
 +      clears[k] = 0;
-+      marks[k] = error_count;
++      errors[k] = 0;
 +      near[k] = 0;
++      on_edge[k] = 0;
 +      least[k] = -1;
 +      most[k] = -1;
 +      for (int j = 0; j < PhaseSteps; j++)
 +        stepped[k][j] = 1'b0;
 +    end
 +    remaining = Counters * PhaseSteps;
-+    while (remaining > 0 && cycle < give_up) begin
++    while ((remaining > 0 || on_edge[CountVoxels] == 0) && cycle < give_up) begin
 +      @(posedge reg_clk);
 +      next_request_edge(request_edge, f, lead);
 +      step = int'($floor(lead / clk_period_ns * PhaseSteps));
 +      if (step >= PhaseSteps)
 +        step = PhaseSteps - 1;
 +      c = -1;
++      if (lead == 0 && on_edge[CountVoxels] == 0)
++        c = CountVoxels;
 +      for (int k = 0; k < Counters; k++)
 +        if (c < 0 && !stepped[(clears[0] + clears[1] + clears[2] + k) % Counters][step])
 +          c = (clears[0] + clears[1] + clears[2] + k) % Counters;
 +      if (c < 0)
 +        continue;
 +      #(reg_drive_delay_ns);
++      mark = error_count;
 +      reg_access(1'b1, counter_address(c), 32'hFFFF_0000 | 32'(16 * step + c), 1'b1, unused, completed);
 +      if (!completed || !access_clean) begin
 +        fail($sformatf("the clear of %s at the full rate did not complete cleanly", counter_name(c)));
++        errors[c] += error_count - mark;
 +        continue;
 +      end
 +      f = edge_at_or_after(access_taken_time);
@@ -691,6 +724,9 @@
 +                       counter_name(c), 1000.0 * lead, f - 2, f_read + 1));
 +      if (events_to(c, f + 1) != events_to(c, f - 2))
 +        near[c] += 1;
++      if (lead == 0)
++        on_edge[c] += 1;
++      errors[c] += error_count - mark;
 +      if (least[c] < 0 || int'(value) < least[c])
 +        least[c] = int'(value);
 +      if (int'(value) > most[c])
@@ -707,11 +743,17 @@
 +      for (int j = 0; j < PhaseSteps; j++)
 +        if (!stepped[k][j])
 +          missing += 1;
-+      if (missing > 0)
++      if (missing > 0) begin
 +        fail($sformatf("the full-rate clears of %s missed %0d of %0d steps of the clk period before the traffic ended", counter_name(k), missing, PhaseSteps));
-+      case_end($sformatf("a clear of %s at the full rate, the request stepped through a clk period", counter_name(k)), marks[k],
-+               $sformatf("%0d clears, the reg_clk edge that took the request in each of %0d steps of %0.1f ps before the next clk edge, every east port moving a beat each cycle, %0d with an event within one clk edge of F, each read in the first reg_clk cycle after the clear within the window (%0d to %0d)",
-+                         clears[k], PhaseSteps, 1000.0 * clk_period_ns / PhaseSteps, near[k], least[k], most[k]));
++        errors[k] += 1;
++      end
++      if (k == CountVoxels && on_edge[k] == 0) begin
++        fail("no full-rate clear of VOXELS_OUT had its reg_clk edge on a clk edge");
++        errors[k] += 1;
++      end
++      case_errors($sformatf("a clear of %s at the full rate, the request stepped through a clk period", counter_name(k)), errors[k],
++                  $sformatf("%0d clears, the reg_clk edge that took the request in each of %0d steps of %0.1f ps before the next clk edge (%0d on a clk edge), every east port moving a beat each cycle, %0d with an event within one clk edge of F, each read in the first reg_clk cycle after the clear within the window (%0d to %0d)",
++                            clears[k], PhaseSteps, 1000.0 * clk_period_ns / PhaseSteps, on_edge[k], near[k], least[k], most[k]));
 +    end
 +  endtask
 +
@@ -881,7 +923,13 @@
    // Registers against the traffic
    task automatic run_registers();
      int order [MaxBricks];
-@@ -2214,27 +2881,30 @@
+@@ -2209,32 +2918,35 @@
+     int new_picks;
+     int brick_small;
+     load_case("backpressure");
+-    watchdog_cycles = 60000;
++    watchdog_cycles = 90000;
+     route_margin = 160;
      route_check_on = 1'b1;
      power_up(CoreResetCycles + 4, RegResetCycles + 1);
  
@@ -918,7 +966,7 @@
      reg_expect(AddrStatus, 32'hFFFF_FFFF, StatusIdle, "STATUS after writing ones");
      reg_expect(AddrCtrl, 32'hFFFF_FFFF, 32'hFF, "CTRL after the writes elsewhere");
      reg_write(AddrCtrl, 32'hFFFF_FF5A);
-@@ -2308,6 +2978,13 @@
+@@ -2308,6 +3020,13 @@
        fail($sformatf("%s went to lane %0d, lane 0 was the enabled one that could take it", brick_name(brick_c), route_lane[brick_route[brick_c]]));
      check_counters(2'b00, "after the register traffic");
  
