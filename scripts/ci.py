@@ -2,8 +2,9 @@
 """Runs the integration steps and counts what passed.
 
 The function steps read only the sources, so they run beside the layout steps, each
-lane in its own order. Each step's output goes to build/ci/STEP.log, and the log of a
-failed step is printed at the end.
+lane in its own order. The own checks read the placed layouts, so they wait for the
+top's flow and then run beside the ECO's. Each step's output goes to
+build/ci/STEP.log, and the log of a failed step is printed at the end.
 """
 
 import subprocess
@@ -25,12 +26,12 @@ LANES = [
         ("partition function", ["signoff", "run", "signoff/vsc_slice.toml", "--only", "lock,design,bench",
                                 "--out", "build/signoff/ci_slice"]),
         ("ECO function", ["make", "ci-eco-function"]),
+        ("own checks", ["make", "checks-ci"], "top flow"),
     ],
     [
         ("partition flow", ["make", "flow-ci"]),
         ("top flow", ["make", "flow-ci-top"]),
         ("ECO flow", ["make", "ci-eco"]),
-        ("own checks", ["make", "checks-ci"]),
     ],
 ]
 
@@ -53,9 +54,12 @@ def run(name, command):
         results[name] = (returncode, log)
 
 
-def lane(steps):
-    for name, command in steps:
+def lane(steps, finished):
+    for name, command, *after in steps:
+        for step in after:
+            finished[step].wait()
         run(name, command)
+        finished[name].set()
 
 
 def main():
@@ -63,7 +67,8 @@ def main():
     start = time.time()
     for name, command in FIRST:
         run(name, command)
-    threads = [threading.Thread(target=lane, args=(steps,)) for steps in LANES]
+    finished = {step[0]: threading.Event() for steps in LANES for step in steps}
+    threads = [threading.Thread(target=lane, args=(steps, finished)) for steps in LANES]
     for thread in threads:
         thread.start()
     for thread in threads:
