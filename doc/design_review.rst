@@ -186,6 +186,57 @@ RTL as it now stands.
      - passed: the top's crossing check lists six reset crossings, all
        of this form, and the reset runs pass
 
+Release 1.1
+-----------
+
+Release 1.1 makes the three event counters clearable by a write, as an ECO on
+the routed top. The change was reviewed in the same way before it was made,
+against the specification, the register RTL and the sign-off command's notes
+on ECOs. Two faults were shown, and both were fixed before the RTL patch and
+the ECO script were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - E1
+     - The counters take a port event three ``clk`` cycles after it (the
+       collector's flag, ``voxels_q``, ``voxel_sum``, then the counter), and
+       the request crosses a synchronizer. A testbench written to a two-cycle
+       boundary expects 8 voxels fewer than the RTL reads for a clear of
+       ``VOXELS_OUT`` while all four east ports send every cycle, and up to 4
+       fewer in ``BRICKS_DONE``.
+     - Medium
+     - The interface specification (Counters) states the boundary as a window
+       around the ``reg_clk`` edge R that takes the request: with F the first
+       ``clk`` edge at or after R, the events before F are cleared, those of
+       F all go one way, and those from F + 1 on are counted.
+     - ``test=workload`` (a clear of each counter at the full rate, the
+       request stepped through a ``clk`` period in 16 steps),
+       ``test=registers`` (a clear of each counter against one event on every
+       edge from F - 2 to F + 2), ``test=reset_core``, ``test=reset_reg``
+     - passed, every counter read checked against the window
+   * - E2
+     - Copying the changed registers' whole fan-in cones into the routed top
+       rebuilds the three 32-bit adders and their reset gating (300 to 450
+       cells) and sweeps the old ones with their repair buffers, among them
+       those on ``brick_in`` from the router 40 um south and on the sums from
+       the channels, up to 140 um east.
+     - Medium
+     - The edit is made at the counters' D inputs: a clear gate a bit, the
+       decode, and the ID bits behind the read value's D inputs. No cell is
+       removed, and repair touches only the new cells. The goals bound the
+       cells added at twice the edit's own count.
+     - The ECO's sign-off: [frozen] with no exception, the cells and nets
+       goals, both equivalence checks against the patched RTL, slack at every
+       corner in both modes
+     - see the run record ECO
+
 The IR split (0.75% in the partition, 1.75% in the top) was settled by the
 sign-off runs. The partition's share was the tighter one, and it was met only
 after the register files' clock buffers moved onto the strap pairs (run

@@ -27,6 +27,29 @@ signoff`` with every own check passing; its figures are in the README's
 targets table. Below, a figure comes from that
 run only where its row says so; the rest are release 1.0's.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top by an ECO on its routed layout, and nothing else.
+For the chip the changes are these:
+
+- ``ID`` reads 0x56534302 (0x56534301 in release 1.0), so firmware can tell
+  the two apart.
+- ``BRICKS_IN``, ``BRICKS_DONE`` and ``VOXELS_OUT`` are WC: a write of any
+  value clears the counter without a core reset. Reads are unchanged. The
+  interface specification (Counters) gives the window of ``clk`` edges that a
+  clear or a read takes, and what a clear does when a reset meets it.
+- Ports, pin shapes and order, the outline, the clock tree, the scan chains
+  and every cell of release 1.0 stay where they were; the ECO's sign-off
+  checks that (``frozen``). The partition is release 1.0's.
+
+Take the top's views of release 1.1 from build/handoff/vsc_top_eco/, which
+``make handoff-eco`` writes from the changed top's final database exactly as
+``make handoff`` writes release 1.0's (the files keep the names
+``vsc_top.*``, since the module is still ``vsc_top``). The partition's views
+in build/handoff/vsc_slice/ serve both releases. The section Hand-off views
+describes release 1.0's set, which has the same files.
+
 Die and layers
 --------------
 
