@@ -223,6 +223,7 @@ signoff: flow-ci gds-top handoff eco synth-eco handoff-eco
 	exit $$status
 
 # Small pictures for the documents, from the routed layouts
-doc-images: pictures-routed pictures-top-routed
+doc-images: pictures-routed pictures-top-routed pictures-eco
 	convert $(PICTURE_DIR)/vsc_top_routed.png -resize 800x doc/images/vsc_top.png
 	convert $(PICTURE_DIR)/vsc_slice_routed.png -resize 800x doc/images/vsc_slice.png
+	convert $(PICTURE_DIR)/vsc_top_eco_region.png -resize 800x doc/images/vsc_top_eco_region.png

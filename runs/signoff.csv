@@ -30,3 +30,19 @@ vsc_top,setup_slack_ns,0.017747
 vsc_top,synth_cells,16285
 vsc_top,timed_endpoints,24426
 vsc_top,wire_length_um,191678
+vsc_top_eco,bench_latency_cycles,32
+vsc_top_eco,bench_nearfield_voxels_per_cycle,0.712
+vsc_top_eco,bench_voxels_per_cycle,8
+vsc_top_eco,cell_area_um2,4292.89
+vsc_top_eco,core_area_um2,170716
+vsc_top_eco,die_area_um2,170716
+vsc_top_eco,excepted_endpoints,260
+vsc_top_eco,exceptions,12
+vsc_top_eco,hold_slack_ns,0.00377
+vsc_top_eco,max_delays_ns,32.0688
+vsc_top_eco,period_ns,0.6896
+vsc_top_eco,power_mw,620.491
+vsc_top_eco,setup_slack_ns,0.019033
+vsc_top_eco,synth_cells,16403
+vsc_top_eco,timed_endpoints,24426
+vsc_top_eco,wire_length_um,192323
