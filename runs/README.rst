@@ -309,3 +309,43 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 4,280.6 um2 of cells
      - `Closure <closure.rst>`_
+   * - 30
+     - vsc_top_eco
+     - first counter-clear ECO on the closure layouts: gates on the flops' own outputs, increment inverters beside the counters
+     - -102.0 (flow)
+     - -3,132
+     - +10.3 (flow)
+     - 0
+     - 0
+     - 118 cells of the edit
+     - `ECO <eco.rst>`_
+   * - 31
+     - vsc_top_eco
+     - increments read from the nearest buffered copy; partial sign-off of every logic, layout and timing check: all passed, but the read value's paths lost up to 65 ps
+     - +19.1 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 125 cells added
+     - `ECO <eco.rst>`_
+   * - 32
+     - vsc_top_eco
+     - the edit reads the inverters that follow the flops instead; abandoned
+     - -45.9 (flow)
+     - -1,337
+     - +10.3 (flow)
+     - 0
+     - 0
+     - 132 cells added
+     - `ECO <eco.rst>`_
+   * - 33
+     - vsc_top_eco
+     - tap buffers beside the tapped flops (ECO of 815ef27 on the closure layouts): SIGNOFF PASS, 30 passed, drc and levels included; every own check of the changed top passed
+     - +19.0 (sign-off)
+     - 0
+     - +3.8 at TT (sign-off)
+     - 0
+     - 0
+     - 140 cells added, 257 nets rerouted, 4,292.9 um2 of cells
+     - `ECO <eco.rst>`_

@@ -1,0 +1,262 @@
+ECO
+===
+
+Release 1.1 makes ``BRICKS_IN``, ``BRICKS_DONE`` and ``VOXELS_OUT`` clearable
+by a write and steps ``ID`` to 0x56534302. The release's RTL, testbench and
+layout scripts stay as they were. The RTL and testbench changes are patches in
+``eco/`` that ``make eco-src`` applies to a copy under ``build/eco/src``, and
+the layout change is a scripted stage on the routed top of the release
+(``flow/eco``, ``make eco``). This record covers how the edit was built, the
+runs that shaped it, and how the changed top compares with the release.
+
+The edit
+--------
+
+The edit sits at the D inputs of the registers that change, found by their
+RTL names. No cell of the release is removed or moved, so the routed adders
+and their repair buffers stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Job
+   * - AND2x2
+     - 89
+     - a clear gate on each counter bit above the increment's width (88), and
+       bit 0 of the read value for the ID
+   * - AO22x1
+     - 8
+     - the low counter bits, which take the cycle's increment on a clear
+   * - INVx1
+     - 9
+     - the increments (8), read from the copy of each sum that is driven
+       nearest the counter, and the ID decode
+   * - NOR3x1, NAND2x1, NOR2x1 (4), OR2x2 (4), AND5x1, NAND3x1
+     - 12
+     - write access in the ACCESS state out of reset, each counter's clear
+       and keep, the ID decode, bit 1 of the read value
+   * - BUFx2
+     - 10
+     - taps beside the state, write and six select flops and on the reset
+       copy
+   * - Total
+     - 128
+     - at 98 register inputs (96 counter bits, 2 read-value bits)
+
+The script works inside an incremental global route, so the changed and new
+nets get their guides. The new cells are legalized with every other cell
+locked, after 789 fill and decap cells around them were taken out. Repair
+then runs with every release cell and net held. Design repair added 12
+buffers on the clear and keep nets, which drive 32 gates each, and sizing
+changed the three keep gates to OR2x4 (SLVT) and four increment inverters to
+RVT. The 256 nets on a new cell lose their
+wires and the router routes them again from their guides (5 violations in the
+first pass, none after). Refill, supplies and the release's final stage
+follow. The whole ECO takes about a minute.
+
+Runs that shaped it
+-------------------
+
+The first edit read every flop output directly and placed the increment
+inverters beside the counters. The flow's own timing read -102.0 ps at SS on
+``bricks_done[27]``: the inverter for ``done_sum[2]`` hung a 126 um branch on
+that flop's QN, since the sums stand in the channels up to 140 um east of the
+register block, and its slew rose to 444 ps::
+
+    u_regs.done_sum[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)  27.8 fF  443.8 ps  249.4 ps
+
+The edit now follows each sum's buffer chain to the copy that is driven
+nearest the counter, and the inverter stands at that copy's driver. The flow
+then read +5.67 ps, and a partial sign-off of that layout passed every logic,
+layout and timing check (setup +19.1 ps, hold +4.2 ps).
+
+Slack at every endpoint, before and after, then showed what the worst slack
+hides. The read value's paths had lost up to 65 ps of setup, because the
+clear and ID gates hung on the select and state flops' QN 20 um away. Those
+flops are SDFHx1, whose QN stage is weak::
+
+    before  u_regs.select[4]$_DFFE_PP_/QN   1.1 fF   34.4 ps   86.1 ps
+    after   u_regs.select[4]$_DFFE_PP_/QN   5.8 fF  100.9 ps  124.9 ps
+
+Reading the true value from the inverter that already follows each flop made
+it worse (-46 ps, and the top's worst setup fell to -45.9 ps in the flow),
+because those inverters drive the read mux itself. A BUFx2 beside each tapped
+flop, driving the edit's gates, leaves the release's paths one small input.
+With it the flow reads +5.75 ps, the release's own figure.
+
+Sign-off of the changed top
+---------------------------
+
+The ECO of commit 815ef27 was run on a copy of the closure run's build (the
+release layouts of 0117f4f, whose final DEFs a clean rebuild reproduces byte
+for byte), with the testbench patch of commit 5b34802, and ``signoff run
+signoff/vsc_top_eco.toml --record`` gave SIGNOFF PASS, 30 passed (drc on 356
+of 1,776 windows, levels reading the partition's passing run, lock with the
+locked limits of the changed top). It took 2 hours 8 minutes beside other
+runs, 2 hours 6 minutes of it in drc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release top (closure run)
+     - Changed top
+     - Goal
+   * - ``cells_added``
+     -
+     - 140 (128 of the edit, 12 of repair)
+     - at most 256
+   * - ``cells_moved``, ``cells_removed``, ``cells_resized``
+     -
+     - 0, 0, 0
+     - 0 for the first two
+   * - ``nets_rerouted``
+     -
+     - 257
+     - at most 422
+   * - [frozen]: ports, pins, pin order, outline, clock tree, placement
+     -
+     - 6 of 6 unchanged, no exception
+     -
+   * - Setup, func, SS / TT / FF (ps)
+     - +17.7 / +99.1 / +142.9
+     - +19.0 / +100.4 / +142.9
+     - at least 0
+   * - Setup, shift, SS / TT / FF (ps)
+     - +5086.7 / +5361.1 / +5518.1
+     - +5088.0 / +5362.4 / +5518.1
+     - at least 0
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +4.0 / +2.4 / +4.7
+     - +5.3 / +3.8 / +4.7
+     - at least 0
+   * - Synthesized cells
+     - 16,285
+     - 16,403
+     - at most 50,000
+   * - Cell area (um2)
+     - 4,280.6
+     - 4,292.9
+     -
+   * - Power on the workload, TT (mW)
+     - 620.49
+     - 620.49
+     -
+   * - Static IR drop, worst rail
+     - 1.52%
+     - 1.52%
+     - at most 1.75%
+   * - Clock skew, port skew (ps)
+     - 40.4, 20.2
+     - 40.8, 20.2
+     -
+   * - Coverage, lines / branches
+     - 99.7% / 98.5%
+     - 99.7% / 98.5%
+     - at least 90%
+   * - Mutants, all / control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - at least 85% / 70%
+
+Both equivalence checks proved the edited netlist against the patched RTL,
+and the project's own equivalence run (``make equiv-eco``) found it equal. The synthesized netlist of the patched RTL has 118 cells more than the
+release's, close to the edit's own 128.
+
+The worst setup and hold moved by 1.3 ps at SS and TT although no path of
+theirs changed. Sign-off counts the port budgets from the register whose clock
+arrival lies nearest the mean. The mean moved by 0.02 ps (494.145 to 494.166
+ps), through the coupling of the new wires onto clock wires, since no clock
+net was rerouted, and the nearest register became
+``u_deframer.skid_last`` in place of ``g_part[1].u_collector.buffer[1][32]``,
+1.3 ps later. Every port path moved with it: the input delay of
+``m1_axis_tready`` reads 0.3440 ns against 0.3427 ns at TT, and the
+collectors' ``m<p>_axis_tready`` hold paths gained 1.3 ps.
+
+The own checks passed on the changed top: flat timing across both levels
+(setup +13.5 ps at SS, hold +5.3 ps at SS and +4.7 ps at FF, both modes, the
+clock across a partition's edge 49.4 ps against 60 ps, 1,024 of 1,024 level-0
+tap registers), scan shift through all 20 of the top's chains and the
+partitions', the four-state run of the patched RTL, the floorplan check on the
+final DEF (2,509 passed, utilization 13.6%), the final layout gate, the
+targets that sign-off leaves out (10 of 10, SLVT 13.4% of the top's cells, die
+clock pin to the partitions' clock pins 243.5 ps against 250 ps) and the
+withdrawn-macro check over the 10 hand-off views of the changed top.
+
+Slack before and after
+----------------------
+
+``make compare-eco`` times every endpoint of the release's and of the changed
+top in each mode at each corner, on the parasitics that sign-off extracted
+from each. Its own session reads the collectors' ``m<p>_axis_tready`` hold
+paths 4.7 ps lower than sign-off does at SS (port driver models), the same
+before and after, so the figures of record are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS before / after (ps)
+     - Hold WNS before / after (ps)
+     - New cells, worst setup / hold (ps)
+     - Endpoints outside the edit moved by over 1 ps
+   * - func, SS
+     - 17.2 / 17.2
+     - -0.7 / -0.7
+     - 82.2 / 91.6
+     - 107
+   * - func, TT
+     - 98.0 / 98.0
+     - 2.5 / 2.5
+     - 264.3 / 62.1
+     - 83
+   * - func, FF
+     - 142.1 / 142.1
+     - 3.4 / 3.4
+     - 357.4 / 47.1
+     - 78
+   * - shift, SS
+     - 5071.7 / 5071.7
+     - -0.7 / -0.7
+     - 9392.6 / 91.6
+     - 107
+   * - shift, TT
+     - 5360.4 / 5360.4
+     - 2.5 / 2.5
+     - 9574.7 / 62.1
+     - 83
+   * - shift, FF
+     - 5517.6 / 5517.6
+     - 3.4 / 3.4
+     - 9667.8 / 47.1
+     - 78
+
+The worst slack does not move in any mode or corner. The 107 endpoints that
+moved at SS in ``func`` were traced path by path:
+
+- 92 pass through a net that the edit taps, which now carries one more input.
+  The read value's setup lost up to 12.5 ps (``read_data[10]``, 198.2 ps
+  left), and the select and state flops' own hold paths gained up to 10.4 ps.
+- 13 of those also pass through ``_07290_``, the one release net that the
+  router rerouted without a connection to a new cell, as a neighbour moved to
+  clear a violation.
+- 2 pass through the reset tree branch whose sibling feeds the reset tap
+  (``g_hdrq[0]`` and ``u_request_sync``, up to -2.2 ps).
+- 11 pass through no changed net. They run beside the ECO's new wires and
+  changed by coupling alone: ``u_slice0/hdr_data`` and ``hdr_valid`` (up to
+  -3.5 ps setup), ``g_hdrq[1].hdr_data[25]``, ``u_router.lane_busy_q[2]`` and
+  one scan input.
+
+Comparing the DEFs gives the same picture: 117 release nets changed their
+wiring, 116 of them on a new cell, and 140 nets are new.
+
+Not run
+-------
+
+The ECO's own checks were run on the layouts of this record, as listed in the
+README. The testbench patch of commit f9858f2, which adds the phase at which a
+clear that dropped its own cycle's count shows, came after the sign-off run of
+this record; the function checks (design, bench, coverage, mutants) passed on
+it in a run of their own, and gatesim was not run on it.
