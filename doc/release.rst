@@ -1,5 +1,71 @@
-Turquoise-VSC release 1.0
-=========================
+Turquoise-VSC releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 lets firmware clear the three event counters without a core
+reset. ``BRICKS_IN``, ``BRICKS_DONE`` and ``VOXELS_OUT`` are WC (a write of
+any value clears the counter, keeping the events of its own cycle), and ``ID``
+reads 0x56534302. Nothing else changes: the ports and their timing, the other
+registers, the partition and the layout of release 1.0's closure state. The
+change is an ECO on the routed top. The RTL and testbench changes are patches
+in eco/, applied to a copy, and the layout change is a scripted stage on the
+routed top (flow/eco), signed off as ``vsc_top_eco`` with the top's limits, a
+[frozen] table and its own goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - ``vsc_top_eco`` sign-off
+     - SIGNOFF PASS, 30 passed (drc, levels and lock included)
+     - ECO of commit 815ef27 on the closure layouts (run record ECO)
+   * - Frozen: ports, pins, pin order, outline, clock tree, placement
+     - unchanged, no exception
+     - same
+   * - Cells added, moved, removed; nets rerouted
+     - 140 (goal at most 256), 0, 0; 257 (goal at most 422)
+     - same
+   * - Setup and hold, both modes, SS / TT / FF
+     - setup +19.0 / +100.4 / +142.9 ps, hold +5.3 / +3.8 / +4.7 ps
+     - same
+   * - New cells' paths, worst over both modes and every corner
+     - setup +82.2 ps, hold +47.1 ps
+     - ``make compare-eco`` on the sign-off parasitics
+   * - Testbench on the patched RTL
+     - every run passes; coverage 99.7% of lines and 98.5% of branches;
+       mutants 27 of 30 and 19 of 20
+     - sign-off function checks on the testbench of commit f9858f2
+   * - Equivalence of the edited netlist with the patched RTL
+     - proved (sign-off equiv and rtl, and ``make equiv-eco``)
+     - same
+
+The release's own figures stand for the partition, whose layout is release
+1.0's closure state. The design review found two faults in the change before it
+was made (E1, the window of a clear against the counters' three-cycle path,
+and E2, an edit that would have rebuilt the adders); both are closed (design
+review, Release 1.1).
+
+Open in release 1.1:
+
+- ``signoff run --release`` for ``vsc_top_eco`` has not been run.
+- The clear's boundary for ``BRICKS_IN`` and ``BRICKS_DONE`` at the full rate
+  is tested only with single events around the window (``test=registers``),
+  since the full-rate sweep had none of their events within one edge of it.
+- The one fault class that the window hides (a clear that drops its own
+  cycle's count) shows only where the ``reg_clk`` edge falls on a ``clk``
+  edge, and the testbench's catch of it rests on the simulator's order of
+  events at equal times.
+- The release 1.0 items below that are still open stay open; the ECO moved
+  the top's thin hold margin on ``m<p>_axis_tready`` from +2.4 ps to +3.8 ps
+  at TT only through sign-off's choice of the reference register for the port
+  budgets (run record ECO).
+
+Release 1.0
+-----------
 
 Release 1.0 is the volume scan converter at full size, eight lanes in four
 copies of the partition ``vsc_slice`` under the top ``vsc_top``, 200 SRAM
@@ -9,7 +75,7 @@ signoff``, and then ``signoff run --release`` at both levels (run record
 Closure).
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 Commit 7c04895 changes the partition's clock tree, and commit 18b2e5b the
 top's GDS merge; neither changes the RTL. A first closure run, of 7c04895,
@@ -40,7 +106,7 @@ release 1.0's +6.6 ps. The clock across a partition's edge reads 49.4 ps
 against 60 ps. This run signs the block off.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +133,7 @@ Contents
      - doc/
 
 Signed off
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +159,7 @@ one-cycle level-0 read, the targets that sign-off leaves out but one, and the
 withdrawn-macro check over 27 hand-off files.
 
 Open
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +199,7 @@ it, the tree of commit 7c04895 meets it (above). No ECO was needed, and none
 was made.
 
 Not run
--------
+~~~~~~~
 
 - No ATPG: scan is checked by shift simulation through every chain only.
 - No dynamic IR drop, electromigration or signal-integrity analysis. IR is
@@ -146,7 +212,7 @@ Not run
   measured rate and the calculation in the specification.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 Check out commit aeff5b3 or a later one, point build/ at an empty folder and
 run ``make signoff``, then ``signoff run signoff/vsc_slice.toml --release``
