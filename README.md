@@ -11,63 +11,91 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-This is release 1.0 with the closure changes that follow it, described in the
-release notes in doc/. The specification, the interface specification, the
-design review and the integration notes are in doc/. Every run that decided
-something has a record in runs/.
+This is release 1.1: release 1.0 with its closure changes, and a functional
+ECO on the routed top that makes the three event counters clearable by a write
+and steps `ID` to 0x56534302. The release notes in doc/ describe both
+releases. The specification, the interface specification, the design review
+and the integration notes are in doc/. Every run that decided something has a
+record in runs/.
 
 ## Targets and results
 
-Figures come from the closure run of commit 0117f4f (run record Closure,
-section Closure run of 0117f4f): a clean checkout with an empty build folder
-ran `make signoff` (both levels rebuilt to GDS and their hand-off views, the
-sign-off command at each level with `--record`, then the project's own
-checks), and gave SIGNOFF PASS at both levels with every own check passing.
-Its final DEFs are byte-identical to those of the earlier closure run of
-7c04895, and its recorded figures equal that run's. Where the source column
-names a project check, the figure comes from that check in the run of
-0117f4f. The partition is `vsc_slice`, the top `vsc_top`.
+Figures of the partition and of the released top come from the closure run
+of commit 0117f4f (run record Closure, section Closure run of 0117f4f): a
+clean checkout with an empty build folder ran `make signoff` and gave SIGNOFF
+PASS at both levels with every own check passing, and its final DEFs are
+byte-identical to those of the earlier closure run of 7c04895. Figures of the
+changed top (`vsc_top_eco`, release 1.1) come from the ECO of commit 815ef27,
+run on a copy of that build and signed off there with SIGNOFF PASS (run
+record ECO). Where the source column names a project check, the figure comes
+from that check on the same layouts.
 
-| Target | Specification | vsc_slice (partition) | vsc_top (top) | Source |
-|---|---|---|---|---|
-| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +13.5 ps | setup +17.7 ps | sign-off slack |
-| Hold, every mode and corner | at least 0 | +12.2 ps (FF) | **+2.4 ps** (TT; +4.0 SS, +4.7 FF) | sign-off slack |
-| Flat timing across both levels | at least 0 | | setup +13.5 ps (SS), hold +4.0 ps (SS) and +4.7 ps (FF), both modes | `make check-flat` |
-| Clock across a partition's edge | at most 60 ps | | 49.4 ps, none of 1,092 paths over | `make check-flat` |
-| Throughput, sustained workload | at least 8.0 voxels per cycle | | 8.000 | testbench `FIGURE voxels_per_cycle` |
-| Latency | at most 40 cycles | | 32 | testbench `FIGURE latency_cycles` |
-| Level-0 read in one cycle | every tap register | 1,024 of 1,024 | | `make check-flat` |
-| SRAM macros | 200 | 48 | 8, and 4 partitions | `make check-targets` |
-| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,285 (323,633 in all) | sign-off figure `synth_cells` |
-| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.49% / 0.60% | 0.66% / 1.52% | sign-off ir |
-| Power on the workload, TT | estimate 750 mW | 146.3 mW | 620.5 mW for the block | sign-off power, SRAMs at the specification's assumed power |
-| Port skew against the mean clock arrival | at most 34.5 ps | 12.8 ps (FF) | 20.2 ps (SS) | sign-off clocks |
-| Clock slew | at most 60 ps | 30.8 ps | 41.4 ps | sign-off clocks (TT) |
-| Partition clock pin to its registers and macros, SS | at most 400 ps | 364.4 ps (late derate) | | `make check-targets` |
-| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 243.5 ps | `make check-targets` |
-| SLVT share of cells | at most 32% | 12.2% | 13.5% | `make check-targets` |
-| Partition starting utilization | 62% | 62.0% | | `make check-targets` |
-| Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | sign-off goals |
-| Channels between partitions | at most 12 um | | 6.48 um | `make check-targets` |
-| DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
-| Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | sign-off coverage |
-| Mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| Withdrawn fakeregfile_128x64 | in no netlist, GDS or view | none | none | `make check-targets`, `make check-handoff` |
+| Target | Specification | vsc_slice (partition) | vsc_top (top) | vsc_top_eco (top, release 1.1) | Source |
+|---|---|---|---|---|---|
+| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +13.5 ps | setup +17.7 ps | setup +19.0 ps | sign-off slack |
+| Hold, every mode and corner | at least 0 | +12.2 ps (FF) | **+2.4 ps** (TT; +4.0 SS, +4.7 FF) | +3.8 ps (TT; +5.3 SS, +4.7 FF) | sign-off slack |
+| Flat timing across both levels | at least 0 | | setup +13.5 ps (SS), hold +4.0 ps (SS) and +4.7 ps (FF), both modes | setup +13.5 ps (SS), hold +5.3 ps (SS) and +4.7 ps (FF), both modes | `make check-flat` |
+| Clock across a partition's edge | at most 60 ps | | 49.4 ps, none of 1,092 paths over | 49.4 ps, none of 1,092 paths over | `make check-flat` |
+| Throughput, sustained workload | at least 8.0 voxels per cycle | | 8.000 | 8.000 | testbench `FIGURE voxels_per_cycle` |
+| Latency | at most 40 cycles | | 32 | 32 | testbench `FIGURE latency_cycles` |
+| Level-0 read in one cycle | every tap register | 1,024 of 1,024 | | 1,024 of 1,024 | `make check-flat` |
+| SRAM macros | 200 | 48 | 8, and 4 partitions | 8, and 4 partitions | `make check-targets` |
+| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,285 (323,633 in all) | 16,403 | sign-off figure `synth_cells` |
+| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.49% / 0.60% | 0.66% / 1.52% | 0.66% / 1.52% | sign-off ir |
+| Power on the workload, TT | estimate 750 mW | 146.3 mW | 620.5 mW for the block | 620.5 mW | sign-off power, SRAMs at the specification's assumed power |
+| Port skew against the mean clock arrival | at most 34.5 ps | 12.8 ps (FF) | 20.2 ps (SS) | 20.2 ps (SS) | sign-off clocks |
+| Clock slew | at most 60 ps | 30.8 ps | 41.4 ps | 41.4 ps | sign-off clocks (TT) |
+| Partition clock pin to its registers and macros, SS | at most 400 ps | 364.4 ps (late derate) | | | `make check-targets` |
+| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 243.5 ps | 243.5 ps | `make check-targets` |
+| SLVT share of cells | at most 32% | 12.2% | 13.5% | 13.4% | `make check-targets` |
+| Partition starting utilization | 62% | 62.0% | | | `make check-targets` |
+| Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | unchanged (frozen) | sign-off goals |
+| Channels between partitions | at most 12 um | | 6.48 um | 6.48 um | `make check-targets` |
+| DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
+| Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | 99.7% / 98.5% | sign-off coverage |
+| Mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Withdrawn fakeregfile_128x64 | in no netlist, GDS or view | none | none | none | `make check-targets`, `make check-handoff` |
+| ECO: cells added, moved, removed | at most 256, 0, 0 | | | 140, 0, 0 | sign-off goals |
+| ECO: nets rerouted | at most 422 | | | 257 | sign-off goals |
+| ECO: frozen ports, pins, outline, clock tree, placement | unchanged | | | unchanged, no exception | sign-off frozen |
 
 ## Status
 
-The block is signed off: one `make signoff` from a clean checkout of commit
-0117f4f gave SIGNOFF PASS at both levels, the top's `levels` check reading
-the partition's passing run, and every own check passed; `signoff run
---release` then gave SIGNOFF PASS at both levels on the same layouts.
+Release 1.0 is commit aeff5b3. Its closure state, one `make signoff` from a
+clean checkout of commit 0117f4f, gave SIGNOFF PASS at both levels with every
+own check passing, and `signoff run --release` then passed at both levels.
 
-| Level | `make signoff` (0117f4f, clean clone) | `signoff run --release` | Own checks |
+Release 1.1 is the counter-clear ECO of commit 815ef27 on that closure state.
+The changed top `vsc_top_eco` gave SIGNOFF PASS with 30 checks passed, and
+every own check of the changed top passed (run record ECO). Release 1.1 is not
+yet complete: its `signoff run --release` has not been run, and the one
+`make signoff` of all three levels from a clean checkout of 815ef27 had not
+finished when these records were written (its partition had passed, SIGNOFF
+PASS with 28 checks, and both tops were in sign-off).
+
+![The ECO's region at the north end of the west strip: the 140 new cells and
+the nets routed again, with the partition's edge on the right and a header
+queue at the bottom left](doc/images/vsc_top_eco_region.png)
+
+| Level | Sign-off run | `signoff run --release` | Own checks |
 |---|---|---|---|
-| `vsc_slice` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (0117f4f) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
-| `vsc_top` | SIGNOFF PASS, 29 passed (drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_slice` | SIGNOFF PASS, 28 passed (0117f4f, clean clone) | SIGNOFF PASS, 29 passed (0117f4f) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
+| `vsc_top` | SIGNOFF PASS, 29 passed (0117f4f, clean clone; drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_top_eco` | SIGNOFF PASS, 30 passed (ECO of 815ef27 on the closure build; frozen, drc and levels included) | not run | flat timing, scan shift, four-state on the patched RTL, targets 10 of 10, floorplan, final layout gate, equivalence and hand-off views pass |
 
 Closed:
 
+- Release 1.1's change: the specification and interface specification of the
+  clearable counters (with the window that a clear or read takes), the
+  testbench patch that checks every counter read against it, the ECO as a
+  scripted stage on the routed top, its own sign-off configuration, and its
+  sign-off and own checks (run record ECO). No start cell moved or was
+  removed, 140 cells were added against a goal of 256, and every endpoint that
+  moved by more than 1 ps has its cause in the record.
+- Continuous integration's time: 8fddf7f, rerun from a clean clone as CI runs
+  it, took 40 minutes on this machine like every later commit, and no stage
+  changed its time between them. The 22 minutes recorded for it came from an
+  earlier machine. The function steps now run beside the layout steps.
 - The specification, interface specification (every reset case and every
   place where requests meet, with its outcome and the run that shows it),
   design review, reference model and the requirements trace in the plan.
@@ -106,8 +134,14 @@ Open, none of which fails a bar of the specification:
   estimates.
 - Three of the top's 30 mutants and one of its 20 control mutants survive;
   the run record Mutation runs shows why no output can show them.
-- Continuous integration took 40 minutes on a clean clone of e0d22e4, over
-  its aim of 30 minutes (see Building and testing).
+- Release 1.1's `signoff run --release` for `vsc_top_eco` has not been run.
+- The testbench's catch of a clear that drops its own cycle's count rests on
+  one phase (the `reg_clk` edge on a `clk` edge) and on the simulator's order
+  of events at equal times; the clear's boundary for `BRICKS_IN` and
+  `BRICKS_DONE` at the full rate is tested only with single events around it.
+- Continuous integration still exceeds its aim of 30 minutes: a dry run of
+  815ef27 took 40 minutes beside two sign-off runs (see Building and
+  testing).
 
 Release 1.0 (commit aeff5b3) stays described in the release notes, with its
 own figures.
@@ -123,10 +157,15 @@ function checks at both levels (lock, design, testbench, coverage and
 mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
-checks on the placed designs. A dry run on a clean clone of commit e0d22e4,
-with an empty HOME and a bare PATH, passed all seven steps in 40 minutes with
-no other run on the machine, over the aim of 30 minutes (22 minutes for
-commit 8fddf7f; what the difference comes from was not traced).
+checks on the placed designs, and for release 1.1 the ECO's testbench on the
+patched copy and the ECO at full size through detailed routing with its final
+checks, early checks and equivalence proof. The function steps run beside the
+layout steps. A dry run on a clean clone of commit 815ef27, with an empty HOME
+and a bare PATH, passed all ten steps in 40 minutes while two sign-off runs
+shared the machine (load 8 to 21 on 15 cores), over the aim of 30 minutes.
+Commit 99d058e then let the own checks run beside the ECO's flow. The 22
+minutes once recorded for commit 8fddf7f came from an earlier machine; rerun
+here from a clean clone it took 40 minutes, like every later commit.
 
 | Target | What it does |
 |---|---|
@@ -140,7 +179,10 @@ commit 8fddf7f; what the difference comes from was not traced).
 | `make checks-ci`, `make checks-signoff` | The project's own checks (checks/README.rst) |
 | `make check-slice` | The placed partition against its floorplan and scan targets |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in build/handoff/, and the withdrawn-macro check over them |
-| `make signoff` | Every level from a clean checkout to GDS and hand-off views, then the sign-off command at each level with `--record`, and every own check |
+| `make eco-src`, `make synth-eco` | The patched copy of the sources for release 1.1 (eco/), and its synthesis |
+| `make eco`, `make equiv-eco`, `make handoff-eco` | The counter-clear ECO on the routed top to its final database and GDS with its final checks, its equivalence with the patched RTL, and its hand-off views in build/handoff/vsc_top_eco/ |
+| `make checks-eco`, `make compare-eco` | The own checks on the changed top, and slack at every endpoint before and after the ECO |
+| `make signoff` | Every level from a clean checkout to GDS and hand-off views, the ECO, then the sign-off command for the partition, the released top and the changed top with `--record`, and every own check |
 
 To rebuild release 1.0, check out commit aeff5b3 or one from 6d2fa2e to
 0c3d9bb (whose layout scripts equal those of aeff5b3; the changes are records,
@@ -152,7 +194,10 @@ signoff/vsc_slice.toml --release` and `signoff run signoff/vsc_top.toml
 --release`. It took 2 hours on this machine, and the flow repeats exactly at
 its fixed thread counts. The closure state (the partition's new tree and the
 corrected top GDS merge) is rebuilt the same way from commit 18b2e5b or
-later.
+later. Release 1.1 is rebuilt from commit 815ef27 or later: `make signoff`
+builds both levels as released, applies the ECO and signs off `vsc_slice`,
+`vsc_top` and `vsc_top_eco`, and `signoff run signoff/vsc_top_eco.toml
+--release` follows.
 
 A full rebuild of both levels to GDS takes about 12 minutes on 8 threads.
 Builds land in build/, which may be a link to a folder outside the checkout,
