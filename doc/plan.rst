@@ -1487,6 +1487,21 @@ sign-off checks by their check name and own checks by their make target.
      - ``test=latency``, ``test=workload``
      - passed, 32 cycles and 8.000
      - sign-off
+   * - Release 1.1: counters cleared by a write, ``ID`` 0x56534302, as an ECO
+       whose RTL and test changes are patches applied to a copy
+     - ``test=registers``, ``test=workload``, ``test=reset_core``,
+       ``test=reset_reg`` on the patched copy; ``vsc_top_eco`` bench,
+       coverage, mutants, equiv, rtl
+     - passed, every counter read against the window; coverage 99.7% and
+       98.5%, mutants 27 of 30 and 19 of 20
+     - ECO of 815ef27 (run record ECO), and the function checks of f9858f2
+   * - Release 1.1: the ECO is a script on the routed top that moves and
+       removes no cell, with its own sign-off configuration, limits and
+       [frozen] table
+     - ``vsc_top_eco`` frozen and goals, and every other check
+     - SIGNOFF PASS, 30 passed: 140 cells added, 0 moved or removed, 257
+       nets rerouted; own checks of the changed top passed
+     - ECO of 815ef27 on the closure build (run record ECO)
 
 Misses and disagreements:
 
