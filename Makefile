@@ -167,13 +167,13 @@ views-slice-placed: place-slice
 # Pictures of the placed and the routed partition
 PICTURE_DIR = $(BUILD)/pictures
 pictures: place-slice
-	@$(REDO) --stamp $(PICTURE_DIR)/vsc_slice_placed.stamp --inputs flow/common/picture.tcl $(SLICE_DIR)/8_place.def \
+	@$(REDO) --stamp $(PICTURE_DIR)/vsc_slice_placed.stamp --inputs flow/common/picture.tcl flow/common/picture_views.tcl $(SLICE_DIR)/8_place.def \
 	  --outputs $(PICTURE_DIR)/vsc_slice_placed.png -- \
 	  env KIT_DIR=$(KIT_DIR) MACROS="$(SLICE_MACROS)" PICTURE_DEF=$(SLICE_DIR)/8_place.def \
 	    PICTURE_PNG=$(PICTURE_DIR)/vsc_slice_placed.png $(VIEWER_RUN) flow/common/picture.tcl
 
 pictures-routed: final-slice
-	@$(REDO) --stamp $(PICTURE_DIR)/vsc_slice_routed.stamp --inputs flow/common/picture.tcl $(SLICE_FINAL)/vsc_slice.def \
+	@$(REDO) --stamp $(PICTURE_DIR)/vsc_slice_routed.stamp --inputs flow/common/picture.tcl flow/common/picture_views.tcl $(SLICE_FINAL)/vsc_slice.def \
 	  --outputs $(PICTURE_DIR)/vsc_slice_routed.png -- \
 	  env KIT_DIR=$(KIT_DIR) MACROS="$(SLICE_MACROS)" PICTURE_DEF=$(SLICE_FINAL)/vsc_slice.def \
 	    PICTURE_PNG=$(PICTURE_DIR)/vsc_slice_routed.png $(VIEWER_RUN) flow/common/picture.tcl

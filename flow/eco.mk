@@ -104,7 +104,7 @@ ci-eco: eco check-final-eco early-eco equiv-eco
 
 # The register block of the changed top, with the ECO's cells and the nets it routed again
 pictures-eco: final-eco
-	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_eco_region.stamp --inputs flow/eco/picture.tcl $(ECO_FINAL)/vsc_top.def \
+	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_eco_region.stamp --inputs flow/eco/picture.tcl flow/common/picture_views.tcl $(ECO_FINAL)/vsc_top.def \
 	  $(TOP_SLICE_LEF) --outputs $(PICTURE_DIR)/vsc_top_eco_region.png -- \
 	  env KIT_DIR=$(KIT_DIR) MACROS="$(TOP_MACROS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	    PICTURE_DEF=$(ECO_FINAL)/vsc_top.def PICTURE_PNG=$(PICTURE_DIR)/vsc_top_eco_region.png $(VIEWER_RUN) flow/eco/picture.tcl

@@ -199,13 +199,13 @@ check-top: place-top
 
 .PHONY: pictures-top-routed
 pictures-top-routed: final-top
-	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_routed.stamp --inputs flow/top/picture.tcl $(TOP_DIR)/final/vsc_top.def $(TOP_SLICE_LEF) \
+	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_routed.stamp --inputs flow/top/picture.tcl flow/common/picture_views.tcl $(TOP_DIR)/final/vsc_top.def $(TOP_SLICE_LEF) \
 	  --outputs $(PICTURE_DIR)/vsc_top_routed.png -- \
 	  env KIT_DIR=$(KIT_DIR) MACROS="$(TOP_MACROS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	    PICTURE_DEF=$(TOP_DIR)/final/vsc_top.def PICTURE_PNG=$(PICTURE_DIR)/vsc_top_routed.png $(VIEWER_RUN) flow/top/picture.tcl
 
 pictures-top: place-top
-	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_placed.stamp --inputs flow/top/picture.tcl $(TOP_DIR)/7_place.def $(TOP_SLICE_LEF) \
+	$(REDO) --stamp $(PICTURE_DIR)/vsc_top_placed.stamp --inputs flow/top/picture.tcl flow/common/picture_views.tcl $(TOP_DIR)/7_place.def $(TOP_SLICE_LEF) \
 	  --outputs $(PICTURE_DIR)/vsc_top_placed.png -- \
 	  env KIT_DIR=$(KIT_DIR) MACROS="$(TOP_MACROS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	    PICTURE_DEF=$(TOP_DIR)/7_place.def PICTURE_PNG=$(PICTURE_DIR)/vsc_top_placed.png $(VIEWER_RUN) flow/top/picture.tcl

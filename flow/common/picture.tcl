@@ -1,14 +1,6 @@
 # Pictures of a layout from its DEF
 
-set kit $::env(KIT_DIR)/asap7
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $kit/lef/$macro.lef
-}
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] .. common picture_views.tcl]
 
 # Cells and macros
 save_image -width 2400 \

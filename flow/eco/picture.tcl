@@ -1,15 +1,6 @@
 # The register block of the changed top, with only the ECO's cells and the nets it routed again
 
-set kit $::env(KIT_DIR)/asap7
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $kit/lef/$macro.lef
-}
-read_lef $::env(SLICE_LEF)
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] .. common picture_views.tcl]
 
 # The new cells' extent, with some room around it
 set block [ord::get_db_block]

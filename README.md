@@ -73,9 +73,10 @@ yet complete: its `signoff run --release` has not been run, and the one
 finished when these records were written (its partition had passed, SIGNOFF
 PASS with 28 checks, and both tops were in sign-off).
 
-![The ECO's region at the north end of the west strip: the 140 new cells and
-the nets routed again, with the partition's edge on the right and a header
-queue at the bottom left](doc/images/vsc_top_eco_region.png)
+![The ECO's region in the west strip: the 140 new cells, most at the north end
+beside the counters and a few further south beside the copies of the sums and
+of the router's brick_in that they read, and the nets routed again, with the
+partition's edge on the right and a header queue on the left](doc/images/vsc_top_eco_region.png)
 
 | Level | Sign-off run | `signoff run --release` | Own checks |
 |---|---|---|---|
