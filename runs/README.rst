@@ -349,3 +349,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 140 cells added, 257 nets rerouted, 4,292.9 um2 of cells
      - `ECO <eco.rst>`_
+   * - 34
+     - CI
+     - ``make ci`` on clean clones: 8fddf7f rerun, 40 minutes (2,385 s), like e0d22e4 (2,392 s); 815ef27 with the steps in two lanes and the ECO's steps, 10 of 10 passed in 2,400 s beside two sign-off runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Continuous integration time <ci.rst>`_
