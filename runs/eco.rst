@@ -51,10 +51,10 @@ locked, after 789 fill and decap cells around them were taken out. Repair
 then runs with every release cell and net held. Design repair added 12
 buffers on the clear and keep nets, which drive 32 gates each, and sizing
 changed the three keep gates to OR2x4 (SLVT) and four increment inverters to
-RVT. The 256 nets on a new cell lose their
-wires and the router routes them again from their guides (5 violations in the
-first pass, none after). Refill, supplies and the release's final stage
-follow. The whole ECO takes about a minute.
+RVT. The 256 nets on a new cell lose their wires and the router routes them
+again from their guides (5 violations in the first pass, none after). Refill,
+supplies and the release's final stage follow. The layout stages take about a
+minute, and about four with the GDS merge and the final checks.
 
 Runs that shaped it
 -------------------
