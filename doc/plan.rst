@@ -1494,14 +1494,15 @@ sign-off checks by their check name and own checks by their make target.
        coverage, mutants, equiv, rtl
      - passed, every counter read against the window; coverage 99.7% and
        98.5%, mutants 27 of 30 and 19 of 20
-     - ECO of 815ef27 (run record ECO), and the function checks of f9858f2
+     - release run of 815ef27 (run record ECO), and the function checks of
+       f9858f2
    * - Release 1.1: the ECO is a script on the routed top that moves and
        removes no cell, with its own sign-off configuration, limits and
        [frozen] table
      - ``vsc_top_eco`` frozen and goals, and every other check
      - SIGNOFF PASS, 30 passed: 140 cells added, 0 moved or removed, 257
        nets rerouted; own checks of the changed top passed
-     - ECO of 815ef27 on the closure build (run record ECO)
+     - release run of 815ef27, a clean ``make signoff`` (run record ECO)
 
 Misses and disagreements:
 

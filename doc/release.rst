@@ -12,7 +12,9 @@ registers, the partition and the layout of release 1.0's closure state. The
 change is an ECO on the routed top. The RTL and testbench changes are patches
 in eco/, applied to a copy, and the layout change is a scripted stage on the
 routed top (flow/eco), signed off as ``vsc_top_eco`` with the top's limits, a
-[frozen] table and its own goals.
+[frozen] table and its own goals. Release 1.1 is commit 815ef27; the commits
+after it add records and documents only, and the testbench patch of f9858f2
+(see Open).
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +23,10 @@ routed top (flow/eco), signed off as ``vsc_top_eco`` with the top's limits, a
      - Result
      - Run
    * - ``vsc_top_eco`` sign-off
-     - SIGNOFF PASS, 30 passed (drc, levels and lock included)
-     - ECO of commit 815ef27 on the closure layouts (run record ECO)
+     - SIGNOFF PASS, 30 passed (drc, levels and lock included), with
+       ``vsc_slice`` (28) and ``vsc_top`` (29) passing in the same run
+     - ``make signoff`` from a clean checkout of commit 815ef27, the release
+       run (run record ECO)
    * - Frozen: ports, pins, pin order, outline, clock tree, placement
      - unchanged, no exception
      - same
@@ -51,7 +55,8 @@ review, Release 1.1).
 
 Open in release 1.1:
 
-- ``signoff run --release`` for ``vsc_top_eco`` has not been run.
+- ``signoff run --release`` for ``vsc_top_eco`` was started on the release
+  run's layouts and had not finished when these notes were written.
 - The clear's boundary for ``BRICKS_IN`` and ``BRICKS_DONE`` at the full rate
   is tested only with single events around the window (``test=registers``),
   since the full-rate sweep had none of their events within one edge of it.

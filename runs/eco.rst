@@ -252,11 +252,35 @@ moved at SS in ``func`` were traced path by path:
 Comparing the DEFs gives the same picture: 117 release nets changed their
 wiring, 116 of them on a new cell, and 140 nets are new.
 
+Release run of 815ef27
+----------------------
+
+A clean clone of commit 815ef27 with an empty build folder ran ``make
+signoff``: both levels built as released, the ECO, the hand-off views of both
+tops, then ``vsc_slice`` SIGNOFF PASS (28 passed), and ``vsc_top`` (29 passed)
+and ``vsc_top_eco`` (30 passed) side by side, each with ``--record``. The
+partition's, the released top's and the changed top's final DEFs are
+byte-identical to those of the closure run and of the first sign-off above,
+and ``--record`` wrote the same figures, so the tables above hold for the
+release run too. It took 3 hours 50 minutes, most of it in the two tops'
+drc beside other runs, until the own checks began. Those that had finished
+when this record was written passed: for the partition and the released top
+the four-state run, scan shift (4 and 20 chains), targets (10 of 10), flat
+timing (4 of 4 sessions met), the hand-off views (44 files), the floorplan
+check (2,509 passed), the final layout gates and both equivalence proofs; for
+the changed top the four-state run, scan shift and targets (10 of 10). Its
+flat timing, floorplan check, final gate, equivalence and slack comparison
+were still running, and the record above gives their results on the same
+layouts.
+
+
 Not run
 -------
 
-The ECO's own checks were run on the layouts of this record, as listed in the
-README. The testbench patch of commit f9858f2, which adds the phase at which a
-clear that dropped its own cycle's count shows, came after the sign-off run of
-this record; the function checks (design, bench, coverage, mutants) passed on
-it in a run of their own, and gatesim was not run on it.
+``signoff run --release`` for ``vsc_top_eco`` was started on the first
+sign-off's layouts and had not finished when this record was written. The
+testbench patch of commit f9858f2, which adds the phase at which a clear that
+dropped its own cycle's count shows, came after both sign-off runs of this
+record. The function checks (design, bench, coverage, mutants) and gatesim
+(24 of 24) passed on it in runs of their own; the other checks do not read
+the testbench.

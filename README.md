@@ -25,10 +25,14 @@ of commit 0117f4f (run record Closure, section Closure run of 0117f4f): a
 clean checkout with an empty build folder ran `make signoff` and gave SIGNOFF
 PASS at both levels with every own check passing, and its final DEFs are
 byte-identical to those of the earlier closure run of 7c04895. Figures of the
-changed top (`vsc_top_eco`, release 1.1) come from the ECO of commit 815ef27,
-run on a copy of that build and signed off there with SIGNOFF PASS (run
-record ECO). Where the source column names a project check, the figure comes
-from that check on the same layouts.
+changed top (`vsc_top_eco`, release 1.1) come from the release run of commit
+815ef27: a clean checkout ran `make signoff` through both levels as released,
+the ECO and the sign-off of all three levels, and gave SIGNOFF PASS at each
+(run record ECO, section Release run of 815ef27). Its three final DEFs are
+byte-identical to those of the closure run and of the ECO's first sign-off on
+a copy of the closure build, and its recorded figures equal that sign-off's.
+Where the source column names a project check, the figure comes from that
+check on the same layouts.
 
 | Target | Specification | vsc_slice (partition) | vsc_top (top) | vsc_top_eco (top, release 1.1) | Source |
 |---|---|---|---|---|---|
@@ -65,13 +69,19 @@ Release 1.0 is commit aeff5b3. Its closure state, one `make signoff` from a
 clean checkout of commit 0117f4f, gave SIGNOFF PASS at both levels with every
 own check passing, and `signoff run --release` then passed at both levels.
 
-Release 1.1 is the counter-clear ECO of commit 815ef27 on that closure state.
-The changed top `vsc_top_eco` gave SIGNOFF PASS with 30 checks passed, and
-every own check of the changed top passed (run record ECO). Release 1.1 is not
-yet complete: its `signoff run --release` has not been run, and the one
-`make signoff` of all three levels from a clean checkout of 815ef27 had not
-finished when these records were written (its partition had passed, SIGNOFF
-PASS with 28 checks, and both tops were in sign-off).
+Release 1.1 is commit 815ef27, the counter-clear ECO on that closure state.
+One `make signoff` from a clean checkout of 815ef27 gave SIGNOFF PASS at
+`vsc_slice` (28 passed), `vsc_top` (29) and `vsc_top_eco` (30). Every own
+check that had finished in that run when these records were written passed:
+the four-state run, scan shift, targets, flat timing, hand-off views,
+floorplan check, final layout gates and equivalence for the partition and the
+released top, and the four-state run, scan shift and targets of the changed
+top. The changed top's flat timing, floorplan check, final layout gate,
+equivalence and slack comparison were still running in it; they passed on the
+byte-identical layouts of the ECO's first sign-off (run record ECO).
+Release 1.1 is not complete in one respect: `signoff run --release` for
+`vsc_top_eco` was started on the same layouts and had not finished when these
+records were written.
 
 ![The ECO's region in the west strip: the 140 new cells, most at the north end
 beside the counters and a few further south beside the copies of the sums and
@@ -80,9 +90,9 @@ partition's edge on the right and a header queue on the left](doc/images/vsc_top
 
 | Level | Sign-off run | `signoff run --release` | Own checks |
 |---|---|---|---|
-| `vsc_slice` | SIGNOFF PASS, 28 passed (0117f4f, clean clone) | SIGNOFF PASS, 29 passed (0117f4f) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
-| `vsc_top` | SIGNOFF PASS, 29 passed (0117f4f, clean clone; drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
-| `vsc_top_eco` | SIGNOFF PASS, 30 passed (ECO of 815ef27 on the closure build; frozen, drc and levels included) | not run | flat timing, scan shift, four-state on the patched RTL, targets 10 of 10, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_slice` | SIGNOFF PASS, 28 passed (0117f4f and 815ef27, clean clones) | SIGNOFF PASS, 29 passed (0117f4f) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
+| `vsc_top` | SIGNOFF PASS, 29 passed (0117f4f and 815ef27, clean clones; drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_top_eco` | SIGNOFF PASS, 30 passed (815ef27, clean clone; frozen, drc and levels included) | not finished | flat timing, scan shift, four-state on the patched RTL, targets 10 of 10, floorplan, final layout gate, equivalence and hand-off views pass |
 
 Closed:
 
@@ -135,7 +145,8 @@ Open, none of which fails a bar of the specification:
   estimates.
 - Three of the top's 30 mutants and one of its 20 control mutants survive;
   the run record Mutation runs shows why no output can show them.
-- Release 1.1's `signoff run --release` for `vsc_top_eco` has not been run.
+- Release 1.1's `signoff run --release` for `vsc_top_eco` has not finished
+  in any run.
 - The testbench's catch of a clear that drops its own cycle's count rests on
   one phase (the `reg_clk` edge on a `clk` edge) and on the simulator's order
   of events at equal times; the clear's boundary for `BRICKS_IN` and
