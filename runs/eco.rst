@@ -282,5 +282,5 @@ sign-off's layouts and had not finished when this record was written. The
 testbench patch of commit f9858f2, which adds the phase at which a clear that
 dropped its own cycle's count shows, came after both sign-off runs of this
 record. The function checks (design, bench, coverage, mutants) and gatesim
-(24 of 24) passed on it in runs of their own; the other checks do not read
-the testbench.
+(24 of 24) passed on it in runs of their own. Power, which takes the
+workload run's activity, was not run again on it.
