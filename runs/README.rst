@@ -361,7 +361,7 @@ ideal clocks and placement parasitics, so they are estimates.
      - `Continuous integration time <ci.rst>`_
    * - 35
      - all
-     - ``make signoff`` on a clean clone of 815ef27 (release 1.1): vsc_slice SIGNOFF PASS (28 passed), vsc_top SIGNOFF PASS (29), vsc_top_eco SIGNOFF PASS (30, frozen, drc and levels included); every own check that had finished passed, the changed top's flat timing, floorplan, final gate, equivalence and slack comparison still running; final DEFs byte-identical to runs 28 and 33
+     - ``make signoff`` on a clean clone of 815ef27 (release 1.1): vsc_slice SIGNOFF PASS (28 passed), vsc_top SIGNOFF PASS (29), vsc_top_eco SIGNOFF PASS (30, frozen, drc and levels included); every own check of both tops passed, exit 0; final DEFs byte-identical to runs 28 and 33
      - partition +13.5, top +17.7, changed top +19.0 (sign-off)
      - 0
      - partition +12.2 at FF, top +2.4 at TT, changed top +3.8 at TT (sign-off)

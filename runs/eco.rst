@@ -262,17 +262,16 @@ and ``vsc_top_eco`` (30 passed) side by side, each with ``--record``. The
 partition's, the released top's and the changed top's final DEFs are
 byte-identical to those of the closure run and of the first sign-off above,
 and ``--record`` wrote the same figures, so the tables above hold for the
-release run too. It took 3 hours 50 minutes, most of it in the two tops'
-drc beside other runs, until the own checks began. Those that had finished
-when this record was written passed: for the partition and the released top
-the four-state run, scan shift (4 and 20 chains), targets (10 of 10), flat
-timing (4 of 4 sessions met), the hand-off views (44 files), the floorplan
-check (2,509 passed), the final layout gates and both equivalence proofs; for
-the changed top the four-state run, scan shift and targets (10 of 10). Its
-flat timing, floorplan check, final gate, equivalence and slack comparison
-were still running, and the record above gives their results on the same
-layouts.
-
+release run too. It ended with exit 0 after 4 hours 28 minutes, most of it in
+the two tops' drc beside other runs. Every own check passed: for the
+partition and the released top the four-state run, scan shift (4 and 20
+chains), targets (10 of 10), flat timing (4 of 4 sessions met), the hand-off
+views (44 files), the floorplan check (2,509 passed), the final layout gates
+and both equivalence proofs; for the changed top the four-state run on the
+patched RTL, scan shift, targets (10 of 10), flat timing (4 of 4 met, setup
++13.5 ps, hold +5.3 ps at SS and +4.7 ps at FF), the floorplan check on its
+final DEF (2,509 passed), its final layout gate, its equivalence proof, and
+the slack comparison, which gave the tables above.
 
 Not run
 -------

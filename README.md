@@ -71,14 +71,8 @@ own check passing, and `signoff run --release` then passed at both levels.
 
 Release 1.1 is commit 815ef27, the counter-clear ECO on that closure state.
 One `make signoff` from a clean checkout of 815ef27 gave SIGNOFF PASS at
-`vsc_slice` (28 passed), `vsc_top` (29) and `vsc_top_eco` (30). Every own
-check that had finished in that run when these records were written passed:
-the four-state run, scan shift, targets, flat timing, hand-off views,
-floorplan check, final layout gates and equivalence for the partition and the
-released top, and the four-state run, scan shift and targets of the changed
-top. The changed top's flat timing, floorplan check, final layout gate,
-equivalence and slack comparison were still running in it; they passed on the
-byte-identical layouts of the ECO's first sign-off (run record ECO).
+`vsc_slice` (28 passed), `vsc_top` (29) and `vsc_top_eco` (30), and every
+own check of both tops passed in it (exit 0 after 4 hours 28 minutes).
 Release 1.1 is not complete in one respect: `signoff run --release` for
 `vsc_top_eco` was started on the same layouts and had not finished when these
 records were written.
