@@ -369,3 +369,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - changed top 4,292.9 um2 of cells
      - `ECO <eco.rst>`_
+   * - 36
+     - CI
+     - continuous integration of 1b7cfe7 on a clean checkout with an empty HOME (steps in two lanes, own checks beside the ECO's flow): passed in 1,612 s (26.9 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Continuous integration time <ci.rst>`_

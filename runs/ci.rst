@@ -66,3 +66,9 @@ The layout lane set its length: 1,185 + 373 + 415 s of flows and 428 s of own
 checks. With the own checks beside the ECO's flow and the machine free, we
 expect about 26 minutes (flows of about 840, 400 and 300 s, as in the runs
 above); that has not been measured.
+
+Continuous integration then ran commit 1b7cfe7, which runs the same steps as
+815ef27 with the own checks beside the ECO's flow (99d058e), on a clean
+checkout with an empty HOME, and passed in 1,612 s (26.9 minutes), within the
+aim of 30 minutes. Its step times were not kept; only the total was
+reported.

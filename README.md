@@ -100,7 +100,9 @@ Closed:
 - Continuous integration's time: 8fddf7f, rerun from a clean clone as CI runs
   it, took 40 minutes on this machine like every later commit, and no stage
   changed its time between them. The 22 minutes recorded for it came from an
-  earlier machine. The function steps now run beside the layout steps.
+  earlier machine. The function steps now run beside the layout steps, and
+  the own checks beside the ECO's flow; continuous integration passed commit
+  1b7cfe7 in 26.9 minutes, within the aim of 30.
 - The specification, interface specification (every reset case and every
   place where requests meet, with its outcome and the run that shows it),
   design review, reference model and the requirements trace in the plan.
@@ -145,9 +147,6 @@ Open, none of which fails a bar of the specification:
   one phase (the `reg_clk` edge on a `clk` edge) and on the simulator's order
   of events at equal times; the clear's boundary for `BRICKS_IN` and
   `BRICKS_DONE` at the full rate is tested only with single events around it.
-- Continuous integration still exceeds its aim of 30 minutes: a dry run of
-  815ef27 took 40 minutes beside two sign-off runs (see Building and
-  testing).
 
 Release 1.0 (commit aeff5b3) stays described in the release notes, with its
 own figures.
@@ -172,6 +171,9 @@ shared the machine (load 8 to 21 on 15 cores), over the aim of 30 minutes.
 Commit 99d058e then let the own checks run beside the ECO's flow. The 22
 minutes once recorded for commit 8fddf7f came from an earlier machine; rerun
 here from a clean clone it took 40 minutes, like every later commit.
+Continuous integration passed commit 1b7cfe7, with the same steps, in
+1,612 s (26.9 minutes), within the aim (run record Continuous integration
+time).
 
 | Target | What it does |
 |---|---|
