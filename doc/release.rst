@@ -12,9 +12,13 @@ registers, the partition and the layout of release 1.0's closure state. The
 change is an ECO on the routed top. The RTL and testbench changes are patches
 in eco/, applied to a copy, and the layout change is a scripted stage on the
 routed top (flow/eco), signed off as ``vsc_top_eco`` with the top's limits, a
-[frozen] table and its own goals. Release 1.1 is commit 815ef27; the commits
-after it add records and documents only, and the testbench patch of f9858f2
-(see Open).
+[frozen] table and its own goals. Release 1.1 is commit 1b7cfe7. Its design,
+flow and layouts are those of commit 815ef27, whose clean checkout ran ``make
+signoff``; the commits between add the testbench patch of f9858f2, records,
+documents, pictures and continuous integration's lanes. In the folder of that
+run, 1b7cfe7's make found every layout, ECO and hand-off stage current by the
+content of its inputs, and ``signoff run --release`` then passed at all three
+levels on 1b7cfe7 (run record ECO, section Release check of 1b7cfe7).
 
 .. list-table::
    :header-rows: 1
@@ -27,25 +31,34 @@ after it add records and documents only, and the testbench patch of f9858f2
        ``vsc_slice`` (28) and ``vsc_top`` (29) passing in the same run
      - ``make signoff`` from a clean checkout of commit 815ef27, the release
        run (run record ECO)
+   * - ``signoff run --release``
+     - SIGNOFF PASS at ``vsc_slice`` (29 passed), ``vsc_top`` (30) and
+       ``vsc_top_eco`` (31: lock, frozen, drc, levels, goals and record
+       included), with the release run's figures
+     - on commit 1b7cfe7 in the release run's folder
    * - Frozen: ports, pins, pin order, outline, clock tree, placement
      - unchanged, no exception
-     - same
+     - both runs above
    * - Cells added, moved, removed; nets rerouted
      - 140 (goal at most 256), 0, 0; 257 (goal at most 422)
-     - same
+     - both runs above
    * - Setup and hold, both modes, SS / TT / FF
      - setup +19.0 / +100.4 / +142.9 ps, hold +5.3 / +3.8 / +4.7 ps
-     - same
+     - both runs above
    * - New cells' paths, worst over both modes and every corner
      - setup +82.2 ps, hold +47.1 ps
      - ``make compare-eco`` on the sign-off parasitics
    * - Testbench on the patched RTL
      - every run passes; coverage 99.7% of lines and 98.5% of branches;
        mutants 27 of 30 and 19 of 20
-     - sign-off function checks on the testbench of commit f9858f2
+     - ``signoff run --release`` on commit 1b7cfe7, testbench of f9858f2
    * - Equivalence of the edited netlist with the patched RTL
      - proved (sign-off equiv and rtl, and ``make equiv-eco``)
-     - same
+     - both runs above (``make equiv-eco`` in the release run)
+   * - Continuous integration
+     - passed, 1,612 s (26.9 minutes, aim 30)
+     - commit 1b7cfe7 on a clean checkout (run record Continuous integration
+       time)
 
 The release's own figures stand for the partition, whose layout is release
 1.0's closure state. The design review found two faults in the change before it
@@ -55,8 +68,6 @@ review, Release 1.1).
 
 Open in release 1.1:
 
-- ``signoff run --release`` for ``vsc_top_eco`` was started on the release
-  run's layouts and had not finished when these notes were written.
 - The clear's boundary for ``BRICKS_IN`` and ``BRICKS_DONE`` at the full rate
   is tested only with single events around the window (``test=registers``),
   since the full-rate sweep had none of their events within one edge of it.

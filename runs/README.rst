@@ -379,3 +379,13 @@ ideal clocks and placement parasitics, so they are estimates.
      -
      -
      - `Continuous integration time <ci.rst>`_
+   * - 37
+     - all
+     - ``signoff run --release`` on commit 1b7cfe7 (testbench patch of f9858f2) in the release run's folder of 815ef27, whose every layout stage stayed current: vsc_slice SIGNOFF PASS (29 passed), vsc_top SIGNOFF PASS (30), vsc_top_eco SIGNOFF PASS (31, frozen, drc, levels and record included), the same figures as run 35
+     - partition +13.5, top +17.7, changed top +19.0 (sign-off)
+     - 0
+     - partition +12.2 at FF, top +2.4 at TT, changed top +3.8 at TT (sign-off)
+     - 0
+     - 0
+     - changed top 4,292.9 um2 of cells
+     - `ECO <eco.rst>`_

@@ -273,13 +273,47 @@ patched RTL, scan shift, targets (10 of 10), flat timing (4 of 4 met, setup
 final DEF (2,509 passed), its final layout gate, its equivalence proof, and
 the slack comparison, which gave the tables above.
 
+Release check of 1b7cfe7
+------------------------
+
+The release run's clone was moved on to commit 1b7cfe7, which adds the
+testbench patch of f9858f2, records, documents, pictures and continuous
+integration's lanes to 815ef27. ``make eco-src`` wrote the new patched copy,
+and ``make flow-ci gds-top handoff eco synth-eco handoff-eco`` then found
+every layout, ECO, synthesis and hand-off stage current by the content of its
+inputs (only the pictures, whose inputs had changed, were drawn again), so
+1b7cfe7 builds the release run's layouts. In that folder, ``signoff run
+--release`` ran for ``vsc_slice`` (-j 4), ``vsc_top`` (-j 5) and
+``vsc_top_eco`` (-j 5) side by side, each with an --out of its own, from
+05:20 to 07:10 on 2026-12-26. The changed top's function checks ran there on
+the testbench of f9858f2, power included. The tops' ``levels`` read the
+partition's SIGNOFF PASS of the release run of 815ef27, on the same GDS and
+RTL. Excerpt of the three logs:
+
+.. code-block:: text
+
+   vsc_slice:   lock 2/2, bench 15/15, coverage 3/3, power 3/3, gatesim 24/24,
+                drc 3/3 (4,976 s), mutants 2/2, record 17/17
+   SIGNOFF PASS vsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   vsc_top:     lock 2/2, slack 42/42, bench 16/16, mutants 3/3, drc 3/3 (6,380 s),
+                levels 1/1, goals 3/3, record 18/18
+   SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   vsc_top_eco: lock 2/2, frozen 6/6, slack 42/42, bench 16/16, coverage 3/3, power 4/4,
+                gatesim 24/24, mutants 3/3, drc 3/3 (6,570 s), levels 1/1, goals 7/7,
+                record 18/18
+   SIGNOFF PASS vsc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equals the release run's: the changed top's setup +19.0 /
++100.4 / +142.9 ps and hold +5.3 / +3.8 / +4.7 ps at SS / TT / FF, power
+620.49 mW, IR 1.52%, cells added 140, moved 0, removed 0, nets rerouted 257;
+coverage 99.7% of lines (881 of 884) and 98.5% of branches (335 of 340);
+mutants 27 of 30 and 19 of 20, with the same survivors (6, 23, 31, 95). The
+released top read setup +17.7 ps and hold +2.4 ps at TT, the partition setup
++13.5 ps and hold +12.2 ps at FF, as in the release run.
+
 Not run
 -------
 
-``signoff run --release`` for ``vsc_top_eco`` was started on the first
-sign-off's layouts and had not finished when this record was written. The
-testbench patch of commit f9858f2, which adds the phase at which a clear that
-dropped its own cycle's count shows, came after both sign-off runs of this
-record. The function checks (design, bench, coverage, mutants) and gatesim
-(24 of 24) passed on it in runs of their own. Power, which takes the
-workload run's activity, was not run again on it.
+``make signoff`` was not run from a clean checkout of 1b7cfe7 itself: its
+layouts are shown to be the release run's by the stages' content stamps
+above, not by a rebuild.

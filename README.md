@@ -31,6 +31,8 @@ the ECO and the sign-off of all three levels, and gave SIGNOFF PASS at each
 (run record ECO, section Release run of 815ef27). Its three final DEFs are
 byte-identical to those of the closure run and of the ECO's first sign-off on
 a copy of the closure build, and its recorded figures equal that sign-off's.
+`signoff run --release` on the release commit 1b7cfe7, in the same folder,
+gave the same figures at all three levels.
 Where the source column names a project check, the figure comes from that
 check on the same layouts.
 
@@ -69,13 +71,16 @@ Release 1.0 is commit aeff5b3. Its closure state, one `make signoff` from a
 clean checkout of commit 0117f4f, gave SIGNOFF PASS at both levels with every
 own check passing, and `signoff run --release` then passed at both levels.
 
-Release 1.1 is commit 815ef27, the counter-clear ECO on that closure state.
-One `make signoff` from a clean checkout of 815ef27 gave SIGNOFF PASS at
-`vsc_slice` (28 passed), `vsc_top` (29) and `vsc_top_eco` (30), and every
-own check of both tops passed in it (exit 0 after 4 hours 28 minutes).
-Release 1.1 is not complete in one respect: `signoff run --release` for
-`vsc_top_eco` was started on the same layouts and had not finished when these
-records were written.
+Release 1.1 is commit 1b7cfe7, the counter-clear ECO on that closure state.
+One `make signoff` from a clean checkout of commit 815ef27, whose design, flow
+and layouts 1b7cfe7 keeps, gave SIGNOFF PASS at `vsc_slice` (28 passed),
+`vsc_top` (29) and `vsc_top_eco` (30), and every own check of both tops
+passed in it (exit 0 after 4 hours 28 minutes). 1b7cfe7 adds the testbench
+patch of f9858f2, records and documents. In that run's folder, its make found
+every layout, ECO and hand-off stage current by the content of its inputs,
+and `signoff run --release` passed on 1b7cfe7 at `vsc_slice` (29 passed),
+`vsc_top` (30) and `vsc_top_eco` (31), with the same figures (run record
+ECO). The figures below come from these runs.
 
 ![The ECO's region in the west strip: the 140 new cells, most at the north end
 beside the counters and a few further south beside the copies of the sums and
@@ -84,9 +89,9 @@ partition's edge on the right and a header queue on the left](doc/images/vsc_top
 
 | Level | Sign-off run | `signoff run --release` | Own checks |
 |---|---|---|---|
-| `vsc_slice` | SIGNOFF PASS, 28 passed (0117f4f and 815ef27, clean clones) | SIGNOFF PASS, 29 passed (0117f4f) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
-| `vsc_top` | SIGNOFF PASS, 29 passed (0117f4f and 815ef27, clean clones; drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
-| `vsc_top_eco` | SIGNOFF PASS, 30 passed (815ef27, clean clone; frozen, drc and levels included) | not finished | flat timing, scan shift, four-state on the patched RTL, targets 10 of 10, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_slice` | SIGNOFF PASS, 28 passed (0117f4f and 815ef27, clean clones) | SIGNOFF PASS, 29 passed (0117f4f and 1b7cfe7) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
+| `vsc_top` | SIGNOFF PASS, 29 passed (0117f4f and 815ef27, clean clones; drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f and 1b7cfe7; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
+| `vsc_top_eco` | SIGNOFF PASS, 30 passed (815ef27, clean clone; frozen, drc and levels included) | SIGNOFF PASS, 31 passed (1b7cfe7; lock, frozen, drc, levels, goals and record included) | flat timing, scan shift, four-state on the patched RTL, targets 10 of 10, floorplan, final layout gate, equivalence and hand-off views pass |
 
 Closed:
 
@@ -141,8 +146,6 @@ Open, none of which fails a bar of the specification:
   estimates.
 - Three of the top's 30 mutants and one of its 20 control mutants survive;
   the run record Mutation runs shows why no output can show them.
-- Release 1.1's `signoff run --release` for `vsc_top_eco` has not finished
-  in any run.
 - The testbench's catch of a clear that drops its own cycle's count rests on
   one phase (the `reg_clk` edge on a `clk` edge) and on the simulator's order
   of events at equal times; the clear's boundary for `BRICKS_IN` and
@@ -202,10 +205,11 @@ signoff/vsc_slice.toml --release` and `signoff run signoff/vsc_top.toml
 --release`. It took 2 hours on this machine, and the flow repeats exactly at
 its fixed thread counts. The closure state (the partition's new tree and the
 corrected top GDS merge) is rebuilt the same way from commit 18b2e5b or
-later. Release 1.1 is rebuilt from commit 815ef27 or later: `make signoff`
-builds both levels as released, applies the ECO and signs off `vsc_slice`,
-`vsc_top` and `vsc_top_eco`, and `signoff run signoff/vsc_top_eco.toml
---release` follows.
+later. Release 1.1 is rebuilt from commit 1b7cfe7 (whose layouts are those
+of 815ef27): `make signoff` builds both levels as released, applies the ECO
+and signs off `vsc_slice`, `vsc_top` and `vsc_top_eco`, and `signoff run
+--release` follows for each of the three configurations, each with an --out
+of its own (1 hour 50 minutes side by side on 14 cores).
 
 A full rebuild of both levels to GDS takes about 12 minutes on 8 threads.
 Builds land in build/, which may be a link to a folder outside the checkout,
