@@ -217,7 +217,9 @@ the ECO script were written.
        ``clk`` edge at or after R, the events before F are cleared, those of
        F all go one way, and those from F + 1 on are counted.
      - ``test=workload`` (a clear of each counter at the full rate, the
-       request stepped through a ``clk`` period in 16 steps),
+       request stepped through a ``clk`` period in 16 steps, and clears of
+       ``BRICKS_IN`` and ``BRICKS_DONE`` aimed at an event at F - 1, F and
+       F + 1),
        ``test=registers`` (a clear of each counter against one event on every
        edge from F - 2 to F + 2), ``test=reset_core``, ``test=reset_reg``
      - passed, every counter read checked against the window

@@ -1132,8 +1132,9 @@ its reset is asserted.
      - Far-field bricks of 12 x 12 x 16, several a lane, ``tready`` high
      - The rate, and 264 accepted beats a frame with no ``s_axis_tready`` drop
        inside a frame. Clears of each counter at the full rate, the request
-       stepped through a ``clk`` period, each read against the window. Gives
-       the activity for power.
+       stepped through a ``clk`` period, then clears of ``BRICKS_IN`` and
+       ``BRICKS_DONE`` aimed so that one of their events falls at F - 1, F or
+       F + 1, each read against the window. Gives the activity for power.
      - ``FIGURE voxels_per_cycle``
    * - ``test=latency``
      - Bricks spaced so that each reaches an idle lane, every lane in turn
