@@ -68,9 +68,10 @@ review, Release 1.1).
 
 Open in release 1.1:
 
-- The clear's boundary for ``BRICKS_IN`` and ``BRICKS_DONE`` at the full rate
-  is tested only with single events around the window (``test=registers``),
-  since the full-rate sweep had none of their events within one edge of it.
+- The testbench patch after 1b7cfe7 adds clears of ``BRICKS_IN`` and
+  ``BRICKS_DONE`` at the full rate aimed at an event at F - 1, F and F + 1
+  (run record ECO, section Aimed clears at the full rate). Its function
+  checks passed with the release's figures, and it changes no layout.
 - The one fault class that the window hides (a clear that drops its own
   cycle's count) shows only where the ``reg_clk`` edge falls on a ``clk``
   edge, and the testbench's catch of it rests on the simulator's order of

@@ -389,3 +389,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - changed top 4,292.9 um2 of cells
      - `ECO <eco.rst>`_
+   * - 38
+     - vsc_top_eco
+     - testbench patch with clears of BRICKS_IN and BRICKS_DONE aimed at an event at F - 1, F and F + 1 at the full rate: ``signoff run --only lock,design,bench,coverage,mutants,gatesim,power`` passed 7 of 7 with the release's figures; mutated copies (clear two cycles late, brick counted a cycle late) fail the new cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO <eco.rst>`_

@@ -311,6 +311,65 @@ mutants 27 of 30 and 19 of 20, with the same survivors (6, 23, 31, 95). The
 released top read setup +17.7 ps and hold +2.4 ps at TT, the partition setup
 +13.5 ps and hold +12.2 ps at FF, as in the release run.
 
+Aimed clears at the full rate
+----------------------------
+
+In the full-rate sweep no ``BRICKS_IN`` or ``BRICKS_DONE`` event fell within
+one clk edge of F, so their boundary at the full rate rested on single events
+in an idle block (``test=registers``). The testbench patch after 1b7cfe7 adds
+aimed clears to the same run, once the phase sweep is through. For
+``BRICKS_DONE`` the bench predicts a brick's last beat from the beats it still
+has to send, and raises a clear at a ``reg_clk`` edge only when that beat
+falls within one edge of F. For ``BRICKS_IN`` it holds the next frame's first
+beat at the west port and offers it, while ``s_axis_tready`` is high, for the
+edge it chose; a frame taken at any other edge fails the run. The holds are
+at least two frames apart, since at this rate the input has about 41 cycles a
+frame to spare: a first version that held every frame dropped the throughput
+to 7.927 voxels a cycle and was not kept. The run fails unless each of F - 1,
+F and F + 1 gets an aimed clear of each counter, and every read is checked
+against the window as before, with the full rate at every east port from
+F - 2 to the read.
+
+.. code-block:: text
+
+   BENCH CASE a clear of BRICKS_IN at the full rate aimed at a first header beat within one
+     clk edge of F: passed, 6 clears with a held frame offered for its edge, the event at
+     F - 1 in 2, at F in 2 (2 kept, 0 removed), at F + 1 in 2, outside in 0, ...
+   BENCH CASE a clear of BRICKS_DONE at the full rate aimed at a brick's last beat within one
+     clk edge of F: passed, 6 clears at a last beat predicted from the beats left, the event
+     at F - 1 in 2, at F in 2 (2 kept, 0 removed), at F + 1 in 2, outside in 0, ...
+
+``signoff run signoff/vsc_top_eco.toml --only
+lock,design,bench,coverage,mutants,gatesim,power`` on the new patch passed 7
+of 7 (bench 16 of 16, gatesim 24 of 24) with the release's figures: coverage
+99.7% and 98.5%, mutants 27 of 30 and 19 of 20 with the same survivors, power
+620.49 mW, 8.000 voxels a cycle and 32 cycles of latency. The workload run
+stays 39,639 cycles long.
+
+Mutated copies of the counters' RTL, each run in ``test=workload`` and
+``test=registers`` (not part of the patch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Aimed clears (new)
+     - Other clear cases
+   * - The clear taken two clk cycles late
+     - both fail (the event at F + 1 lost)
+     - full-rate ``VOXELS_OUT`` and all three single-event cases fail
+   * - ``brick_in`` and the brick sum one register later
+     - both fail (the event at F - 1 kept)
+     - the ``BRICKS_IN`` and ``BRICKS_DONE`` single-event cases fail
+   * - The clear taken one clk cycle late, or dropping its own cycle's count
+     - pass: only the event at F moves, from kept to removed, which the window
+       allows
+     - the on-edge steps fail (full-rate ``VOXELS_OUT``, the three
+       single-event cases)
+
+The aimed clears therefore add no catch of a one-cycle shift. That still
+shows only where the ``reg_clk`` edge falls on a ``clk`` edge, as before.
+
 Not run
 -------
 

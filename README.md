@@ -102,6 +102,11 @@ Closed:
   sign-off and own checks (run record ECO). No start cell moved or was
   removed, 140 cells were added against a goal of 256, and every endpoint that
   moved by more than 1 ps has its cause in the record.
+- The clear's boundary at the full rate for `BRICKS_IN` and `BRICKS_DONE`:
+  the testbench patch after 1b7cfe7 aims clears at an event at F - 1, F and
+  F + 1 while every east port moves a beat each cycle. Its function checks
+  passed with the release's figures, and mutated copies that take the clear
+  two cycles late or count a brick a cycle late fail it (run record ECO).
 - Continuous integration's time: 8fddf7f, rerun from a clean clone as CI runs
   it, took 40 minutes on this machine like every later commit, and no stage
   changed its time between them. The 22 minutes recorded for it came from an
@@ -148,8 +153,7 @@ Open, none of which fails a bar of the specification:
   the run record Mutation runs shows why no output can show them.
 - The testbench's catch of a clear that drops its own cycle's count rests on
   one phase (the `reg_clk` edge on a `clk` edge) and on the simulator's order
-  of events at equal times; the clear's boundary for `BRICKS_IN` and
-  `BRICKS_DONE` at the full rate is tested only with single events around it.
+  of events at equal times.
 
 Release 1.0 (commit aeff5b3) stays described in the release notes, with its
 own figures.
