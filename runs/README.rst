@@ -399,3 +399,13 @@ ideal clocks and placement parasitics, so they are estimates.
      -
      -
      - `ECO <eco.rst>`_
+   * - 39
+     - all
+     - ``make signoff`` on a clean clone of e3580f4 (release 1.1's tree with a CI record): vsc_slice SIGNOFF PASS (28 passed), vsc_top SIGNOFF PASS (29), vsc_top_eco SIGNOFF PASS (30); final DEFs byte-identical to run 35; the released top's own checks passed; the changed top's flat timing, floorplan, final gate, equivalence and slack comparison had not finished when recorded
+     - partition +13.5, top +17.7, changed top +19.0 (sign-off)
+     - 0
+     - partition +12.2 at FF, top +2.4 at TT, changed top +3.8 at TT (sign-off)
+     - 0
+     - 0
+     - changed top 4,292.9 um2 of cells
+     - `ECO <eco.rst>`_

@@ -370,9 +370,21 @@ Mutated copies of the counters' RTL, each run in ``test=workload`` and
 The aimed clears therefore add no catch of a one-cycle shift. That still
 shows only where the ``reg_clk`` edge falls on a ``clk`` edge, as before.
 
-Not run
--------
+Clean run of e3580f4
+--------------------
 
-``make signoff`` was not run from a clean checkout of 1b7cfe7 itself: its
-layouts are shown to be the release run's by the stages' content stamps
-above, not by a rebuild.
+A clean clone of commit e3580f4 (1b7cfe7 with the record of continuous
+integration's time) with an empty build folder ran ``make signoff`` from 07:10
+on 2026-12-26: ``vsc_slice`` SIGNOFF PASS (28 passed), then ``vsc_top``
+SIGNOFF PASS (29) and ``vsc_top_eco`` SIGNOFF PASS (30, frozen, drc and levels
+included) side by side, by 10:43. Its three final DEFs are byte-identical to
+the release run's of 815ef27, and ``--record`` left runs/signoff.csv
+unchanged. Of the own checks that follow, the released top's had all passed
+when this record was written (four-state, scan shift, targets 10 of 10, flat
+timing 4 of 4 sessions met with setup +13.5 ps and hold +4.0 ps at SS and
++4.7 ps at FF, clock across a partition's edge 49.4 ps, level-0 read 1,024 of
+1,024, hand-off views, floorplan, final layout gate, equivalence), and of the
+changed top's the four-state run, scan shift and targets (10 of 10). Its flat
+timing, floorplan check, final layout gate, equivalence proof and slack
+comparison were still running, so the run's exit status is not recorded.
+This run used the testbench patch of f9858f2, not the later one.

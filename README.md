@@ -80,7 +80,11 @@ patch of f9858f2, records and documents. In that run's folder, its make found
 every layout, ECO and hand-off stage current by the content of its inputs,
 and `signoff run --release` passed on 1b7cfe7 at `vsc_slice` (29 passed),
 `vsc_top` (30) and `vsc_top_eco` (31), with the same figures (run record
-ECO). The figures below come from these runs.
+ECO). The figures below come from these runs. A second clean checkout, of
+e3580f4 (1b7cfe7 with a record), ran `make signoff` again: SIGNOFF PASS at
+all three levels with byte-identical final DEFs; the changed top's last own
+checks had not finished when this was written (run record ECO, section Clean
+run of e3580f4).
 
 ![The ECO's region in the west strip: the 140 new cells, most at the north end
 beside the counters and a few further south beside the copies of the sums and
