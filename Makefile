@@ -197,7 +197,6 @@ check-slice: place-slice
 	  --lef $(SLICE_LEFS)
 
 -include flow/top.mk
-include flow/eco.mk
 include flow/handoff.mk
 
 # Project checks and continuous integration
@@ -207,23 +206,17 @@ include flow/handoff.mk
 ci:
 	python3 scripts/ci.py
 
-# Both levels from a clean checkout to GDS and their hand-off views, the release 1.1 ECO on
-# the routed top with its own views, then sign-off: the partition first, then the released
-# top and the changed top side by side, and the own checks of both tops. Each sign-off run
-# records its figures in runs/signoff.csv.
-signoff: flow-ci gds-top handoff eco synth-eco handoff-eco
+# Both levels from a clean checkout to GDS and their hand-off views, then sign-off: the
+# partition first, since the top's run asks for its pass, then the top, then the own
+# checks of the top. Each sign-off run records its figures in runs/signoff.csv.
+signoff: flow-ci gds-top handoff
 	status=0; \
-	signoff run signoff/vsc_slice.toml -j 4 --record || status=1; \
-	signoff run signoff/vsc_top.toml -j 4 --record > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
-	signoff run signoff/vsc_top_eco.toml -j 4 --record > $(BUILD)/signoff_top_eco.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; cat $(BUILD)/signoff_top.log; \
-	wait $$eco || status=1; cat $(BUILD)/signoff_top_eco.log; \
-	$(MAKE) -k checks-signoff check-handoff check-top check-final-top equiv-top \
-	  checks-eco check-final-eco equiv-eco compare-eco || status=1; \
+	signoff run signoff/vsc_slice.toml -j 8 --record || status=1; \
+	signoff run signoff/vsc_top.toml -j 8 --record || status=1; \
+	$(MAKE) -k checks-signoff check-handoff check-top check-final-top equiv-top || status=1; \
 	exit $$status
 
 # Small pictures for the documents, from the routed layouts
-doc-images: pictures-routed pictures-top-routed pictures-eco
+doc-images: pictures-routed pictures-top-routed
 	convert $(PICTURE_DIR)/vsc_top_routed.png -resize 800x doc/images/vsc_top.png
 	convert $(PICTURE_DIR)/vsc_slice_routed.png -resize 800x doc/images/vsc_slice.png
-	convert $(PICTURE_DIR)/vsc_top_eco_region.png -resize 800x doc/images/vsc_top_eco_region.png

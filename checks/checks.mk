@@ -77,35 +77,3 @@ check-flat-fault:
 	grep -q "^flat: planted fault" $(CHECK_DIR)/flat_fault/func_SS.log
 	grep -q "clock arrival difference .* across a partition's edge" $(CHECK_DIR)/flat_fault.log
 	@echo "check-flat-fault: the edge measure failed on the planted fault, as it must"
-
-# The same checks on the top after the counter-clear ECO, with its own work folders. The
-# partition is the release's. No flop was added, so the top's chains are the release's.
-ECO_CHECK_DIR = $(CHECK_DIR)/eco
-ECO_SIGNOFF = $(BUILD)/signoff/vsc_top_eco
-.PHONY: check-xprop-eco check-scan-eco check-targets-eco check-flat-eco check-floorplan-eco checks-eco
-
-check-xprop-eco: eco-src
-	python3 checks/xprop.py --design designs/vsc_top_eco.json --files $(ECO_CHECK_DIR)/xprop/files.f \
-	  --log $(ECO_CHECK_DIR)/xprop/sim.log -- $(call SIM_RUN,$(ECO_CHECK_DIR)/xprop/files.f,xprop_tb,1)
-
-check-scan-eco:
-	$(call scan_runs,$(SLICE_FINAL_DEF),$(ECO_FINAL)/vsc_top.def,eco)
-
-check-targets-eco: clock-eco
-	python3 checks/targets.py --slice-def $(SLICE_FINAL_DEF) --top-def $(ECO_FINAL)/vsc_top.def $(TARGET_ARGS) \
-	  --slice-clock $(BUILD)/slice/reports/clock.txt --top-clock $(ECO_DIR)/reports/clock_final.txt \
-	  --withdrawn $(BUILD)/slice $(BUILD)/top $(ECO_DIR) $(BUILD)/kit $(SLICE_SIGNOFF) $(ECO_SIGNOFF) rtl models \
-	  --work $(ECO_CHECK_DIR)/targets
-
-check-flat-eco:
-	python3 checks/flat_timing.py --top-netlist $(ECO_SIGNOFF)/layout/final.v \
-	  --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
-	  --top-parasitics $(ECO_SIGNOFF) --slice-parasitics $(SLICE_SIGNOFF) --work $(ECO_CHECK_DIR)/flat
-
-check-floorplan-eco:
-	python3 flow/check_floorplan.py $(ECO_FINAL)/vsc_top.def --level vsc_top --settings flow/top/settings.tcl \
-	  --lef $(KIT_DIR)/asap7/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,L R SL,$(KIT_DIR)/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/asap7/lef/$(macro).lef) $(TOP_SLICE_LEF)
-
-checks-eco: check-xprop-eco check-scan-eco check-targets-eco check-flat-eco check-floorplan-eco

@@ -43,12 +43,13 @@ For the chip the changes are these:
   and every cell of release 1.0 stay where they were; the ECO's sign-off
   checks that (``frozen``). The partition is release 1.0's.
 
-Take the top's views of release 1.1 from build/handoff/vsc_top_eco/, which
-``make handoff-eco`` writes from the changed top's final database exactly as
-``make handoff`` writes release 1.0's (the files keep the names
-``vsc_top.*``, since the module is still ``vsc_top``). The partition's views
-in build/handoff/vsc_slice/ serve both releases. The section Hand-off views
-describes release 1.0's set, which has the same files.
+Release 1.1's views are rebuilt from its commit, 1b7cfe7: there ``make
+signoff`` builds the release and the ECO, and ``make handoff-eco`` writes the
+changed top's views into build/handoff/vsc_top_eco/ exactly as ``make
+handoff`` writes release 1.0's (the files keep the names ``vsc_top.*``, since
+the module is still ``vsc_top``). Later commits carry the counter clear in the
+RTL itself and no longer hold the ECO. The section Hand-off views describes
+release 1.0's set, which has the same files.
 
 Die and layers
 --------------

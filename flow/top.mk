@@ -29,8 +29,7 @@ abstract-top: $(TOP_NEEDS)
 	$(REDO) --stamp $(TOP_DIR)/abstract.stamp --inputs flow/top/clip_abstract.py $(SLICE_LEF) \
 	  --outputs $(TOP_SLICE_LEF) -- python3 flow/top/clip_abstract.py $(SLICE_LEF) --macro vsc_slice -o $(TOP_SLICE_LEF)
 
-# $(1) is the RTL, $(2) the folder of the level's build, so that the ECO's patched RTL
-# goes through the same synthesis
+# $(1) is the RTL, $(2) the folder of the level's build
 define top_synthesis
 	@mkdir -p $(2)/synth
 	$(REDO) --stamp $(2)/synth.stamp --log $(2)/logs/synth.log \

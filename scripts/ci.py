@@ -3,8 +3,8 @@
 
 The function steps read only the sources, so they run beside the layout steps, each
 lane in its own order. The own checks read the placed layouts, so they wait for the
-top's flow and then run beside the ECO's. Each step's output goes to
-build/ci/STEP.log, and the log of a failed step is printed at the end.
+top's flow. Each step's output goes to build/ci/STEP.log, and the log of a failed
+step is printed at the end.
 """
 
 import subprocess
@@ -15,7 +15,6 @@ from pathlib import Path
 
 FIRST = [
     ("tools", ["make", "check-tools"]),
-    ("ECO sources", ["make", "eco-src"]),
 ]
 
 LANES = [
@@ -25,13 +24,11 @@ LANES = [
                           "-j", "6", "--out", "build/signoff/ci_top"]),
         ("partition function", ["signoff", "run", "signoff/vsc_slice.toml", "--only", "lock,design,bench",
                                 "--out", "build/signoff/ci_slice"]),
-        ("ECO function", ["make", "ci-eco-function"]),
         ("own checks", ["make", "checks-ci"], "top flow"),
     ],
     [
         ("partition flow", ["make", "flow-ci"]),
         ("top flow", ["make", "flow-ci-top"]),
-        ("ECO flow", ["make", "ci-eco"]),
     ],
 ]
 

@@ -1,5 +1,4 @@
-# What the top's sign-off reads besides its files, shared by the released top and by the
-# top after the counter-clear ECO
+# What the top's sign-off reads besides its files
 
 [[mode]]
 name = "func"

@@ -11,12 +11,14 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-This is release 1.1: release 1.0 with its closure changes, and a functional
-ECO on the routed top that makes the three event counters clearable by a write
-and steps `ID` to 0x56534302. The release notes in doc/ describe both
-releases. The specification, the interface specification, the design review
-and the integration notes are in doc/. Every run that decided something has a
-record in runs/.
+Release 1.1 is the latest release. Work on release 1.2, a power recovery
+respin of both levels that must take at least 10% off the block's power on
+the sustained workload, is under way: the counter clear that release 1.1 made
+as an ECO is now part of the RTL (`ID` 0x56534302), the testbench is release
+1.1's, and the ECO's scripts and configuration have left this branch. The
+release notes in doc/ describe every release. The specification, the
+interface specification, the design review and the integration notes are in
+doc/. Every run that decided something has a record in runs/.
 
 ## Targets and results
 
@@ -145,7 +147,14 @@ Closed:
 - No cell of either final netlist drives nothing, and the partition's design
   description no longer needs a pending row.
 
-Open, none of which fails a bar of the specification:
+Open:
+
+- Release 1.2, the power recovery respin, is not yet built or signed off.
+  Its goals are at most 131.6 mW for `vsc_slice` and at most 558.4 mW for
+  `vsc_top` on the sustained workload at TT, 10% under release 1.1's figures
+  above. Until it lands, the figures in the tables are release 1.1's.
+
+Open from release 1.1, none of which fails a bar of the specification:
 
 - The top's hold margin is thin on the collectors' `m<p>_axis_tready`
   paths: +2.4 ps at TT, +4.0 ps at SS and +4.7 ps at FF (release 1.0: +6.6
@@ -173,18 +182,10 @@ function checks at both levels (lock, design, testbench, coverage and
 mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
-checks on the placed designs, and for release 1.1 the ECO's testbench on the
-patched copy and the ECO at full size through detailed routing with its final
-checks, early checks and equivalence proof. The function steps run beside the
-layout steps. A dry run on a clean clone of commit 815ef27, with an empty HOME
-and a bare PATH, passed all ten steps in 40 minutes while two sign-off runs
-shared the machine (load 8 to 21 on 15 cores), over the aim of 30 minutes.
-Commit 99d058e then let the own checks run beside the ECO's flow. The 22
-minutes once recorded for commit 8fddf7f came from an earlier machine; rerun
-here from a clean clone it took 40 minutes, like every later commit.
-Continuous integration passed commit 1b7cfe7, with the same steps, in
-1,612 s (26.9 minutes), within the aim (run record Continuous integration
-time).
+checks on the placed designs. The function steps run beside the layout steps.
+Continuous integration passed release 1.1's commit 1b7cfe7, whose steps also
+held the ECO, in 1,612 s (26.9 minutes), within the aim of 30 minutes (run
+record Continuous integration time).
 
 | Target | What it does |
 |---|---|
@@ -198,10 +199,7 @@ time).
 | `make checks-ci`, `make checks-signoff` | The project's own checks (checks/README.rst) |
 | `make check-slice` | The placed partition against its floorplan and scan targets |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in build/handoff/, and the withdrawn-macro check over them |
-| `make eco-src`, `make synth-eco` | The patched copy of the sources for release 1.1 (eco/), and its synthesis |
-| `make eco`, `make equiv-eco`, `make handoff-eco` | The counter-clear ECO on the routed top to its final database and GDS with its final checks, its equivalence with the patched RTL, and its hand-off views in build/handoff/vsc_top_eco/ |
-| `make checks-eco`, `make compare-eco` | The own checks on the changed top, and slack at every endpoint before and after the ECO |
-| `make signoff` | Every level from a clean checkout to GDS and hand-off views, the ECO, then the sign-off command for the partition, the released top and the changed top with `--record`, and every own check |
+| `make signoff` | Both levels from a clean checkout to GDS and hand-off views, then the sign-off command for the partition and the top with `--record`, and every own check |
 
 To rebuild release 1.0, check out commit aeff5b3 or one from 6d2fa2e to
 0c3d9bb (whose layout scripts equal those of aeff5b3; the changes are records,
@@ -217,7 +215,8 @@ later. Release 1.1 is rebuilt from commit 1b7cfe7 (whose layouts are those
 of 815ef27): `make signoff` builds both levels as released, applies the ECO
 and signs off `vsc_slice`, `vsc_top` and `vsc_top_eco`, and `signoff run
 --release` follows for each of the three configurations, each with an --out
-of its own (1 hour 50 minutes side by side on 14 cores).
+of its own (1 hour 50 minutes side by side on 14 cores). Commits after it
+fold the ECO's RTL change into rtl/ and hold no ECO.
 
 A full rebuild of both levels to GDS takes about 12 minutes on 8 threads.
 Builds land in build/, which may be a link to a folder outside the checkout,
