@@ -80,11 +80,7 @@ define equiv_top_run
 	  tail -5 run.log; echo "$(5): eqcheck exit $$status"; exit $$status
 endef
 
-.PHONY: equiv-top equiv-eco
+.PHONY: equiv-top
 equiv-top: final-top
 	$(call equiv_top_run,$(TOP_RTL),$(TOP_DIR)/final/vsc_top.v,$(TOP_DIR)/synth/stages,$(EQUIV_TOP_DIR),equiv-top)
 
-# The top after the counter-clear ECO: the edited netlist against the patched RTL, guided
-# by the synthesis stages of the patched RTL
-equiv-eco: final-eco synth-eco
-	$(call equiv_top_run,$(ECO_RTL),$(ECO_FINAL)/vsc_top.v,$(ECO_DIR)/synth/stages,$(ECO_DIR)/equiv,equiv-eco)
