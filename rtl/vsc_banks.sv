@@ -6,6 +6,7 @@
 // pyramid builder's read-back instead, which never meets a voxel read of the same buffer.
 module vsc_banks (
   input  logic         clk,
+  input  logic         test_enable,
 
   // Voxel read, in the issue cycle
   input  logic         issue,
@@ -123,14 +124,30 @@ module vsc_banks (
     end
   end
 
-  // Level 2, two buffers of 2 x 2 x 8 samples
+  // Level 2, two buffers of 2 x 2 x 8 samples. A brick writes each sample pair once,
+  // so every pair has a clock gate that opens only for its write.
   logic [15:0] level2 [2][2][2][8];
   logic [2:0]  tap_z;
 
-  always_ff @(posedge clk) begin
-    if (l2_write) begin
-      level2[l2_buffer][l2_x][l2_y][{l2_pair, 1'b0}] <= l2_data[15:0];
-      level2[l2_buffer][l2_x][l2_y][{l2_pair, 1'b1}] <= l2_data[31:16];
+  for (genvar b = 0; b < 2; b++) begin : g_l2_buffer
+    for (genvar x = 0; x < 2; x++) begin : g_l2_x
+      for (genvar y = 0; y < 2; y++) begin : g_l2_y
+        for (genvar pair = 0; pair < 4; pair++) begin : g_l2_pair
+          logic pair_clk;
+
+          vsc_clkgate u_gate (
+            .clk       (clk),
+            .enable    (l2_write && l2_buffer == 1'(b) && l2_x == 1'(x) && l2_y == 1'(y) && l2_pair == 2'(pair)),
+            .scan_en   (test_enable),
+            .gated_clk (pair_clk)
+          );
+
+          always_ff @(posedge pair_clk) begin
+            level2[b][x][y][2*pair] <= l2_data[15:0];
+            level2[b][x][y][2*pair+1] <= l2_data[31:16];
+          end
+        end
+      end
     end
   end
 

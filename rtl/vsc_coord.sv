@@ -6,9 +6,11 @@
 // stages then find the footprint, the level pair, the blend and the corners, fractions and
 // bank addresses of levels 0, 1 and 2. The last stage holds its voxel until the voxel's
 // buffer is loaded and the output FIFO has room, and everything behind it holds with it.
+// Registers that load once a word, a brick, a row or a plane run on clock gates of their own.
 module vsc_coord (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Header words 0 to 30 of the next brick
   input  logic [31:0]  hdr_data,
@@ -100,9 +102,18 @@ module vsc_coord (
   logic        header_full;
   logic        start;
 
-  always_ff @(posedge clk) begin
-    if (hdr_valid) begin
-      header[header_count] <= hdr_data;
+  for (genvar word = 0; word < 31; word++) begin : g_header
+    logic word_clk;
+
+    vsc_clkgate u_gate (
+      .clk       (clk),
+      .enable    (hdr_valid && header_count == 5'(word)),
+      .scan_en   (test_enable),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      header[word] <= hdr_data;
     end
   end
 
@@ -195,26 +206,69 @@ module vsc_coord (
     end
   end
 
+  // Row, plane and brick clocks
+  logic row_clk;
+  logic plane_clk;
+  logic brick_clk;
+
+  vsc_clkgate u_row_gate (
+    .clk       (clk),
+    .enable    (start || (move && x_end)),
+    .scan_en   (test_enable),
+    .gated_clk (row_clk)
+  );
+
+  vsc_clkgate u_plane_gate (
+    .clk       (clk),
+    .enable    (start || (move && x_end && y_end)),
+    .scan_en   (test_enable),
+    .gated_clk (plane_clk)
+  );
+
+  vsc_clkgate u_brick_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (test_enable),
+    .gated_clk (brick_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (start || move) begin
       voxel <= stepped;
     end
-    if (start || (move && x_end)) begin
-      row <= stepped;
-    end
-    if (start || (move && x_end && y_end)) begin
-      plane <= stepped;
-    end
-    if (start) begin
-      for (int c = 0; c < 3; c++) begin
-        for (int n = 0; n < 6; n++) begin
-          second[c][n] <= header[5 + 10*c + n];
-        end
+  end
+
+  always_ff @(posedge row_clk) begin
+    row <= stepped;
+  end
+
+  always_ff @(posedge plane_clk) begin
+    plane <= stepped;
+  end
+
+  always_ff @(posedge brick_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      for (int n = 0; n < 6; n++) begin
+        second[c][n] <= header[5 + 10*c + n];
       end
-      size_x <= header_size_x;
-      size_y <= header_size_y;
-      size_z <= header_size_z;
-      step_tag[next_buffer] <= header[0][15:0];
+    end
+    size_x <= header_size_x;
+    size_y <= header_size_y;
+    size_z <= header_size_z;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_step_tag
+    logic tag_clk;
+
+    vsc_clkgate u_gate (
+      .clk       (clk),
+      .enable    (start && next_buffer == 1'(b)),
+      .scan_en   (test_enable),
+      .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      step_tag[b] <= header[0][15:0];
     end
   end
 
@@ -459,12 +513,18 @@ module vsc_coord (
 
   // Output tags change only at a brick's first voxel, after its buffer's previous brick
   // has left the issue point, so voxels still in the interpolator keep theirs.
-  always_ff @(posedge clk) begin
-    if (issue && pending_first && issue_buffer) begin
-      buffer_tag[31:16] <= step_tag[1];
-    end
-    if (issue && pending_first && !issue_buffer) begin
-      buffer_tag[15:0] <= step_tag[0];
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_tag
+    logic tag_clk;
+
+    vsc_clkgate u_gate (
+      .clk       (clk),
+      .enable    (issue && pending_first && issue_buffer == 1'(b)),
+      .scan_en   (test_enable),
+      .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      buffer_tag[16*b +: 16] <= step_tag[b];
     end
   end
 

@@ -6,6 +6,7 @@
 module vsc_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Sample beats
   input  logic [127:0] smp_data,
@@ -67,6 +68,7 @@ module vsc_lane (
   vsc_pyramid u_pyramid (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .smp_last      (smp_last),
@@ -125,6 +127,7 @@ module vsc_lane (
   vsc_coord u_coord (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .hdr_data            (hdr_data),
     .hdr_valid           (hdr_valid),
     .hdr_credit          (hdr_credit),
@@ -158,6 +161,7 @@ module vsc_lane (
 
   vsc_banks u_banks (
     .clk              (clk),
+    .test_enable      (test_enable),
     .issue            (issue),
     .issue_level      (issue_level),
     .issue_buffer     (issue_buffer),
@@ -246,13 +250,14 @@ module vsc_lane (
     .DEPTH (FIFO_DEPTH),
     .WIDTH (33)
   ) u_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (push_valid),
-    .push_data (push_data),
-    .out_valid (out_valid),
-    .out_data  ({out_last, out_tag, out_voxel}),
-    .out_ready (out_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (push_valid),
+    .push_data   (push_data),
+    .out_valid   (out_valid),
+    .out_data    ({out_last, out_tag, out_voxel}),
+    .out_ready   (out_ready)
   );
 
   // Credits for FIFO entries not yet claimed by an issued voxel

@@ -1,12 +1,14 @@
 // Lane output FIFO, written by the interpolator and read by the voxel pairing.
 // The head entry is a register of its own, so the lane's outputs come straight from
 // flops. A push into an empty FIFO goes to the head in the same cycle, as a plain FIFO would.
+// Each stored entry has a clock gate that opens only when the entry is written.
 module vsc_lane_fifo #(
   parameter int DEPTH = 20,
   parameter int WIDTH = 33
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             out_valid,
@@ -40,10 +42,22 @@ module vsc_lane_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (to_store) begin
-      entry[write_pointer] <= push_data;
+  for (genvar n = 0; n < STORE; n++) begin : g_entry
+    logic entry_clk;
+
+    vsc_clkgate u_gate (
+      .clk       (clk),
+      .enable    (to_store && write_pointer == POINTER'(n)),
+      .scan_en   (test_enable),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[n] <= push_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (from_store) begin
       out_data <= oldest;
     end else if (head_free && push) begin

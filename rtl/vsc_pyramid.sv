@@ -5,9 +5,12 @@
 // four level-1 samples without holding partial sums. Level-1 samples go to the level-1
 // banks and into sixteen level-2 accumulators, which finish on the last beam group of
 // each level-2 row. Every level is complete three cycles after the last level-0 write.
+// A lane takes a beat on at most one cycle in eight, so each stage's data registers sit
+// behind a clock gate that opens only when the stage ahead of them holds a beat.
 module vsc_pyramid (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Sample beats
   input  logic [127:0] smp_data,
@@ -88,9 +91,47 @@ module vsc_pyramid (
     end
   end
 
+  // Stage clocks, each open in the cycle in which its stage loads a beat
+  logic in_clk;
+  logic group_clk;
+  logic half_clk;
+  logic level1_clk;
+
+  vsc_clkgate u_in_gate (
+    .clk       (clk),
+    .enable    (smp_valid),
+    .scan_en   (test_enable),
+    .gated_clk (in_clk)
+  );
+
+  vsc_clkgate u_group_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (test_enable),
+    .gated_clk (group_clk)
+  );
+
+  vsc_clkgate u_half_gate (
+    .clk       (clk),
+    .enable    (group_valid),
+    .scan_en   (test_enable),
+    .gated_clk (half_clk)
+  );
+
+  vsc_clkgate u_level1_gate (
+    .clk       (clk),
+    .enable    (half_valid),
+    .scan_en   (test_enable),
+    .gated_clk (level1_clk)
+  );
+
+  // The last flags load every cycle, so that none repeats without its beat
   always_ff @(posedge clk) begin
-    in_data <= smp_data;
     in_last <= smp_last;
+  end
+
+  always_ff @(posedge in_clk) begin
+    in_data <= smp_data;
     in_buffer <= load_buffer;
     in_beat <= beat;
   end
@@ -111,7 +152,7 @@ module vsc_pyramid (
   // Sample pairs of the beat
   logic [16:0] beat_pair [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     for (int k = 0; k < 4; k++) begin
       beat_pair[k] <= {1'b0, in_data[32*k +: 16]} + {1'b0, in_data[32*k+16 +: 16]};
     end
@@ -133,8 +174,11 @@ module vsc_pyramid (
   end
 
   always_ff @(posedge clk) begin
-    neighbour <= read_data;
     group_last <= in_last;
+  end
+
+  always_ff @(posedge group_clk) begin
+    neighbour <= read_data;
     group_buffer <= in_buffer;
     group_beat <= in_beat;
   end
@@ -156,13 +200,16 @@ module vsc_pyramid (
   end
 
   always_ff @(posedge clk) begin
+    half_last <= group_last;
+  end
+
+  always_ff @(posedge half_clk) begin
     for (int k = 0; k < 4; k++) begin
       half_a[k] <= 18'(neighbour[16*k +: 16]) + 18'(neighbour[64+16*k +: 16])
                  + 18'(neighbour[128+16*k +: 16]) + 18'(neighbour[192+16*k +: 16]);
       half_b[k] <= 18'(neighbour[256+16*k +: 16]) + 18'(neighbour[320+16*k +: 16])
                  + 18'(beat_pair[k]);
     end
-    half_last <= group_last;
     half_buffer <= group_buffer;
     half_beat <= group_beat;
   end
@@ -191,10 +238,13 @@ module vsc_pyramid (
   end
 
   always_ff @(posedge clk) begin
+    level1_last <= half_last;
+  end
+
+  always_ff @(posedge level1_clk) begin
     for (int k = 0; k < 4; k++) begin
       level1[k] <= level1_sum[k][18:3];
     end
-    level1_last <= half_last;
     level1_buffer <= half_buffer;
     level1_beat <= half_beat;
   end
@@ -227,9 +277,21 @@ module vsc_pyramid (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l1_write) begin
-      accumulator[level1_beat[4]][level1_beat[1:0]] <= level2_sum;
+  // One gate for each accumulator pair, open on the level-1 write that adds into it
+  for (genvar x = 0; x < 2; x++) begin : g_accumulator_x
+    for (genvar pair = 0; pair < 4; pair++) begin : g_accumulator
+      logic accumulator_clk;
+
+      vsc_clkgate u_gate (
+        .clk       (clk),
+        .enable    (l1_write && level1_beat[4] == 1'(x) && level1_beat[1:0] == 2'(pair)),
+        .scan_en   (test_enable),
+        .gated_clk (accumulator_clk)
+      );
+
+      always_ff @(posedge accumulator_clk) begin
+        accumulator[x][pair] <= level2_sum;
+      end
     end
   end
 

@@ -158,18 +158,29 @@ module vsc_router #(
     end
   end
 
-  // Sample bus, one copy beside each partition
+  // Sample bus, one copy beside each partition. A copy takes the data only of a
+  // beat for its own partition and holds it otherwise, so the wires into a
+  // partition and its input registers toggle for a quarter of the beats. The
+  // valid and last flags load every cycle and are zero without a beat, since a
+  // held flag would repeat the beat.
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_bus
+    logic beat_here;
+
+    assign beat_here = |bus_valid[2*part +: 2];
+
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         smp_valid[2*part +: 2] <= 2'd0;
-      else
+        smp_last[part] <= 1'b0;
+      end else begin
         smp_valid[2*part +: 2] <= bus_valid[2*part +: 2];
+        smp_last[part] <= beat_here && bus_last;
+      end
     end
 
     always_ff @(posedge clk) begin
-      smp_data[128*part +: 128] <= bus_data;
-      smp_last[part] <= bus_last;
+      if (beat_here)
+        smp_data[128*part +: 128] <= bus_data;
     end
   end
 

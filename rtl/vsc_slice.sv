@@ -4,6 +4,8 @@
 // sit in the east half, so their sample and header inputs get one more
 // register for the crossing. Each lane runs on its own gated clock, opened
 // while the lane has work, receives a sample or header word, or is in reset.
+// That register loads its data only on a beat or word for its lane, while its
+// valid and last flags load every cycle.
 module vsc_slice #(
   parameter int LANES = 2
 ) (
@@ -52,6 +54,9 @@ module vsc_slice #(
   logic [16*LANES-1:0]   lane_out_tag;
   logic [LANES-1:0]      lane_out_last;
   logic [LANES-1:0]      lane_out_ready;
+  logic                  test_enable;
+
+  assign test_enable = scan_en || test_mode;
 
   // Scan chains are stitched in the layout
   assign scan_out = 4'd0;
@@ -109,9 +114,32 @@ module vsc_slice #(
         end
       end
 
+      logic smp_clk;
+      logic hdr_clk;
+
+      vsc_clkgate u_smp_gate (
+        .clk       (clk),
+        .enable    (smp_valid_q[lane]),
+        .scan_en   (test_enable),
+        .gated_clk (smp_clk)
+      );
+
+      vsc_clkgate u_hdr_gate (
+        .clk       (clk),
+        .enable    (hdr_valid_q[lane]),
+        .scan_en   (test_enable),
+        .gated_clk (hdr_clk)
+      );
+
       always_ff @(posedge clk) begin
-        lane_smp_data <= smp_data_q;
         lane_smp_last <= smp_last_q;
+      end
+
+      always_ff @(posedge smp_clk) begin
+        lane_smp_data <= smp_data_q;
+      end
+
+      always_ff @(posedge hdr_clk) begin
         lane_hdr_data <= hdr_data_q[32*lane +: 32];
       end
     end
@@ -122,27 +150,28 @@ module vsc_slice #(
     vsc_clkgate u_clkgate (
       .clk       (clk),
       .enable    (!lane_idle[lane] || lane_smp_valid || lane_hdr_valid || lane_hdr_credit[lane] || !lane_free_out[lane] || !lane_reset_n[lane]),
-      .scan_en   (scan_en || test_mode),
+      .scan_en   (test_enable),
       .gated_clk (lane_clk)
     );
 
     vsc_lane u_lane (
-      .clk        (lane_clk),
-      .rst_n      (lane_reset_n[lane]),
-      .smp_data   (lane_smp_data),
-      .smp_valid  (lane_smp_valid),
-      .smp_last   (lane_smp_last),
-      .hdr_data   (lane_hdr_data),
-      .hdr_valid  (lane_hdr_valid),
-      .hdr_credit (lane_hdr_credit[lane]),
-      .lane_free  (lane_free_out[lane]),
-      .lane_busy  (lane_busy_out[lane]),
-      .idle       (lane_idle[lane]),
-      .out_valid  (lane_out_valid[lane]),
-      .out_voxel  (lane_out_voxel[16*lane +: 16]),
-      .out_tag    (lane_out_tag[16*lane +: 16]),
-      .out_last   (lane_out_last[lane]),
-      .out_ready  (lane_out_ready[lane])
+      .clk         (lane_clk),
+      .rst_n       (lane_reset_n[lane]),
+      .test_enable (test_enable),
+      .smp_data    (lane_smp_data),
+      .smp_valid   (lane_smp_valid),
+      .smp_last    (lane_smp_last),
+      .hdr_data    (lane_hdr_data),
+      .hdr_valid   (lane_hdr_valid),
+      .hdr_credit  (lane_hdr_credit[lane]),
+      .lane_free   (lane_free_out[lane]),
+      .lane_busy   (lane_busy_out[lane]),
+      .idle        (lane_idle[lane]),
+      .out_valid   (lane_out_valid[lane]),
+      .out_voxel   (lane_out_voxel[16*lane +: 16]),
+      .out_tag     (lane_out_tag[16*lane +: 16]),
+      .out_last    (lane_out_last[lane]),
+      .out_ready   (lane_out_ready[lane])
     );
   end
 
