@@ -9,6 +9,7 @@ module vsc_collector (
   input  logic        rst_n,
   input  logic        reset_sync_n,
   input  logic        scan_en,
+  input  logic        test_enable,
 
   input  logic [63:0] vox_data,
   input  logic        vox_id,
@@ -92,9 +93,21 @@ module vsc_collector (
     end
   end
 
+  // Each entry has a clock gate of its own below the collector's. It opens
+  // for any beat while the entry is next to be written, which is free then,
+  // so the port's ready stays off the gate's enable.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    always_ff @(posedge collector_clk) begin
-      if (push && write_select[entry])
+    logic entry_clk;
+
+    vsc_clkgate u_gate (
+      .clk       (collector_clk),
+      .enable    (in_valid && write_select[entry]),
+      .scan_en   (test_enable),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push)
         buffer[entry] <= in_beat;
     end
   end
