@@ -94,8 +94,9 @@ module vsc_collector (
   end
 
   // Each entry has a clock gate of its own below the collector's. It opens
-  // for any beat while the entry is next to be written, which is free then,
-  // so the port's ready stays off the gate's enable.
+  // for every beat that arrives while the entry is next to be written. A beat
+  // that goes straight to the output register then writes a free entry, which
+  // is harmless, and keeps the port's ready away from the entries' 469 flops.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
 
@@ -107,8 +108,7 @@ module vsc_collector (
     );
 
     always_ff @(posedge entry_clk) begin
-      if (push)
-        buffer[entry] <= in_beat;
+      buffer[entry] <= in_beat;
     end
   end
 
