@@ -409,3 +409,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - changed top 4,292.9 um2 of cells
      - `ECO <eco.rst>`_
+   * - 40
+     - vsc_slice, vsc_top
+     - power breakdown of run 37's power checks (release 1.1 at TT on the sustained workload) by unit and by group, with a second power session for the registers' clock pins: partition 146.265 mW, top 620.487 mW, every group equal to its sign-off figure
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Power <power.rst>`_
