@@ -220,3 +220,31 @@ signoff: flow-ci gds-top handoff
 doc-images: pictures-routed pictures-top-routed
 	convert $(PICTURE_DIR)/vsc_top_routed.png -resize 800x doc/images/vsc_top.png
 	convert $(PICTURE_DIR)/vsc_slice_routed.png -resize 800x doc/images/vsc_slice.png
+
+# Power of a signed-off level by unit and by group, from its sign-off folder. The
+# second power session reads the files and libraries of the sign-off power check.
+POWER_DIR := $(BUILD)/power
+SIGNOFF_POWER_LIBS = $(shell sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(SIGNOFF_POWER_DIR)/power/power.tcl)
+
+.PHONY: power-breakdown-slice power-breakdown-top
+power-breakdown-slice: SIGNOFF_POWER_DIR ?= $(BUILD)/signoff/vsc_slice
+power-breakdown-slice: POWER_LEVEL := vsc_slice
+power-breakdown-top: SIGNOFF_POWER_DIR ?= $(BUILD)/signoff/vsc_top
+power-breakdown-top: SIGNOFF_SLICE_DIR ?= $(BUILD)/signoff/vsc_slice
+power-breakdown-top: POWER_LEVEL := vsc_top
+power-breakdown-top: POWER_MACROS = --macro vsc_slice=$(SIGNOFF_SLICE_DIR)/report.json
+
+power-breakdown-slice power-breakdown-top:
+	mkdir -p $(POWER_DIR)/$(POWER_LEVEL)
+	cd $(POWER_DIR)/$(POWER_LEVEL) && env POWER_LIBS='$(SIGNOFF_POWER_LIBS)' \
+	  POWER_ODB=$(abspath $(SIGNOFF_POWER_DIR))/layout/final.odb \
+	  POWER_SPEF=$(abspath $(SIGNOFF_POWER_DIR))/parasitics/TT.spef \
+	  POWER_SDC=$(abspath $(SIGNOFF_POWER_DIR))/power/ports.sdc \
+	  POWER_ACTIVITY=$(abspath $(SIGNOFF_POWER_DIR))/activity/activity.tcl \
+	  POWER_SPLIT=$(abspath $(POWER_DIR)/$(POWER_LEVEL))/split.tsv \
+	  openroad -no_splash -exit -threads 1 $(abspath flow/common/power_split.tcl) > split.log
+	python3 flow/common/power_breakdown.py $(SIGNOFF_POWER_DIR)/power/instances.tsv $(SIGNOFF_POWER_DIR)/layout/final.v \
+	  --liberty $(SIGNOFF_POWER_LIBS) --limits signoff/$(POWER_LEVEL).limits.toml $(POWER_MACROS) \
+	  --split $(POWER_DIR)/$(POWER_LEVEL)/split.tsv --report $(SIGNOFF_POWER_DIR)/report.json \
+	  --activity $(SIGNOFF_POWER_DIR)/activity/activity.tcl > $(POWER_DIR)/$(POWER_LEVEL)/breakdown.txt
+	cat $(POWER_DIR)/$(POWER_LEVEL)/breakdown.txt
