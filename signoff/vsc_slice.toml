@@ -46,3 +46,8 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Release 1.2: at least 10% under release 1.1's 146.265 mW on the sustained workload at TT
+[[goal]]
+figure = "power_mw"
+max = 131.6
