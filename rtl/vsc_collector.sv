@@ -9,7 +9,6 @@ module vsc_collector (
   input  logic        rst_n,
   input  logic        reset_sync_n,
   input  logic        scan_en,
-  input  logic        test_enable,
 
   input  logic [63:0] vox_data,
   input  logic        vox_id,
@@ -93,22 +92,13 @@ module vsc_collector (
     end
   end
 
-  // Each entry has a clock gate of its own below the collector's. It opens
-  // for every beat that arrives while the entry is next to be written. A beat
-  // that goes straight to the output register then writes a free entry, which
-  // is harmless, and keeps the port's ready away from the entries' 469 flops.
+  // An entry loads every beat that arrives while it is next to be written. A
+  // beat that goes straight to the output register then writes a free entry,
+  // which is harmless, and the port's ready stays away from the entries' flops.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
-
-    vsc_clkgate u_gate (
-      .clk       (collector_clk),
-      .enable    (in_valid && write_select[entry]),
-      .scan_en   (test_enable),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      buffer[entry] <= in_beat;
+    always_ff @(posedge collector_clk) begin
+      if (in_valid && write_select[entry])
+        buffer[entry] <= in_beat;
     end
   end
 

@@ -11,7 +11,6 @@ module vsc_router #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_enable,
 
   input  logic                      beat_valid,
   input  logic [127:0]              beat_data,
@@ -108,25 +107,12 @@ module vsc_router #(
   // Header staging, loaded four words a beat and drained by shifting
   assign drain_step = draining && !(|(frame_lane & read_busy));
 
-  // The staging words hold for most of a frame, so the four words of each
-  // header beat share a clock gate, open on their beat and while draining.
-  for (genvar group = 0; group < (WORDS + 3) / 4; group++) begin : g_staging_group
-    logic group_clk;
-
-    vsc_clkgate u_gate (
-      .clk       (clk),
-      .enable    ((beat_valid && beat_count == 9'(group)) || draining),
-      .scan_en   (test_enable),
-      .gated_clk (group_clk)
-    );
-
-    for (genvar word = 4 * group; word < 4 * group + 4 && word < WORDS; word++) begin : g_staging
-      always_ff @(posedge group_clk) begin
-        if (take && beat_count == 9'(word / 4))
-          staging[word] <= beat_data[32*(word % 4) +: 32];
-        else if (drain_step && word < WORDS - 1)
-          staging[word] <= staging[(word + 1) % WORDS];
-      end
+  for (genvar word = 0; word < WORDS; word++) begin : g_staging
+    always_ff @(posedge clk) begin
+      if (take && beat_count == 9'(word / 4))
+        staging[word] <= beat_data[32*(word % 4) +: 32];
+      else if (drain_step && word < WORDS - 1)
+        staging[word] <= staging[(word + 1) % WORDS];
     end
   end
 
@@ -173,9 +159,8 @@ module vsc_router #(
   end
 
   // Sample bus, one copy beside each partition. A copy takes the data only of a
-  // beat for its own partition and holds it behind a clock gate otherwise, so the
-  // wires into a partition and its input registers toggle for a quarter of the
-  // beats. The
+  // beat for its own partition and holds it otherwise, so the wires into a
+  // partition and its input registers toggle for a quarter of the beats. The
   // valid and last flags load every cycle and are zero without a beat, since a
   // held flag would repeat the beat.
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_bus
@@ -193,17 +178,9 @@ module vsc_router #(
       end
     end
 
-    logic copy_clk;
-
-    vsc_clkgate u_gate (
-      .clk       (clk),
-      .enable    (beat_here),
-      .scan_en   (test_enable),
-      .gated_clk (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk) begin
-      smp_data[128*part +: 128] <= bus_data;
+    always_ff @(posedge clk) begin
+      if (beat_here)
+        smp_data[128*part +: 128] <= bus_data;
     end
   end
 

@@ -55,7 +55,6 @@ module vsc_top (
   localparam int PARTITIONS = 4;
   localparam int LANES = 2 * PARTITIONS;
 
-  logic                        test_enable;
   logic                        core_sync_n;
   logic                        east_sync_n;
   logic                        reset_stage_n;
@@ -159,7 +158,6 @@ module vsc_top (
   ) u_router (
     .clk         (clk),
     .rst_n       (reset_west_n),
-    .test_enable (test_enable),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .beat_count  (beat_count),
@@ -197,9 +195,6 @@ module vsc_top (
   end
 
   assign m_axis_tready = {m3_axis_tready, m2_axis_tready, m1_axis_tready, m0_axis_tready};
-
-  // Register-group clock gates, held open in test
-  assign test_enable = scan_en || test_mode;
 
   // Partitions, north to south
   vsc_slice u_slice0 (
@@ -301,7 +296,6 @@ module vsc_top (
       .rst_n         (reset_east_n),
       .reset_sync_n  (east_sync_n),
       .scan_en       (scan_en),
-      .test_enable   (test_enable),
       .vox_data      (vox_data[64*part +: 64]),
       .vox_id        (vox_id[part]),
       .vox_valid     (vox_valid[part]),
