@@ -239,6 +239,82 @@ the ECO script were written.
        corner in both modes
      - see the run record ECO
 
+Release 1.2
+-----------
+
+Release 1.2 takes power back from both levels with clock gates below each
+lane's gate and with sample-bus copies that hold their data between beats.
+The change was reviewed against the specification before the RTL was changed.
+Four faults were shown and the specification was fixed. They keep the IDs P1
+to P4 of that review, which are not the integration findings of the same
+names above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - P1
+     - A second-level gate added as one more stage of the tree: the
+       partition's clock pin to its registers goes from 364.4 ps to about
+       407.5 ps at SS, late-derated (an LVT gate of about 43 ps), against
+       400 ps. The ungated registers are then balanced up to it, the whole
+       partition's insertion rises, the top's tree clocks the collectors
+       about 30 ps later at TT, and the +2.4 ps hold on ``m<p>_axis_tready``
+       goes negative.
+     - Serious
+     - Each second-level gate takes the place of a buffer stage in its
+       group's subtree. The tree stage builds the tree with the group's
+       registers on the lane's clock, then puts a copy of the group's gate
+       in place of each leaf buffer that drives them, so every group keeps
+       its insertion delay and the top's balance stays as released.
+     - The partition's clock latency in ``make check-targets`` at SS, the
+       top's hold at every corner against release 1.1's, flat timing across
+       both levels
+     - not yet run
+   * - P2
+     - Holding the whole sample bus between beats: partition 0's copy keeps
+       ``valid`` and ``last`` of beat 255 after its brick, so lane 0 takes
+       beat 255 again every cycle, writes level 0 into the swapped buffer,
+       completes the brick again, never closes its gate, and the next
+       brick's voxels are wrong.
+     - Serious
+     - Only the 128 data bits hold. Every valid, ``last`` and other
+       one-cycle flag loads every cycle and is zero without a beat.
+     - The testbench's workload, back-pressure and restart runs with bricks
+       for alternate partitions, gate-level simulation of the synthesized
+       and final netlists
+     - locked bench 16 of 16 on the changed RTL; netlists not yet run
+   * - P3
+     - The testbench that stays fixed for this release was not named. The
+       bench of release 1.0 on the changed RTL lacks the full-rate clear
+       runs and fails on ``ID`` 0x56534302 and on write-clear counters, and a
+       fixed bench could not be mended.
+     - Serious
+     - The fixed bench is release 1.1's, with its patch, and its vectors.
+       The first change folds release 1.1's RTL patch into the RTL. The
+       reference model holds no register state and needs no change.
+     - ``signoff run signoff/vsc_top.toml --only lock,design,bench`` on the
+       folded RTL
+     - passed: design 14 of 14, bench 16 of 16, 8.000 voxels per cycle,
+       32 cycles
+   * - P4
+     - Gating the partition's boundary input register makes its enable a
+       path from the ``smp_valid`` port to a gate inside the partition,
+       against the rule that every partition input is registered at its
+       boundary and against the port budgets derived from it.
+     - Minor
+     - The boundary register stays ungated. Its D pins stop toggling once
+       the top's copy holds. The far lane's input register is gated on the
+       registered valid.
+     - The partition's port budgets in sign-off, and the early checks on the
+       placed partition
+     - not yet run
+
 The IR split (0.75% in the partition, 1.75% in the top) was settled by the
 sign-off runs. The partition's share was the tighter one, and it was met only
 after the register files' clock buffers moved onto the strap pairs (run

@@ -933,6 +933,95 @@ arrival at the register's clock pin, from the same analysis; a path's own
 clock skew would add the setup uncertainty and the pessimism credit of the
 shared trunk.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane's gate opens whenever the lane has work, which on the sustained
+workload is 93 to 98% of the cycles. Many of the lane's registers load far
+less often. A lane takes a sample beat on at most one cycle in eight, since
+one input stream feeds eight lanes, and a header word, a brick start, a row
+or a plane start, or a write of the output FIFO come rarer still. These
+register groups therefore sit behind gates of their own, below the lane's
+gate. Each is a ``vsc_clkgate`` with its test enable on ``scan_en`` or
+``test_mode``, so that shift and capture clock every register as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, per lane
+     - Gates
+     - Registers
+     - Gate opens on
+   * - Pyramid input stage (``in_data``, ``in_buffer``, ``in_beat``)
+     - 1
+     - 137
+     - ``smp_valid``
+   * - Pyramid read-back stage (``beat_pair``, ``neighbour``, buffer and beat)
+     - 1
+     - 461
+     - ``in_valid``
+   * - Pyramid partial sums (``half_a``, ``half_b``, buffer and beat)
+     - 1
+     - 153
+     - ``group_valid``
+   * - Pyramid level-1 stage (``level1``, buffer and beat)
+     - 1
+     - 73
+     - ``half_valid``
+   * - Level-2 accumulators, one gate a pair
+     - 8
+     - 304
+     - the level-1 write that adds into the pair
+   * - Level-2 samples, one gate a sample pair
+     - 32
+     - 1,024
+     - ``l2_write`` to that buffer, x, y and pair
+   * - Header words
+     - 31
+     - 992
+     - ``hdr_valid`` with ``header_count`` at the word
+   * - Second differences and box size
+     - 1
+     - 591
+     - ``start``
+   * - Row starts, plane starts
+     - 2
+     - 768
+     - ``start``, or a step to a new row or plane
+   * - Brick tags and output tags
+     - 4
+     - 64
+     - ``start`` for the next buffer, the first issue of a buffer's brick
+   * - Output FIFO entries
+     - 19
+     - 627
+     - a store into the entry
+   * - Total per lane
+     - 101
+     - 5,194
+     -
+
+The far lane's input register takes its 128 data bits behind a gate on
+``smp_valid_q`` of its lane and its 32 header bits behind one on
+``hdr_valid_q``, so a partition has 204 of these gates over 10,548 of its
+19,579 registers. Every valid, ``last`` and other one-cycle flag still loads
+every cycle, since a held flag would repeat its beat. The partition's
+boundary input register stays ungated, because a gate there would put the
+port's ``smp_valid`` on a gate's enable, and its D pins stop toggling anyway
+once the top's copy of the bus holds its data.
+
+A gate's enable is the group's load condition, decoded from registers in the
+cycle in which a flop enable would be. None of the gated groups has a reset,
+so no enable needs the reset term. After reset every enable is low, since it
+includes a valid, ``header_full``, ``step_valid`` or a FIFO push, all of which
+reset to 0, so no gate passes an unknown clock.
+
+In the top, each of the router's four copies of the sample bus loads its data
+only on a beat for its own partition. Its valid and ``last`` load every cycle
+and are zero without a beat. The collector's buffer entries load every beat
+that arrives while the entry is next to be written, which keeps the east
+port's ``tready`` off their 469 flops. The top has no new clock gate.
+
 Power grid
 ----------
 
