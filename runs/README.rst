@@ -419,3 +419,43 @@ ideal clocks and placement parasitics, so they are estimates.
      -
      -
      - `Power <power.rst>`_
+   * - 41
+     - vsc_slice, vsc_top
+     - continuous integration dry run of d6fbc07 (counter clear folded into the RTL, the top rebuilt by its whole flow): every step passed but the top's flow, whose final gate read a setup miss on ``m2_axis_tready`` into a collector's buffer select
+     - -3.82 (top)
+     - -50.2 (top)
+     - +1.17 (top)
+     - 0
+     - 0
+     - top 142,034 um2
+     - `Power <power.rst>`_
+   * - 42
+     - vsc_slice
+     - final layout and power check of the gated RTL (204 register gates) on the stock tree builder: clock latest 380.3 ps at SS (release 1.1 364.4), power 118.709 mW (146.265)
+     - +10.42
+     - 0.00
+     - +25.98 (SS), +12.06 (FF)
+     - 0
+     - 0
+     - 63,141 cells synthesized, 22,869 um2
+     - `Power <power.rst>`_
+   * - 43
+     - vsc_top
+     - final layout with gates for the bus copies, header staging and collector entries: the copies clocked at 639.6 ps against about 430 ps, hold buffers on the east outputs
+     - -30.80
+     - -3,183
+     - +7.84
+     - 0
+     - 0
+     - 133,751 um2
+     - `Power <power.rst>`_
+   * - 44
+     - vsc_top
+     - final layout without new gates at the top (copies held by an enable, collector entries off the ready), equivalence proved
+     - +19.54
+     - 0.00
+     - +0.62
+     - 0
+     - 0
+     - 133,719 um2
+     - `Power <power.rst>`_

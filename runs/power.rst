@@ -415,5 +415,168 @@ partition's ``instances.tsv`` cut after 20,000,000 bytes exits 1 with::
 
 A copy cut at a line boundary (300,000 lines) exits 1 because 85,179
 instances of the netlist are missing from it, and an empty file and a missing
-one exit 1 with "empty" and "no such file". No make target runs the breakdown
-yet.
+one exit 1 with "empty" and "no such file". ``make power-breakdown-slice``
+and ``make power-breakdown-top`` now run both steps on a level's sign-off
+folder (``SIGNOFF_POWER_DIR``).
+
+The folded top rebuilt
+----------------------
+
+Release 1.1's top was release 1.0's layout with the counter clear added by the
+ECO. Once the clear is in the RTL, the top goes through the whole flow again.
+A dry run of continuous integration on a clean clone of d6fbc07 (run 41)
+passed every step but the top's flow, whose final layout gate read
+-3.82 ps of setup at SS (TNS -50.2 ps), from ``m2_axis_tready`` to
+``g_part[2].u_collector.buffer[3][63]``. The port's ready decided the push,
+and the push selected the input beat at each of the 469 flops of a
+collector's buffer, so the tree of buffers on that select came after a
+345 ps input delay. A buffer entry now loads every beat that arrives while it
+is next to be written. A beat that goes straight to the output register then
+writes a free entry, which nothing reads, and the ready reaches only the
+pointers, the count and the output register.
+
+Register gates on the stock tree
+--------------------------------
+
+Run 42 took the gated RTL (commit 20f84d7's partition, 204 register gates)
+through the partition's flow as it stood, with the tree builder's own
+handling of gates below gates, then ``make clock-slice`` and ``signoff run
+signoff/vsc_slice.toml --only power``. The tree builder did not string the
+gates below the lane's tree as P1 of the design review feared. It balanced the
+gated subtrees against the rest, and the arrivals moved as follows (final
+layout, SS, late derate).
+
+.. list-table:: Partition clock arrival, release 1.1 against run 42 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Registers, mean
+     - Registers, latest
+     - Register files, latest
+     - Port registers, mean
+   * - SS, release 1.1
+     - 319.2
+     - 360.9
+     - 364.4
+     - 318.3
+   * - SS, run 42
+     - 332.8
+     - 376.7
+     - 380.3
+     - 324.7
+   * - TT, release 1.1
+     - 241.8
+     - 272.4
+     - 275.4
+     - 246.8
+   * - TT, run 42
+     - 248.8
+     - 279.7
+     - 284.2
+     - 249.9
+
+The latest arrival stays under 400 ps, but every mean rose, by 13.6 ps at SS
+and 7.0 ps at TT, and the tree grew from 1,344 to 2,396 pins. The flow's
+final timing read +10.4 ps of setup and +26.0 ps of hold at SS, +12.1 ps of
+hold at FF (release 1.1: +9.8, +33.9 and +13.8). Synthesis gave 63,141
+standard cells against 76,837, since 8,738 registers lost their enable muxes
+(11,045 registers with an enable before, 2,307 after), and the placed area
+fell from 23,693 to 22,869 um2.
+
+The partition drew 118.709 mW on the workload (release 1.1: 146.265 mW),
+18.8% less, against the goal of 131.6 mW.
+
+.. list-table:: Partition by group, release 1.1 against run 42 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Run 42
+   * - Clock tree buffers and clock gates
+     - 16.820
+     - 12.161
+   * - Register clock pins
+     - 30.797
+     - 14.495
+   * - Register data
+     - 7.197
+     - 6.433
+   * - Combinational
+     - 19.181
+     - 13.329
+   * - Leakage
+     - 0.151
+     - 0.165
+   * - Macros
+     - 72.119
+     - 72.126
+   * - Total
+     - 146.265
+     - 118.709
+
+.. list-table:: Partition by unit, release 1.1 against run 42 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Run 42
+   * - Partition input registers
+     - 1.563
+     - 1.062
+   * - Far lane input register
+     - 1.423
+     - 0.265
+   * - Pyramid builder
+     - 7.762
+     - 1.118
+   * - Level-2 flops
+     - 5.221
+     - 0.369
+   * - Bank address and tap registers
+     - 10.408
+     - 7.641
+   * - Coordinate unit, preloaded header
+     - 3.833
+     - 0.349
+   * - Coordinate unit, stepper and stages
+     - 13.567
+     - 7.785
+   * - Interpolator
+     - 22.742
+     - 23.735
+   * - Output FIFO and push register
+     - 3.669
+     - 1.002
+   * - Lane control, lane gates and partition tree
+     - 1.764
+     - 0.994
+   * - Output packer
+     - 2.192
+     - 2.264
+   * - SRAMs
+     - 72.119
+     - 72.126
+
+The gated groups lost almost all their power, and the bank and stepper rows
+fell too, since their leaf buffers and the enable muxes went. The
+interpolator rose by 1.0 mW, within the tree's new balance. Run 42's partition
+input and sample-bus copies still carried the top of release 1.1, so the
+held copies of the bus do not show in it.
+
+Clock gates at the top
+----------------------
+
+The top's logic takes 19.4 mW, and its largest holding groups were the
+collectors' buffers, the router's header staging and the four bus copies.
+Run 43 gave each of them gates of its own (four for the copies, eight for
+the staging words, one for each of the 28 buffer entries) on the partition of
+run 42. The top's own tree stage, which builds the strips' trees below its
+trunk, put these gates a stage below their neighbours: the copies' registers
+saw the clock at 639.6 ps at SS where the other registers see about 430 ps,
+and hold repair strung six buffers on each east output. The final layout gate
+read -30.8 ps of setup at SS on ``m0_axis_tdata`` (TNS -3,183 ps). The top
+therefore keeps no new gate. The copies hold their data by an enable, the
+staging is as in release 1.1, and the buffer entries load as described
+above. Run 44, the same flow on that RTL, met setup (+19.5 ps at SS) and hold
+(+0.6 ps in the flow's reading) with no router violation, and its final
+netlist was proved equal to the RTL.
