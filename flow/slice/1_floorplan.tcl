@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Outline, fixed at RTL freeze, and the starting utilization of this netlist in it
 
 source $::env(FLOW_DIR)/slice/settings.tcl
 source $::env(FLOW_DIR)/common/libraries.tcl
@@ -38,21 +38,11 @@ set strips [expr {[$top eval set west_strip] + [$top eval set east_strip]}]
 set channel [$top eval set channel]
 interp delete $top
 
-# Height for the die's aspect, then the width
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set best_error 1e9
-for {set steps 30} {$steps <= 50} {incr steps} {
-  set height [expr {round($steps * $height_step * 1000) / 1000.0}]
-  set width [expr {round(ceil($core_area / $height / $width_step) * $width_step * 1000) / 1000.0}]
-  set pitch [expr {ceil(($height + $channel) / $height_step - 1e-9) * $height_step}]
-  set aspect [expr {($width + $strips) / (4 * $pitch)}]
-  if {abs($aspect - $die_aspect) < $best_error} {
-    set best_error [expr {abs($aspect - $die_aspect)}]
-    set die_width $width
-    set die_height $height
-    set die_aspect_estimate $aspect
-  }
-}
+# Outline, fixed at RTL freeze
+set die_width $frozen_width
+set die_height $frozen_height
+set pitch [expr {ceil(($die_height + $channel) / $height_step - 1e-9) * $height_step}]
+set die_aspect_estimate [expr {($die_width + $strips) / (4 * $pitch)}]
 set outline [list 0 0 $die_width $die_height]
 initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $kit/openRoad/make_tracks.tcl

@@ -1,13 +1,14 @@
 # vsc_slice layout settings, by stage
 
 # Floorplan
-# The partition's height is the multiple of 2.16 um (whole rows and M4 tracks)
-# that gives the die, four partitions high between the top's strips, the aspect
-# nearest 1.3. The width then follows from the area at the starting utilization.
-set start_utilization 0.62
-set die_aspect 1.3
+# The outline was fixed at RTL freeze. The partition's height was the multiple
+# of 2.16 um (whole rows and M4 tracks) that gave the die, four partitions high
+# between the top's strips, the aspect nearest 1.3, and the width followed from
+# the frozen netlist's area at 62% starting utilization. Later netlists keep
+# it, so that the top's floorplan, pins and macros stay where they are.
+set frozen_width 400.032
+set frozen_height 84.240
 set height_step 2.16
-set width_step 0.432
 
 # Macros
 set level0_master fakeregfile_64x64
