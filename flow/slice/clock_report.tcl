@@ -99,6 +99,26 @@ foreach name $sink_pins {
 }
 puts $report [arrival_summary "registers" $register_pins]
 puts $report [arrival_summary "register files" $macro_pins]
+
+# Registers behind the copies of a group's gate, by group, and the rest
+set groups [dict create]
+set ungated_pins {}
+foreach name $register_pins {
+  set inst [$block findInst [regsub {/[^/]+$} $name {}]]
+  set driver [[[$inst findITerm [regsub {^.*/} $name {}]] getNet] getFirstOutput]
+  set gate [[$driver getInst] getName]
+  if {[string match ICG* [[[$driver getInst] getMaster] getName]]
+      && ![regexp $lane_gate_name [string map {\\ {}} $gate]]} {
+    dict lappend groups [regsub {_\d+$} [string map {\\ {}} $gate] {}] $name
+  } else {
+    lappend ungated_pins $name
+  }
+}
+puts $report [arrival_summary "ungated registers" $ungated_pins]
+puts $report [arrival_summary "gated registers" [concat {*}[dict values $groups]]]
+foreach group [lsort [dict keys $groups]] {
+  puts $report [arrival_summary "  $group" [dict get $groups $group]]
+}
 puts $report [format "mean arrival for port budgets %.1f ps" [mean_clock_arrival clk]]
 
 # Port registers, which sign-off holds to the mean arrival
