@@ -409,3 +409,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - changed top 4,292.9 um2 of cells
      - `ECO <eco.rst>`_
+   * - 40
+     - vsc_slice
+     - release 1.2 RTL (516ee05) to the final stage with the register-group gates split into 2,318 leaf-sized copies before the tree; sign-off slack, clocks, electrical and power pass (127.54 mW); latest clock arrival 346.2 ps at SS; equivalence no answer on the copies
+     - +15.7 (sign-off)
+     - 0
+     - +8.4 at FF (sign-off)
+     - 0
+     - 0
+     - 80,273 cells, 14,036 um2 of cells
+     - `Register-group clock gates <clock_gates.rst>`_

@@ -1,0 +1,155 @@
+Register-group clock gates in the partition's tree
+==================================================
+
+Release 1.2 puts about a hundred clock gates below each lane's gate, one for
+each register group that holds on most cycles (header words, level-2 pairs,
+pyramid stages, FIFO entries, the far lane's input data). Left as synthesis
+gives them, each gate is one cell that the tree builder treats as a sink with
+a subtree of its own behind it. We built the tree that way on the placed
+partition of commit 516ee05: the latest register came to 420.9 ps at SS
+(late-derated, before timing repair) against the limit of 400 ps, with 759
+leaf buffers where release 1.1 had 475.
+
+What we tried
+-------------
+
+The first attempt followed the plan's rule literally. The gates were taken
+out before the tree, the tree was built as in release 1.1, and a copy of each
+gate was then put beside every leaf that drove registers of its group, with
+the leaf's input clock. Placement scatters a group's registers, so 436 leaves
+took 2,389 copies (1,355 of them for fewer than four registers), and each
+leaf's parent, built to drive a few leaves, now drove dozens of gate clock
+pins. One parent took 195 ps, and copies' registers came up to 478 ps later
+than on the tree as built:
+
+::
+
+    195.58  455.76 ^ clkbuf_4_15__f__022364_/Y (BUFx12_ASAP7_75t_L)
+    106.25  562.01 ^ g_lane[0].u_lane.u_coord.g_header[5].u_gate.u_icg_1/GCLK (ICGx2p67DC_ASAP7_75t_L)
+
+Merging the copies of one gate under one parent (1,521 copies) did not cure
+it: the latest register, an ungated one behind a loaded parent, came at
+672 ps. The tree builder has to see the copies while it builds the tree.
+
+What the flow does now
+----------------------
+
+Before the tree, every gate but the lanes' own is split by location into
+copies that each drive at most 20 registers over at most 10 um, on the gate's
+own clock, enable and test enable. The tree builder then drives every copy
+straight from a leaf level and balances the copy's own delay as it balances a
+leaf buffer, so a gated register sits behind one buffer fewer than its
+ungated neighbours (5.3 against 6.1 on average in the lanes), and no copy has
+a buffer below it. With clusters of 32 registers over 14 um the builder put
+buffers below 16 copies, and the latest register came 43 ps later. After the
+tree each copy is sized, within ICGx1 to ICGx5, to the ungated registers'
+mean late arrival, and kept from the resizer. The DC variants are left out,
+since their clock pin takes 5.75 fF against 2.13: sized up to them, the
+copies slowed the leaves above to a slew of 90.7 ps at SS.
+
+The full partition was then built through the final stage (``make
+final-slice``, 8 threads), and checked with ``make check-final-slice
+clock-slice``, the sign-off command's ``slack``, ``clocks`` and
+``electrical`` checks and its ``power`` check.
+
+::
+
+    group gates: 204 gates found, 2318 copies made for 10546 registers
+    [INFO CTS-0901]  Latency 337.4 - 358.3 ps, skew 20.9 ps, largest slew at a register 44.6 ps, wire 35771 um
+    == final at SS
+    registers               19579  early  259.0  mean  297.4  late  345.3 ps
+    register files             96  early  255.1  mean  302.2  late  346.2 ps
+    ungated registers        9033  early  259.0  mean  295.8  late  338.1 ps
+    gated registers         10546  early  260.2  mean  298.7  late  345.3 ps
+    PASS  slack        36 of 36 items passed, 744 s
+    PASS  clocks       10 of 10 items passed, 1830 s
+    PASS  electrical   13 of 13 items passed, 741 s
+    PASS  power        3 of 3 items passed, 1435 s
+    figures: power_mw=127.54
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 RTL with split gates
+   * - Partition outline
+     - 400.032 x 84.240 um
+     - 385.776 x 82.080 um
+   * - Clock pin to latest register or register file, final, SS late
+     - 364.4 ps
+     - 346.2 ps
+   * - Setup slack, sign-off, SS / TT / FF
+     - +13.5 ps at SS
+     - +15.7 / +181.5 / +224.0 ps
+   * - Hold slack, sign-off, SS / TT / FF
+     - +12.2 ps at FF
+     - +32.1 / +20.6 / +8.4 ps
+   * - Clock skew / port skew, sign-off
+     - 25.5 / 12.8 ps
+     - 36.0 / 17.6 ps
+   * - Clock slew, sign-off
+     - 30.8 ps
+     - 33.0 ps
+   * - Clock gates / tree buffers
+     - 2 / 670
+     - 2 lane gates and 2,318 copies / 950
+   * - Standard cells / cell area (flow)
+     - 90,618 / 14,568 um2
+     - 80,273 / 14,036 um2
+   * - Power on the workload at TT
+     - 146.265 mW
+     - 127.54 mW
+   * - Clock / sequential / combinational power
+     - 16.83 / 38.01 / 19.31 mW
+     - 21.09 / 20.95 / 13.37 mW
+
+Notes
+-----
+
+The outline is not release 1.1's. The floorplan stage sizes the partition
+from the synthesized cell area, which the gated RTL lowered from 11,758 to
+10,492 um2, so the partition shrank with it, and the shorter tree accounts
+for part of the lower latency. The plan keeps the outline, so the floorplan
+needs release 1.1's die before this layout can go to the top.
+
+The worst hold at FF is a scan path from a level-2 register, behind a copy,
+to the boundary register ``smp_data_q[71]``, 3.8 ps under release 1.1's
+worst. The copies cost 4.3 mW of clock power (1.55 mW in the copies, 2.7 mW
+in 280 more tree buffers) against the 17 mW that the gated registers' clock
+pins save.
+
+Equivalence
+-----------
+
+``make equiv-slice`` did not pass. The checker ended with no answer (exit 2)
+after 18 minutes, where release 1.1's final netlist took one:
+
+::
+
+    diagnosis: registers without partner (none found): golden _4948_[0], golden _4948_[1], golden _4948_[2], golden _4948_[3] and 252 more
+    diagnosis: 8194 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The checker reads each clock gate as a register (its latch) and pairs the
+gates of the two designs. To find out whether the copies are the cause, we
+ran the same job on two netlists beside it. The synthesized netlist, with
+one gate for each gate of the RTL, was proved equivalent in 90 s. The same
+netlist with each group's gate doubled by hand (a second gate on the same
+clock, enable and test enable, driving half of the group) ended with no
+answer, naming the doubled gates:
+
+::
+
+    diagnosis: registers without partner (clock gates): candidate g_lane[0].u_lane.u_fifo.g_entry[0].u_gate.u_icg_dup, candidate g_lane[0].u_lane.u_fifo.g_entry[1].u_gate.u_icg_dup, ... and 132 more
+
+So the proof fails on the copies alone. The checker has a job key for
+copies of clock gates (``cloned_gates: allow``), but it is one of the keys
+that let something off, so it is not in the flow's job.
+
+The copies were made with the flow at 8 threads. A later make call with 2
+threads rebuilt every stage, and its final DEF is byte-identical to the one
+that the sign-off checks read.
