@@ -147,8 +147,11 @@ answer, naming the doubled gates:
     diagnosis: registers without partner (clock gates): candidate g_lane[0].u_lane.u_fifo.g_entry[0].u_gate.u_icg_dup, candidate g_lane[0].u_lane.u_fifo.g_entry[1].u_gate.u_icg_dup, ... and 132 more
 
 So the proof fails on the copies alone. The checker has a job key for
-copies of clock gates (``cloned_gates: allow``), but it is one of the keys
-that let something off, so it is not in the flow's job.
+copies of clock gates (``cloned_gates: allow``), one of the keys that let
+something off, so it is not in the flow's job. Tried beside it, it did not
+help either: with free registers the doubled synthesized netlist still ended
+with no relation found, and with paired registers the final netlist ended on
+2,296 registers without partner, the copies among them.
 
 The copies were made with the flow at 8 threads. A later make call with 2
 threads rebuilt every stage, and its final DEF is byte-identical to the one
