@@ -153,6 +153,6 @@ help either: with free registers the doubled synthesized netlist still ended
 with no relation found, and with paired registers the final netlist ended on
 2,296 registers without partner, the copies among them.
 
-The copies were made with the flow at 8 threads. A later make call with 2
-threads rebuilt every stage, and its final DEF is byte-identical to the one
-that the sign-off checks read.
+A make call with 2 threads rebuilt every stage while the sign-off checks
+ran, and a rebuild at 8 threads after them gave the same final DEF, netlist
+and parasitics byte for byte, so the checks read the layout recorded here.
