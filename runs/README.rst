@@ -459,3 +459,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 133,719 um2
      - `Power <power.rst>`_
+   * - 45
+     - vsc_slice
+     - release 1.2 RTL (516ee05) to the final stage with the register-group gates split into 2,318 leaf-sized copies before the tree (commit 2716372, not kept): sign-off slack, clocks, electrical and power pass (127.54 mW), latest clock arrival 346.2 ps at SS, but the partition's outline shrank and the equivalence proof gave no answer on the copies
+     - +15.7 (sign-off)
+     - 0
+     - +8.4 at FF (sign-off)
+     - 0
+     - 0
+     - 80,273 cells, 14,036 um2 of cells
+     - `Register-group clock gates <clock_gates.rst>`_
