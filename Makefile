@@ -70,7 +70,7 @@ place-slice: synth-slice
 
 # Clock tree, global and detailed route
 route-slice: place-slice
-	$(call slice_stage,9_cts,$(SLICE_DIR)/8_place.odb,flow/common/group_gates.tcl)
+	$(call slice_stage,9_cts,$(SLICE_DIR)/8_place.odb)
 	$(call slice_stage,10_groute,$(SLICE_DIR)/9_cts.odb)
 	$(call slice_stage,11_droute,$(SLICE_DIR)/10_groute.odb)
 	@cat $(SLICE_DIR)/reports/9_cts_timing.txt $(SLICE_DIR)/reports/10_groute_timing.txt

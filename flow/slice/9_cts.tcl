@@ -4,7 +4,6 @@ set lib_corners {SS FF}
 source $::env(FLOW_DIR)/slice/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
-source $::env(FLOW_DIR)/common/group_gates.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -12,12 +11,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree's inner pins are held to the clock pins' slew aim as well
 set_max_transition $clock_max_slew -clock_path [get_clocks clk]
 set block [ord::get_db_block]
-
-# Register-group gates split into leaf-sized copies
-set groups [split_group_gates $lane_gate_name [lindex $group_gate_masters $group_gate_start] \
-  $group_gate_registers $group_gate_span]
-global_connect
-detailed_placement
 
 # Register-file clocks off the tree
 # The tree builder would give the 48 register files a macro tree of their own,
@@ -73,8 +66,6 @@ if {$swapped == 0} {
   error "9_cts: no inner buffer of the tree found"
 }
 puts "9_cts: $swapped inner tree buffers in the $clock_inner_flavour flavour"
-
-size_group_gates $groups $group_gate_masters
 
 # Leaves of the tree: buffers that drive register clock pins, by clock gate
 set leaves [dict create]
@@ -252,7 +243,5 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-puts "9_cts: clock arrival by group, early at FF and late at SS"
-report_group_arrivals $groups
 source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/save.tcl

@@ -100,16 +100,29 @@ foreach name $sink_pins {
 puts $report [arrival_summary "registers" $register_pins]
 puts $report [arrival_summary "register files" $macro_pins]
 
-# Registers behind the copies of a group's gate, by group, and the rest
+# Registers behind a register group's gate, by group, and the rest
+proc gate_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [string map {\\ {}} [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 set groups [dict create]
 set ungated_pins {}
 foreach name $register_pins {
   set inst [$block findInst [regsub {/[^/]+$} $name {}]]
-  set driver [[[$inst findITerm [regsub {^.*/} $name {}]] getNet] getFirstOutput]
-  set gate [[$driver getInst] getName]
-  if {[string match ICG* [[[$driver getInst] getMaster] getName]]
-      && ![regexp $lane_gate_name [string map {\\ {}} $gate]]} {
-    dict lappend groups [regsub {_\d+$} [string map {\\ {}} $gate] {}] $name
+  set gate [gate_above [[$inst findITerm [regsub {^.*/} $name {}]] getNet]]
+  if {$gate ne "" && ![regexp $lane_gate_name $gate]} {
+    dict lappend groups $gate $name
   } else {
     lappend ungated_pins $name
   }

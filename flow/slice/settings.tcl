@@ -86,19 +86,8 @@ set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # Register-group clock gates
-# Every clock gate but the lanes' own is split by location into copies that
-# each drive at most as many registers, over at most the span, as lets the
-# tree builder drive the copy straight from a leaf level: with clusters of 32
-# registers over 14 um it put buffers below some copies and the latest
-# register came 43 ps later. Copies are sized after the tree within the list,
-# from the start master. The DC variants are left out: their clock pin takes
-# 5.75 fF against 2.13, and copies sized up to them slowed the leaves above
-# to a slew of 90.7 ps at SS (1,438 gate clock pins over 60 ps).
+# The lanes' own gates, which the clock report tells from the register groups'
 set lane_gate_name {^g_lane\[\d+\]\.u_clkgate\.u_icg$}
-set group_gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set group_gate_start 3
-set group_gate_registers 20
-set group_gate_span 10
 
 # Repair after the tree
 # Sign-off reads hold at FF some 5 ps worse than the flow, and flat timing
