@@ -55,7 +55,6 @@ clock-slice``, the sign-off command's ``slack``, ``clocks`` and
 ::
 
     group gates: 204 gates found, 2318 copies made for 10546 registers
-    [INFO CTS-0901]  Latency 337.4 - 358.3 ps, skew 20.9 ps, largest slew at a register 44.6 ps, wire 35771 um
     == final at SS
     registers               19579  early  259.0  mean  297.4  late  345.3 ps
     register files             96  early  255.1  mean  302.2  late  346.2 ps
@@ -125,34 +124,35 @@ pins save.
 Equivalence
 -----------
 
-``make equiv-slice`` did not pass. The checker ended with no answer (exit 2)
-after 18 minutes, where release 1.1's final netlist took one:
-
-::
-
-    diagnosis: registers without partner (none found): golden _4948_[0], golden _4948_[1], golden _4948_[2], golden _4948_[3] and 252 more
-    diagnosis: 8194 registers have no partner
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The checker reads each clock gate as a register (its latch) and pairs the
-gates of the two designs. To find out whether the copies are the cause, we
-ran the same job on two netlists beside it. The synthesized netlist, with
-one gate for each gate of the RTL, was proved equivalent in 90 s. The same
-netlist with each group's gate doubled by hand (a second gate on the same
-clock, enable and test enable, driving half of the group) ended with no
-answer, naming the doubled gates:
-
-::
-
-    diagnosis: registers without partner (clock gates): candidate g_lane[0].u_lane.u_fifo.g_entry[0].u_gate.u_icg_dup, candidate g_lane[0].u_lane.u_fifo.g_entry[1].u_gate.u_icg_dup, ... and 132 more
-
-So the proof fails on the copies alone. The checker has a job key for
-copies of clock gates (``cloned_gates: allow``), one of the keys that let
-something off, so it is not in the flow's job. Tried beside it, it did not
-help either: with free registers the doubled synthesized netlist still ended
-with no relation found, and with paired registers the final netlist ended on
-2,296 registers without partner, the copies among them.
+``make equiv-slice`` did not pass. The proof ended with no answer after
+18 minutes, where release 1.1's final netlist took one, and its diagnosis
+named 8,194 registers that it could not pair with the RTL's. The checker
+takes each clock gate's latch for a register and pairs the gates of the two
+designs. To see whether the copies are the cause, the same job ran on two
+netlists beside it. The synthesized netlist, with one gate for each gate of
+the RTL, was proved equivalent in 90 s. The same netlist with each group's
+gate doubled by hand (a second gate on the same clock, enable and test
+enable, driving half of the group) ended with no answer, and the diagnosis
+named the doubled gates. The proof therefore fails on the copies alone. The
+checker's setting for copied clock gates is one of those that excuse
+something, so it was not put into the flow's job, and tried beside it it did
+not help either (tools/logs/equiv_gate_copies.txt).
 
 A make call with 2 threads rebuilt every stage while the sign-off checks
 ran, and a rebuild at 8 threads after them gave the same final DEF, netlist
 and parasitics byte for byte, so the checks read the layout recorded here.
+
+Decision
+--------
+
+The split was not kept. Its partition had a smaller outline than release
+1.1's, which the release must keep, and its final netlist could not be proved
+equal to the RTL. Left as synthesized, the gates are balanced by the tree
+builder itself on the fixed outline (run 42 in the run record Power): the
+latest arrival is 380.3 ps at SS, under the 400 ps limit, the gated and
+ungated registers' means lie within 4 ps of each other, and the partition
+draws 118.7 mW, 8.8 mW less than with the copies, whose own clock pins and
+extra tree buffers took 4.3 mW. The tree is then about 14 ps later at SS and
+7 ps at TT than release 1.1's, which the top's tree takes up through the
+partition's timing views, and the top's sign-off compares its hold with
+release 1.1's. The split's script stays in the history at commit 2716372.
