@@ -26,11 +26,41 @@ PARTITION_PIN_LATENCY_PS = 250.0
 ARRIVALS = re.compile(r"^(registers|register files|port registers)\s+\d+\s+early\s+([\d.]+)\s+mean\s+([\d.]+)\s+late\s+([\d.]+)", re.M)
 
 results = []
+pending = {}
+listed_misses = []
+
+
+def item_key(name):
+    """The item's key in signoff/pending: its name in lower case, words joined by underscores."""
+    return re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
 
 
 def verdict(name, passed, text):
+    key = item_key(name)
+    if key in pending:
+        listed = pending.pop(key)
+        if passed:
+            results.append(False)
+            print(f"targets: FAIL {name}: {text}; passes, but signoff/pending lists it ({listed})")
+        else:
+            results.append(True)
+            listed_misses.append(key)
+            print(f"targets: pending {name}: {text} (signoff/pending: {listed})")
+        return
     results.append(passed)
     print(f"targets: {'pass' if passed else 'FAIL'} {name}: {text}")
+
+
+def read_pending(path):
+    """Rows of signoff/pending whose key has no colon, the project's own checks."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or ":" in words[0]:
+                continue
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 class Unreadable(Exception):
@@ -116,7 +146,9 @@ def check(name, function, *arguments):
     try:
         function(*arguments)
     except Unreadable as error:
-        verdict(name, False, f"cannot check: {error}")
+        pending.pop(item_key(name), None)
+        results.append(False)
+        print(f"targets: FAIL {name}: cannot check: {error}")
 
 
 def slvt_share(level, layout, work):
@@ -284,9 +316,12 @@ def main():
     parser.add_argument("--top-clock", help="the top's clock tree report")
     parser.add_argument("--withdrawn", nargs="+", required=True, help="folders that check_withdrawn.py reads")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="items listed here by key may fail, and must")
     options = parser.parse_args()
 
     Path(options.work).mkdir(parents=True, exist_ok=True)
+    pending.update(read_pending(options.pending))
     check("SLVT share, partition", slvt_share, "partition", options.slice_def, options.work)
     check("SLVT share, top", slvt_share, "top", options.top_def, options.work)
     check("partition starting utilization", utilization, options.floorplan, options.slice_def)
@@ -300,8 +335,11 @@ def main():
     check("macros", macros, options.slice_def, options.top_def)
     check("clock gates per lane, partition", lane_gates, options.slice_def)
 
+    for key in pending:
+        results.append(False)
+        print(f"targets: FAIL signoff/pending lists {key}, which is no item of this check")
     failed = results.count(False)
-    print(f"targets: {len(results) - failed} passed, {failed} failed")
+    print(f"targets: {len(results) - failed - len(listed_misses)} passed, {len(listed_misses)} pending, {failed} failed")
     sys.exit(1 if failed or not results else 0)
 
 
