@@ -559,9 +559,10 @@ The partition drew 118.709 mW on the workload (release 1.1: 146.265 mW),
 
 The gated groups lost almost all their power, and the bank and stepper rows
 fell too, since their leaf buffers and the enable muxes went. The
-interpolator rose by 1.0 mW, within the tree's new balance. Run 42's partition
-input and sample-bus copies still carried the top of release 1.1, so the
-held copies of the bus do not show in it.
+interpolator rose by 1.0 mW, within the tree's new balance. The power check
+simulates the partition's netlist inside the top's RTL of the same checkout,
+whose bus copies already held their data, so the partition's input register
+(1.563 to 1.062 mW) shows that change as well.
 
 Clock gates at the top
 ----------------------
