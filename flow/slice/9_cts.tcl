@@ -47,6 +47,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register groups' clock gates in the tree's faster flavour
+# Each register group's gate heads a subtree that the tree builder balances
+# against the rest of its lane, and the slowest of them sets the lane's
+# insertion. As synthesized (ICGx1 in RVT) they put the partition's latest
+# arrival at 394.5 ps at SS against 364.4 ps in release 1.1. The lanes' own
+# gates stay as released, so that the lanes' insertion does too.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && ![regexp $lane_gate_name [string map {\\ {}} [$inst getName]]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+    incr gates
+  }
+}
+puts "9_cts: $gates register group gates as $clock_gate_master"
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 

@@ -84,6 +84,7 @@ set clock_max_skew 25
 set clock_max_slew 50
 set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_master ICGx4_ASAP7_75t_SL
 
 # Register-group clock gates
 # The lanes' own gates, which the clock report tells from the register groups'
