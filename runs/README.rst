@@ -469,3 +469,33 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 80,273 cells, 14,036 um2 of cells
      - `Register-group clock gates <clock_gates.rst>`_
+   * - 46
+     - vsc_slice, vsc_top
+     - clean make signoff of d845530 (frozen outline, register gates as synthesized), stopped after the partition's sign-off checks had passed but its last ones: partition latest clock arrival 394.5 ps at SS, top final hold -2.20 ps at FF on ``m0_axis_tready``
+     - +0.18 (top)
+     - 0.00
+     - -2.20 (top, FF)
+     - 0
+     - 0
+     - top 141,981 um2
+     - `Register-group clock gates <clock_gates.rst>`_
+   * - 47
+     - vsc_slice
+     - every clock gate of the partition as ICGx4 in SLVT before the tree: latest arrival 315.8 ps at SS
+     - +12.37
+     - 0.00
+     - +12.94 (FF)
+     - 0
+     - 0
+     - 
+     - `Register-group clock gates <clock_gates.rst>`_
+   * - 48
+     - vsc_slice, vsc_top
+     - the register groups' gates as ICGx4 in SLVT, the lanes' gates as released: partition latest arrival 343.8 ps at SS, top final setup +2.0 ps and hold +10.7 ps
+     - +9.29 (partition), +2.00 (top)
+     - 0.00
+     - +13.02 (partition, FF), +10.73 (top)
+     - 0
+     - 0
+     - top 141,868 um2
+     - `Register-group clock gates <clock_gates.rst>`_

@@ -156,3 +156,68 @@ extra tree buffers took 4.3 mW. The tree is then about 14 ps later at SS and
 7 ps at TT than release 1.1's, which the top's tree takes up through the
 partition's timing views, and the top's sign-off compares its hold with
 release 1.1's. The split's script stays in the history at commit 2716372.
+
+On the frozen outline
+---------------------
+
+Runs 42 and 45 used a partition that the floorplan stage had sized from the
+gated netlist's smaller area. With release 1.1's outline fixed (commit
+a62e10a), the same tree as run 42 put the partition's insertion well above
+release 1.1's, and the top could no longer meet hold on the east ports' ready
+(run 46, the clean ``make signoff`` of d845530, stopped after the partition's
+sign-off checks). The slowest gated subtrees set each lane's insertion, and
+the gates were ICGx1 in RVT as synthesized. Run 47 put every clock gate of
+the partition, the lanes' own included, into ICGx4 in SLVT before the tree;
+run 48 did so for the register groups' gates only, leaving the lanes' gates
+as released. Final layouts, clock report of ``make clock-slice``:
+
+.. list-table:: Partition clock arrival on the frozen outline (ps, late derate)
+   :header-rows: 1
+
+   * - Run
+     - SS mean
+     - SS latest (register or register file)
+     - TT mean
+     - FF mean
+     - Gated against ungated mean, SS
+     - Top's final layout
+   * - Release 1.1
+     - 319.2
+     - 364.4
+     - 241.8
+     - 199.5
+     -
+     - setup +17.7 ps, hold +2.4 ps at TT (sign-off)
+   * - 46, gates as synthesized
+     - 344.6
+     - 394.5
+     - 258.0
+     - 210.4
+     - +0.6
+     - setup +0.18 ps, hold -2.20 ps at FF on ``m0_axis_tready`` into
+       ``g_part[0].u_collector.count[2]`` (flow)
+   * - 47, every gate ICGx4 SLVT
+     - 272.8
+     - 315.8
+     - 208.4
+     - 173.3
+     - +1.2
+     - not built
+   * - 48, group gates ICGx4 SLVT
+     - 290.9
+     - 343.8
+     - 219.2
+     - 179.9
+     - +2.9
+     - setup +2.0 ps, hold +10.7 ps (flow)
+
+The lanes' own trees are shallower than in release 1.1, since 10,546 of
+their registers now hang below the group gates, so even with the lanes'
+gates as released the insertion comes out 28 ps earlier at SS and 20 ps
+earlier at FF. The top balances its strips against the partitions' views as
+before (the partition's insertion from its view fell from 327.5 ps in run 46
+to 267.5 ps). In run 48 the top's worst setup is the same ready path as its
+worst hold in run 46, +2.0 ps in the flow, and the west stream input into the
+deframer follows at +3.4 ps, so the window on those ports has moved from hold
+to setup rather than widened. Run 48's flow is the one that ``make signoff``
+now runs (commit 9c4da89).
