@@ -1016,19 +1016,23 @@ so no enable needs the reset term. After reset every enable is low, since it
 includes a valid, ``header_full``, ``step_valid`` or a FIFO push, all of which
 reset to 0, so no gate passes an unknown clock.
 
-The gates are placed and clocked as the tree builder takes them from the
-netlist. Each lane's gate drives a subtree whose sinks are the ungated
-registers and the group gates, and each group gate drives a subtree of its
-own, which the builder balances against its neighbours by taking the gate's
-input from a higher level of the lane's tree. A first layout (run record
-Power, run 42) read the latest arrival at 380.3 ps at SS against 364.4 ps in
-release 1.1, under the 400 ps budget, with the gated registers' mean within
-4 ps of the ungated ones'. The partition's insertion is thereby about 14 ps
-later at SS and 7 ps at TT. Its timing views carry that, and the top's tree
-is balanced against the views as before. Splitting each gate into copies of
-one leaf each was tried as well (run record Register-group clock gates). It
-kept the insertion but left a final netlist that the equivalence proof could
-not pair with the RTL, and its copies cost 4.3 mW of clock power.
+The tree builder takes the gates from the netlist. Each lane's gate drives a
+subtree whose sinks are the ungated registers and the group gates, and each
+group gate drives a subtree of its own, which the builder balances against
+its neighbours by taking the gate's input from a higher level of the lane's
+tree. The slowest gated subtree then sets the lane's insertion, so the tree
+stage makes every group gate an ICGx4 in SLVT before it builds the tree. The
+lanes' own gates stay as released. On the outline of release 1.1 the
+partition's latest arrival is then 343.8 ps at SS against 364.4 ps in release
+1.1, and the gated and ungated registers' means lie within 3 ps of each other
+at every corner (run record Register-group clock gates). The insertion is
+about 28 ps earlier at SS than in release 1.1, because half of each lane's
+registers now hang below the group gates and the lanes' own trees are
+shallower. The partition's timing views carry that, and the top balances its
+strips against the views as before. Splitting each gate into copies of one
+leaf each was tried as well. It kept the insertion close to release 1.1's but
+left a final netlist that the equivalence proof could not pair with the RTL,
+and its copies cost 4.3 mW of clock power.
 
 In the top, each of the router's four copies of the sample bus loads its data
 only on a beat for its own partition. Its valid and ``last`` load every cycle
