@@ -1040,6 +1040,57 @@ and are zero without a beat. The collector's buffer entries load every beat
 that arrives while the entry is next to be written, which keeps the east
 port's ``tready`` off their 469 flops. The top has no new clock gate.
 
+Power
+-----
+
+Release 1.1 draws 146.3 mW in each partition and 620.5 mW for the block at
+TT on the testbench's sustained workload. The SRAMs account for 304 mW of
+that at the power that the requirements assume for them (192 register files
+at 1.5 mW and 8 header queues at 2 mW), which no logic change moves. The
+logic and clock, 74.3 mW in each partition and 19.4 mW in the top's own
+cells, carry every saving. Release 1.2 aims at 10% of the block's power on
+the same workload, goals of at most 131.6 mW for ``vsc_slice`` and 558.4 mW
+for ``vsc_top``, about a fifth of the logic and clock power. The top's figure
+holds four partitions, so the partition's goal alone leaves the top
+542.4 mW plus its own logic.
+
+The breakdown of release 1.1 by unit and by group (run record Power) showed
+where the power goes. In a partition, register clock pins take 30.8 mW and
+the clock tree 16.8 mW, while leakage is 0.15 mW, so Vt changes have little
+to win. 10,156 registers in each partition hold on most cycles of the
+workload and take 17.2 mW, 16.1 mW of it in their clock pins, because each
+lane's gate opens whenever the lane has work. The changes follow those
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Predicted, from release 1.1's breakdown
+     - Measured, partition
+   * - Register group gates in the lanes (Register clock gates)
+     - 17.2 mW of holding registers, with their leaf buffers and enable
+       muxes
+     - level-2 flops 5.22 to 0.37 mW, header 3.83 to 0.35 mW, pyramid
+       7.76 to 1.12 mW, FIFO 3.67 to 1.00 mW, stepper 13.57 to 7.79 mW
+       (run 42)
+   * - Far lane's input data gated on the registered valid
+     - 0.42 mW of registers and the toggles behind them
+     - 1.42 to 0.27 mW (run 42)
+   * - Bus copies in the top that hold their data
+     - 1.3 mW of the copies' data and the toggles of the partitions' input
+       registers
+     - partition input registers 1.56 to 1.06 mW (run 42)
+   * - Whole partition
+     - about 19 mW
+     - 146.3 to 118.7 mW (run 42)
+
+The collectors' buffer entries in the top now load only on a beat while they
+are next to be written, which also takes the east port's ready off their
+flops. Gates of their own at the top were tried and left out (run record
+Power, run 43), since the top's tree builder put them a stage below their
+neighbours and the east outputs then missed setup.
+
 Power grid
 ----------
 
