@@ -60,7 +60,7 @@ place-slice: synth-slice
 	$(call slice_stage,1_floorplan,$(SLICE_NETLIST),flow/top/settings.tcl)
 	$(call slice_stage,2_macros,$(SLICE_DIR)/1_floorplan.odb)
 	$(call slice_stage,3_grid,$(SLICE_DIR)/2_macros.odb)
-	$(call slice_stage,4_pins,$(SLICE_DIR)/3_grid.odb)
+	$(call slice_stage,4_pins,$(SLICE_DIR)/3_grid.odb,flow/slice/pins.tcl)
 	$(call slice_stage,5_scan_swap,$(SLICE_DIR)/4_pins.odb)
 	$(call slice_stage,6_global_place,$(SLICE_DIR)/5_scan_swap.odb)
 	$(call slice_stage,7_scan_stitch,$(SLICE_DIR)/6_global_place.odb)

@@ -1,28 +1,24 @@
-# Ports by edge
+# Ports by edge, where release 1.1 placed them
 
 source $::env(FLOW_DIR)/slice/settings.tcl
 source $::env(FLOW_DIR)/common/open.tcl
 
+# The pin placer put release 1.1's pins by the netlist's connections, clock at
+# the middle of the north edge, data, reset and scan on the west edge and the
+# voxel stream on the east edge. The top is built around those places, so later
+# netlists take them from the table that flow/slice/freeze_pins.py wrote from
+# release 1.1's routed partition.
+source $::env(FLOW_DIR)/slice/pins.tcl
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-
-# Clock at the middle of the north edge, halfway between two M5 strap pairs
-set strap_gap_middle [expr {0.3 + $strap_pitch_m5 / 2.0}]
-set clock_x [expr {$strap_gap_middle + round(($die_width / 2.0 - $strap_gap_middle) / $strap_pitch_m5) * $strap_pitch_m5}]
-place_pin -pin_name $clock_port -layer $pin_layer_north_south -location [list $clock_x $die_top] -force_to_die_boundary
-
-# Data, reset and scan on the west edge, voxel stream on the east edge
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    lappend missing [$bterm getName]
   }
-  return $names
 }
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
-set_io_pin_constraint -pin_names [port_names $east_ports] -region right:*
-place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_north_south
+if {[llength $missing] > 0} {
+  error "4_pins: no place for [llength $missing] ports: [lrange $missing 0 9]"
+}
 
 source $::env(FLOW_DIR)/common/save.tcl

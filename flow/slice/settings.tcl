@@ -26,13 +26,6 @@ set macro_halo {1.0 1.0}
 # site grid broke the spacing rule on all three layers.
 set macro_pair_gap 0.05
 
-# Pins
-set pin_layer_west_east M4
-set pin_layer_north_south M5
-set clock_port clk
-set west_ports {rst_n smp_data* smp_valid* smp_last hdr_data* hdr_valid* hdr_credit* lane_free* lane_busy* scan_en test_mode scan_in* scan_out*}
-set east_ports {vox_*}
-
 # Grid and taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
