@@ -499,3 +499,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - top 141,868 um2
      - `Register-group clock gates <clock_gates.rst>`_
+   * - 49
+     - vsc_slice
+     - partition pins placed from release 1.1's table, register group gates as ICGx4 in SLVT: clock mean 318.5 ps and latest 366.2 ps at SS (release 1.1 319.2 and 364.4), pins and macros where release 1.1 has them
+     - +11.76
+     - 0.00
+     - +30.70 (SS), +13.24 (FF)
+     - 0
+     - 0
+     - 
+     - `Register-group clock gates <clock_gates.rst>`_

@@ -221,3 +221,47 @@ worst hold in run 46, +2.0 ps in the flow, and the west stream input into the
 deframer follows at +3.4 ps, so the window on those ports has moved from hold
 to setup rather than widened. Run 48's flow is the one that ``make signoff``
 now runs (commit 9c4da89).
+
+Pins as released
+----------------
+
+The partition's pin stage let the pin placer put every port by the netlist's
+connections, so the gated netlist moved 279 of the 284 signal pins of release
+1.1, and the partition's abstract with them. Commit 97ef355 places them from
+a table that ``flow/slice/freeze_pins.py`` wrote from release 1.1's routed
+partition (commit 1b7cfe7), and the stage fails on a port that the table does
+not place. The script itself failed, as it must, on a DEF without units or
+pins. With the pins in place (run 49, ``make final-slice clock-slice``), the
+tree came back to release 1.1's insertion to within 2 ps at every corner:
+
+.. list-table:: Partition clock arrival, run 49 (ps, late derate)
+   :header-rows: 1
+
+   * - Corner
+     - Registers, mean
+     - Latest register or register file
+     - Release 1.1, mean and latest
+   * - SS
+     - 318.5
+     - 366.2
+     - 319.2, 364.4
+   * - TT
+     - 240.6
+     - 274.3
+     - 241.8, 275.4
+   * - FF
+     - 197.8
+     - 224.0
+     - 199.5, 227.5
+
+The flow's final timing read +11.8 ps of setup and +30.7 ps of hold at SS and
++13.2 ps of hold at FF. Against release 1.1's final partition DEF, the pins
+of run 49's final DEF sit in the same places on the same layers in the same
+order, the die is the same and none of the 48 macros moved. We compared them
+with a short script that reads the two DEFs' DIEAREA, PINS and COMPONENTS
+sections (the placement status, PLACED or FIXED, left out):
+
+::
+
+    partition: die same (DIEAREA ( 0 0 ) ( 400032 84240 ) ;); 284 and 284 pins, order same,
+      0 differ in place or layer; 48 and 48 macros and blocks, 0 moved
