@@ -716,14 +716,21 @@ as cells and macros over the partition's area:
 The first synthesis gave 76,196 cells and 11,742 um2 of cells against the
 estimate's 72,000 and 9,360 um2, so the planned size of a partition is now
 76,000 cells, and the top's 16,000 (first synthesis 16,044) against the
-estimate's 25,000. With the macros that needs 33,660 um2 at 62%.
+estimate's 25,000. With the macros that needs 33,660 um2 at 62%. The
+register gates of release 1.2 take the enable muxes off 8,738 registers, and
+its synthesis gives 63,141 cells (10,492 um2) for a partition and 16,658 for
+the top, so the planned sizes are now 63,000 and 17,000 cells. The outline
+stays as fixed at RTL freeze, where the gated netlist starts at 58.2%
+utilization, because release 1.2 keeps release 1.1's outline, pins and
+macros.
 
 Two rows of 28 um macros stand flush with the north and south edges and leave
 a band between them. The flow picks the height, in steps of eight rows
 (2.16 um), that brings the die nearest 1.3:1 with the strips and channels
-below, and sets the width from the synthesized area at 62%. That gives
-399.6 x 84.24 um, about 200 um a lane, with lane 0 in the west half and lane 1
-in the east half. At the plan's 80 um height the partition came to 421 um wide
+below, and sets the width from the synthesized area at 62%. That gave
+400.032 x 84.24 um for the netlist frozen at RTL freeze, about 200 um a lane,
+with lane 0 in the west half and lane 1 in the east half, and the floorplan
+stage now takes that outline as fixed. At the plan's 80 um height the partition came to 421 um wide
 and the die to 1.42:1.
 
 Each level-0 bank's two buffers form a facing pair, the west one mirrored (MY,
