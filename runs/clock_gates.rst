@@ -265,3 +265,15 @@ sections (the placement status, PLACED or FIXED, left out):
 
     partition: die same (DIEAREA ( 0 0 ) ( 400032 84240 ) ;); 284 and 284 pins, order same,
       0 differ in place or layer; 48 and 48 macros and blocks, 0 moved
+
+The clean ``make signoff`` of commit 97ef355 (run 50) built both levels on
+this flow. Its final layouts against release 1.1's (the same script on the
+partition's abstract and on both final DEFs):
+
+::
+
+    partition abstract: size 400.032 x 84.24 -> 400.032 x 84.24; 284 and 284 signal pins; 0 differ in shape or layer
+    top: die same (DIEAREA ( 0 0 ) ( 470448 362880 ) ;); 532 and 532 pins, order same, 0 differ in place or layer;
+      12 and 12 macros and blocks, 0 moved
+    partition: die same (DIEAREA ( 0 0 ) ( 400032 84240 ) ;); 284 and 284 pins, order same, 0 differ in place or layer;
+      48 and 48 macros and blocks, 0 moved
