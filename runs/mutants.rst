@@ -134,3 +134,41 @@ real RTL.
 The mutated copies changed only the named instance. The top's three
 remaining survivors in the draw over all modules are within the bar of 26 of
 30, and its one survivor in control logic within 14 of 20.
+
+Release 1.2 draw
+----------------
+
+Release 1.2 changes the RTL and keeps the testbench of release 1.1 fixed, so
+the draw is new and no survivor can get a better test in this release. The
+top's draw, from the function checks of continuous integration's dry run on
+commit 9c4da89 (the RTL of release 1.2), caught 26 of 30 over all modules
+(86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Could an output show it
+   * - Top 1 (all)
+     - ``vsc_interp.sv``, lane 1 of partition 1: bit 76 of ``tap_l0`` stuck at
+       0 where the interpolator picks a level-0 sample of bank 1
+     - Yes, on a brick of that lane that blends level 0 with a sample whose
+       bit 12 is set in that bank. A weakness of the fixed testbench.
+   * - Top 6 (all), 95 (control)
+     - ``vsc_hdrq.sv``, the header queue's credit, as in release 1.1
+     - No (see Survivors above)
+   * - Top 23 (all)
+     - ``vsc_pyramid.sv``, lane 0 of partition 1: bit 1 of a level-2 partial
+       sum inverted where it is written into its accumulator
+     - Yes, where the changed sum carries into bit 3 after the rounding, on a
+       brick of that lane whose voxels blend level 2. A weakness of the fixed
+       testbench.
+   * - Top 28 (all)
+     - ``vsc_interp.sv``, lane 1 of partition 1: a bit of a corner sample
+       stuck at 0 where it is written into ``x_low``
+     - Yes, on a voxel of that lane whose corner has the bit set. A weakness
+       of the fixed testbench.
+
+None of the survivors is in the new clock gating. The partition's draw comes
+with its sign-off run.
