@@ -267,15 +267,18 @@ names above.
        about 30 ps later at TT, and the +2.4 ps hold on ``m<p>_axis_tready``
        goes negative.
      - Serious
-     - Each second-level gate takes the place of a buffer stage in its
-       group's subtree. The tree stage builds the tree with the group's
-       registers on the lane's clock, then puts a copy of the group's gate
-       in place of each leaf buffer that drives them, so every group keeps
-       its insertion delay and the top's balance stays as released.
+     - The tree stage makes each group's gate an ICGx4 in SLVT, so that a
+       gated subtree is no slower than a buffer stage of the lane's tree, and
+       places the partition's pins where release 1.1 has them. Splitting the
+       gates into leaf copies was tried and dropped, since the equivalence
+       proof could not pair the copies (run record Register-group clock
+       gates).
      - The partition's clock latency in ``make check-targets`` at SS, the
        top's hold at every corner against release 1.1's, flat timing across
        both levels
-     - not yet run
+     - partition: latest arrival 366.2 ps at SS, mean within 2 ps of release
+       1.1's at every corner (run 49); the top's sign-off and flat timing not
+       yet run
    * - P2
      - Holding the whole sample bus between beats: partition 0's copy keeps
        ``valid`` and ``last`` of beat 255 after its brick, so lane 0 takes
@@ -288,7 +291,10 @@ names above.
      - The testbench's workload, back-pressure and restart runs with bricks
        for alternate partitions, gate-level simulation of the synthesized
        and final netlists
-     - locked bench 16 of 16 on the changed RTL; netlists not yet run
+     - locked bench 16 of 16 on the changed RTL; gate-level simulation 24
+       of 24 on the synthesized and final netlists of a top with the gated
+       partition (run 48); on release 1.2's final netlists it comes with
+       their sign-off
    * - P3
      - The testbench that stays fixed for this release was not named. The
        bench of release 1.0 on the changed RTL lacks the full-rate clear
@@ -313,7 +319,8 @@ names above.
        registered valid.
      - The partition's port budgets in sign-off, and the early checks on the
        placed partition
-     - not yet run
+     - passed: early checks in continuous integration of 9c4da89, and the
+       partition's clocks, sdc and constrained checks in run 50
 
 The IR split (0.75% in the partition, 1.75% in the top) was settled by the
 sign-off runs. The partition's share was the tighter one, and it was met only
