@@ -142,10 +142,14 @@ module vsc_banks (
             .gated_clk (pair_clk)
           );
 
+          logic [31:0] value;
+
           always_ff @(posedge pair_clk) begin
-            level2[b][x][y][2*pair] <= l2_data[15:0];
-            level2[b][x][y][2*pair+1] <= l2_data[31:16];
+            value <= l2_data;
           end
+
+          assign level2[b][x][y][2*pair] = value[15:0];
+          assign level2[b][x][y][2*pair+1] = value[31:16];
         end
       end
     end

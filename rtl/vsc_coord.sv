@@ -112,9 +112,13 @@ module vsc_coord (
       .gated_clk (word_clk)
     );
 
+    logic [31:0] value;
+
     always_ff @(posedge word_clk) begin
-      header[word] <= hdr_data;
+      value <= hdr_data;
     end
+
+    assign header[word] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -267,9 +271,13 @@ module vsc_coord (
       .gated_clk (tag_clk)
     );
 
+    logic [15:0] value;
+
     always_ff @(posedge tag_clk) begin
-      step_tag[b] <= header[0][15:0];
+      value <= header[0][15:0];
     end
+
+    assign step_tag[b] = value;
   end
 
   // Box counters, x fastest

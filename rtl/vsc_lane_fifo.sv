@@ -52,9 +52,13 @@ module vsc_lane_fifo #(
       .gated_clk (entry_clk)
     );
 
+    logic [WIDTH-1:0] value;
+
     always_ff @(posedge entry_clk) begin
-      entry[n] <= push_data;
+      value <= push_data;
     end
+
+    assign entry[n] = value;
   end
 
   always_ff @(posedge clk) begin

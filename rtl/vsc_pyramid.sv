@@ -289,9 +289,13 @@ module vsc_pyramid (
         .gated_clk (accumulator_clk)
       );
 
+      logic [18:0] value [2];
+
       always_ff @(posedge accumulator_clk) begin
-        accumulator[x][pair] <= level2_sum;
+        value <= level2_sum;
       end
+
+      assign accumulator[x][pair] = value;
     end
   end
 
