@@ -509,3 +509,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 
      - `Register-group clock gates <clock_gates.rst>`_
+   * - 50
+     - vsc_slice, vsc_top
+     - clean make signoff of 97ef355: partition sign-off 27 checks passed, ``rtl`` failed on arrays read as memories (mended in 8fd3170), power 117.393 mW (goal 131.6); top's final layout met setup and hold; stopped in the top's sign-off
+     - +15.8 (partition, sign-off), +12.28 (top, flow)
+     - 0.00
+     - +12.8 (partition FF, sign-off), +0.24 (top, flow)
+     - 0
+     - 0 (partition)
+     - 63,141 cells, 13,295 um2 of cells
+     - `Power <power.rst>`_

@@ -581,3 +581,125 @@ staging is as in release 1.1, and the buffer entries load as described
 above. Run 44, the same flow on that RTL, met setup (+19.5 ps at SS) and hold
 (+0.6 ps in the flow's reading) with no router violation, and its final
 netlist was proved equal to the RTL.
+
+Release 1.2 partition sign-off
+------------------------------
+
+Run 50 is ``make signoff`` from a clean checkout of commit 97ef355: the
+register gates, the group gates as ICGx4 in SLVT before the tree, and the
+partition's outline and pins as release 1.1's. Its partition sign-off passed
+27 checks and failed one. The ``rtl`` check could not read the RTL: each
+gated word, sample pair, accumulator pair, step tag and FIFO entry was one
+element of an array written under its own clock, and the check's reading
+left those arrays as 10 memories with many write clocks, which it could not
+map to registers. Commit 8fd3170 gives each such element a register of its
+own, assembled into the array by assignment, and the same reading then maps
+every one of them (a Yosys run of the check's own read script on the new RTL
+found no memory left, where the old RTL gave 10). The locked testbench
+passes on it, and its function is unchanged, so the figures below stand for
+it. The run was stopped in the top's sign-off, which starts after the
+partition's and would not have ended before this was written.
+
+::
+
+    SIGNOFF FAIL vsc_slice (not signed off): 27 passed; failed: rtl
+    figures: ... synth_cells=63141 die_area_um2=33699 ... power_mw=117.39 period_ns=0.6896
+      setup_slack_ns=0.015814 hold_slack_ns=0.012848 ...
+
+The partition draws 117.393 mW on the workload at TT, against 146.265 mW in
+release 1.1 and the goal of 131.6 mW: 28.9 mW or 19.7% less. The breakdown
+(``make power-breakdown-slice`` on run 50's folder) against release 1.1's:
+
+.. list-table:: Partition by unit, release 1.1 against release 1.2 (run 50), TT (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+   * - Partition input registers
+     - 1.563
+     - 0.984
+   * - Far lane input register
+     - 1.423
+     - 0.253
+   * - Pyramid builder
+     - 7.762
+     - 1.120
+   * - Level-2 flops
+     - 5.221
+     - 0.493
+   * - Bank address and tap registers
+     - 10.408
+     - 7.450
+   * - Coordinate unit, preloaded header
+     - 3.833
+     - 0.244
+   * - Coordinate unit, stepper and stages
+     - 13.567
+     - 7.554
+   * - Interpolator
+     - 22.742
+     - 23.207
+   * - Output FIFO and push register
+     - 3.669
+     - 0.965
+   * - Lane control, lane gates and partition tree
+     - 1.764
+     - 0.815
+   * - Output packer
+     - 2.192
+     - 2.183
+   * - SRAMs
+     - 72.119
+     - 72.123
+   * - Total
+     - 146.265
+     - 117.393
+
+.. list-table:: Partition by group, release 1.1 against release 1.2 (run 50), TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Release 1.2
+   * - Clock tree buffers and clock gates
+     - 16.820
+     - 11.254
+   * - Register clock pins
+     - 30.797
+     - 14.490
+   * - Register data
+     - 7.197
+     - 6.533
+   * - Combinational
+     - 19.181
+     - 12.828
+   * - Leakage
+     - 0.151
+     - 0.166
+   * - Macros
+     - 72.119
+     - 72.123
+   * - Total
+     - 146.265
+     - 117.393
+
+Slack in the partition's sign-off, release 1.1's in brackets (ns): setup
++0.0158 at SS (+0.0135), +0.1723 at TT, +0.2212 at FF; hold +0.0311 at SS,
++0.0201 at TT, +0.0128 at FF (+0.0122), the same in shift mode's hold, with
+shift setup above 5.6 ns. No margin shrank. Coverage is 100% of lines and
+branches, and the mutation check caught 28 of 30 mutants over all modules and
+20 of 20 in control logic. Both survivors are in the new gating: mutant 5
+inverts, and mutant 28 holds at 0, the test enable of one group gate
+(``g_step_tag[0]`` of lane 1, ``g_entry[13]`` of lane 0's FIFO). The first
+keeps that gate open in function mode, which only keeps a clock running, and
+the second changes only shift mode, so no output of the function bench can
+show either. The static drop is 0.55% (limit 0.75%), DRC found nothing, and
+the synthesized partition has 63,141 cells against 76,837.
+
+The top's own logic drew 18.901 mW on the workload in the power check of
+the top built on run 48's partition (release 1.1: 19.4 mW), so the held bus
+copies took 0.5 mW there besides what they save in the partitions. With four
+partitions at 117.393 mW and the header queues at 16.0 mW the block comes to
+about 504 mW against the goal of 558.4 mW, an estimate until the top's own
+sign-off measures it.
