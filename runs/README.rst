@@ -519,3 +519,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0 (partition)
      - 63,141 cells, 13,295 um2 of cells
      - `Power <power.rst>`_
+   * - 51
+     - vsc_top
+     - sign-off command on the top of run 48's flow (commit 9c4da89) without a partition run of its own: 28 checks passed (DRC, LVS, gate-level simulation, RTL, power goal), levels and record failed as they must; top's own power 34.905 mW with the partitions left out
+     - +2.2 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,658 cells
+     - `Register-group clock gates <clock_gates.rst>`_

@@ -277,3 +277,39 @@ partition's abstract and on both final DEFs):
       12 and 12 macros and blocks, 0 moved
     partition: die same (DIEAREA ( 0 0 ) ( 400032 84240 ) ;); 284 and 284 pins, order same, 0 differ in place or layer;
       48 and 48 macros and blocks, 0 moved
+
+The top's sign-off on run 48's layouts
+--------------------------------------
+
+Beside run 50, the sign-off command ran once on the top of commit 9c4da89
+(run 48's flow, the partition's pins not yet frozen), with its own out folder
+and without a run of the partition's own (run 51). It passed 28 checks,
+DRC, LVS, gate-level simulation, the RTL check and the power goal among them,
+and failed ``levels``, since no partition run had judged that GDS, and
+``record``, whose figures were release 1.1's. Its slack against release
+1.1's sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Run 51
+   * - Setup, SS
+     - +17.7 (``m0_axis_tready`` to ``count``)
+     - +2.2 (the same path)
+   * - Hold, SS / TT / FF
+     - +4.0 / +2.4 / +4.7 (``m<p>_axis_tready``)
+     - +22.7 / +15.9 / +10.2
+   * - Shift setup, SS
+     - above 5 ns
+     - +5,090
+
+The setup margin on the ready path shrank by 15.5 ps and the hold margin on
+it grew by 13.5 ps at TT. The window between them is about as wide as in
+release 1.1, and it sits where the top's tree put the collectors' gated clock
+against the mean arrival that the port budgets count from. Run 48's
+partition was 20 to 28 ps earlier than release 1.1's, so the balance moved.
+With the pins frozen (run 50) the partition's insertion is release 1.1's
+again, and the top's flow read +12.3 ps of setup and +0.2 ps of hold there;
+the top's sign-off of that layout has not run yet.
