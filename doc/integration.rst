@@ -27,6 +27,30 @@ signoff`` with every own check passing; its figures are in the README's
 targets table. Below, a figure comes from that
 run only where its row says so; the rest are release 1.0's.
 
+Release 1.2
+-----------
+
+Release 1.2 takes power back without changing what the chip sees at the
+block's ports. It is built but not yet signed off (see the README). For the
+chip the changes are these:
+
+- Power on the sustained workload at TT: 117.4 mW for each partition against
+  146.3 mW in release 1.1 (run record Power, run 50), and about 504.5 mW for
+  the block against 620.5 mW, an estimate until the top's sign-off measures
+  it. The SRAMs are still counted at the power that the requirements assume.
+- The registers and their function are release 1.1's, with ``ID`` 0x56534302,
+  now built from the RTL rather than by an ECO.
+- The outline, the pins and their order, the macros' places, the partition's
+  abstract and both levels' constraints are release 1.1's. The partition's
+  pins come from a table written from release 1.1's layout, and the
+  abstract's pins were compared with release 1.1's and found unchanged (run
+  record Register-group clock gates).
+- The partition's clock insertion, which its timing views carry, is within
+  2 ps of release 1.1's mean at every corner. Each partition now holds 206
+  clock gates, two for the lanes and 204 for register groups, all held open
+  by ``scan_en`` or ``test_mode``, so scan and test see every register as
+  before.
+
 Release 1.1
 -----------
 
