@@ -139,36 +139,35 @@ Release 1.2 draw
 ----------------
 
 Release 1.2 changes the RTL and keeps the testbench of release 1.1 fixed, so
-the draw is new and no survivor can get a better test in this release. The
-top's draw, from the function checks of continuous integration's dry run on
-commit 9c4da89 (the RTL of release 1.2), caught 26 of 30 over all modules
-(86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%).
+the draw is new, and a survivor that an output could show stays a weakness
+of this release's testbench. The top's draw, in the function checks of
+continuous integration's dry run on commit 8fd3170 (the RTL of release 1.2),
+caught 28 of 30 over all modules (93.3%, bar 85%) and 19 of 20 in control
+logic (95%, bar 70%). The same run on commit 9c4da89, whose RTL differed only
+in how the gated arrays are assembled, drew other mutants and caught 26 of 30
+and 19 of 20; its survivors 1, 23 and 28 (a level-0 tap bit, a level-2
+partial-sum bit and an interpolator corner bit, each in one lane) are not in
+the draw of 8fd3170, but an output could show each of them on a brick that
+uses that bit, so they are listed as weaknesses of the fixed testbench.
 
-.. list-table::
+.. list-table:: Survivors on commit 8fd3170
    :header-rows: 1
 
    * - Survivor
      - Mutation
      - Could an output show it
-   * - Top 1 (all)
-     - ``vsc_interp.sv``, lane 1 of partition 1: bit 76 of ``tap_l0`` stuck at
-       0 where the interpolator picks a level-0 sample of bank 1
-     - Yes, on a brick of that lane that blends level 0 with a sample whose
-       bit 12 is set in that bank. A weakness of the fixed testbench.
    * - Top 6 (all), 95 (control)
      - ``vsc_hdrq.sv``, the header queue's credit, as in release 1.1
      - No (see Survivors above)
-   * - Top 23 (all)
-     - ``vsc_pyramid.sv``, lane 0 of partition 1: bit 1 of a level-2 partial
-       sum inverted where it is written into its accumulator
-     - Yes, where the changed sum carries into bit 3 after the rounding, on a
-       brick of that lane whose voxels blend level 2. A weakness of the fixed
-       testbench.
-   * - Top 28 (all)
-     - ``vsc_interp.sv``, lane 1 of partition 1: a bit of a corner sample
-       stuck at 0 where it is written into ``x_low``
-     - Yes, on a voxel of that lane whose corner has the bit set. A weakness
-       of the fixed testbench.
+   * - Top 29 (all)
+     - ``vsc_coord.sv``, lane 0 of partition 1: ``step_first`` stays 1 for
+       every voxel of a brick instead of its first
+     - No. The lane then reloads the issuing buffer's output tag at every
+       voxel instead of the first, always from that buffer's step tag, which
+       changes only at a start into the other buffer. The tag's value never
+       changes, and only a clock gate opens more often.
 
-None of the survivors is in the new clock gating. The partition's draw comes
-with its sign-off run.
+The partition's draw on commit 97ef355 (run 50, run record Power) caught 28
+of 30 and 20 of 20. Both survivors change the test enable of one register
+group's gate, which keeps a clock running in function mode or acts only in
+shift mode, so no output of the function testbench can show them.
