@@ -268,17 +268,20 @@ names above.
        goes negative.
      - Serious
      - The tree stage makes each group's gate an ICGx4 in SLVT, so that a
-       gated subtree is no slower than a buffer stage of the lane's tree, and
-       places the partition's pins where release 1.1 has them. Splitting the
+       gated subtree is no slower than the rest of its lane's tree, and
+       places the partition's pins where release 1.1 has them. The lanes'
+       trees come out shallower than in release 1.1, and the top balances
+       against the partition's views. Splitting the
        gates into leaf copies was tried and dropped, since the equivalence
        proof could not pair the copies (run record Register-group clock
        gates).
      - The partition's clock latency in ``make check-targets`` at SS, the
        top's hold at every corner against release 1.1's, flat timing across
        both levels
-     - partition: latest arrival 366.2 ps at SS, mean within 2 ps of release
-       1.1's at every corner (run 49); the top's sign-off and flat timing not
-       yet run
+     - partition: latest arrival 331.2 ps at SS, 22 to 30 ps earlier than
+       release 1.1's (run 52); top: setup +2.2 ps and hold +10.2 ps in the
+       sign-off of a top on an equally early partition (run 51), against
+       +17.7 and +2.4 ps in release 1.1; flat timing not yet run
    * - P2
      - Holding the whole sample bus between beats: partition 0's copy keeps
        ``valid`` and ``last`` of beat 255 after its brick, so lane 0 takes

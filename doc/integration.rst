@@ -45,8 +45,9 @@ chip the changes are these:
   pins come from a table written from release 1.1's layout, and the
   abstract's pins were compared with release 1.1's and found unchanged (run
   record Register-group clock gates).
-- The partition's clock insertion, which its timing views carry, is within
-  2 ps of release 1.1's mean at every corner. Each partition now holds 206
+- The partition's clock insertion, which its timing views carry, is 22 to
+  30 ps earlier than release 1.1's (run record Register-group clock gates),
+  and the top's tree is balanced against it. Each partition now holds 206
   clock gates, two for the lanes and 204 for register groups, all held open
   by ``scan_en`` or ``test_mode``, so scan and test see every register as
   before.

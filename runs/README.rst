@@ -529,3 +529,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 16,658 cells
      - `Register-group clock gates <clock_gates.rst>`_
+   * - 52
+     - vsc_slice, vsc_top
+     - continuous integration dry run of 8fd3170 (the final release 1.2 RTL): every step passed; partition clock mean 288.8 ps and latest 331.2 ps at SS, pins, die and macros as release 1.1's; top mutants 28 of 30 and 19 of 20
+     - +10.37 (partition), +12.60 (top)
+     - 0.00
+     - +13.11 (partition FF), +10.22 (top)
+     - 0
+     - 0
+     - top 141,896 um2
+     - `Register-group clock gates <clock_gates.rst>`_

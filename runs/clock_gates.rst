@@ -313,3 +313,39 @@ partition was 20 to 28 ps earlier than release 1.1's, so the balance moved.
 With the pins frozen (run 50) the partition's insertion is release 1.1's
 again, and the top's flow read +12.3 ps of setup and +0.2 ps of hold there;
 the top's sign-off of that layout has not run yet.
+
+The final RTL
+-------------
+
+Commit 8fd3170 builds each gated word as a register of its own (run record
+Power, Release 1.2 partition sign-off). Its function is the same, but its
+netlist places and clocks differently, and continuous integration's dry run
+of it (run 52) read the partition's tree 30 ps earlier at SS than release
+1.1's again, as in run 48. Run 49's match to within 2 ps therefore came from
+that one placement, not from the pins alone. The pins, die and macros of run
+52 are release 1.1's, by the same comparison as above, and the top's flow met
+setup by +12.6 ps and hold by +10.2 ps on it.
+
+.. list-table:: Partition clock arrival, run 52 (ps, late derate)
+   :header-rows: 1
+
+   * - Corner
+     - Registers, mean
+     - Latest register or register file
+     - Gated against ungated mean
+     - Release 1.1, mean and latest
+   * - SS
+     - 288.8
+     - 331.2
+     - +2.1
+     - 319.2, 364.4
+   * - TT
+     - 217.0
+     - 247.3
+     - +1.5
+     - 241.8, 275.4
+   * - FF
+     - 177.4
+     - 204.5
+     - +1.1
+     - 199.5, 227.5
