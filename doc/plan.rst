@@ -1030,12 +1030,11 @@ its neighbours by taking the gate's input from a higher level of the lane's
 tree. The slowest gated subtree then sets the lane's insertion, so the tree
 stage makes every group gate an ICGx4 in SLVT before it builds the tree. The
 lanes' own gates stay as released. On the outline of release 1.1 the
-partition's latest arrival is then 343.8 ps at SS against 364.4 ps in release
+partition's latest arrival is then 331.2 ps at SS against 364.4 ps in release
 1.1, and the gated and ungated registers' means lie within 3 ps of each other
-at every corner (run record Register-group clock gates). The insertion is
-about 28 ps earlier at SS than in release 1.1, because half of each lane's
-registers now hang below the group gates and the lanes' own trees are
-shallower. The partition's timing views carry that, and the top balances its
+at every corner (run record Register-group clock gates). The insertion is 22
+to 30 ps earlier than in release 1.1, because half of each lane's registers
+now hang below the group gates and the lanes' own trees are shallower. The partition's timing views carry that, and the top balances its
 strips against the views as before. Splitting each gate into copies of one
 leaf each was tried as well. It kept the insertion close to release 1.1's but
 left a final netlist that the equivalence proof could not pair with the RTL,
