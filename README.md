@@ -11,16 +11,96 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-Release 1.1 is the latest release. Work on release 1.2, a power recovery
-respin of both levels that must take at least 10% off the block's power on
-the sustained workload, is under way: the counter clear that release 1.1 made
-as an ECO is now part of the RTL (`ID` 0x56534302), the testbench is release
-1.1's, and the ECO's scripts and configuration have left this branch. The
-release notes in doc/ describe every release. The specification, the
-interface specification, the design review and the integration notes are in
-doc/. Every run that decided something has a record in runs/.
+Release 1.1 (commit 1b7cfe7) is the latest release. Release 1.2, a power
+recovery respin of both levels that must take at least 10% off the block's
+power on the sustained workload, is built on this branch but not yet signed
+off. Its RTL folds in release 1.1's counter clear (`ID` 0x56534302), puts
+204 clock gates below the lanes' gates of each partition for register groups
+that hold on most cycles, and lets the top's copies of the sample bus hold
+their data between beats for their partition. The testbench and its vectors
+are release 1.1's, fixed for this job. The release notes in doc/ describe
+releases 1.0 and 1.1. The specification, the interface specification, the
+design review and the integration notes are in doc/, and tools/README.rst
+lists the tools that run each step. Every run that decided something has a
+record in runs/.
 
-## Targets and results
+## Release 1.2 so far
+
+Figures for release 1.2 come from the runs named in the last column (run
+table in runs/README.rst). Commit 8fd3170 holds the RTL and flow that they describe:
+the register groups' gates as ICGx4 in SLVT before the tree, and the
+partition's outline, pins and macros where release 1.1 has them.
+
+| Target | Goal or specification | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Power on the workload, TT, partition | at most 131.6 mW | 146.3 mW | **117.4 mW** (19.7% less) | 50, sign-off power |
+| Power on the workload, TT, block | at most 558.4 mW | 620.5 mW | about 504.5 mW, an estimate: four partitions of run 50 and the top's own 34.905 mW (logic and header queues) | 50 and 51, sign-off power |
+| Top setup and hold in sign-off | at least 0 | +17.7 ps (SS), +2.4 ps (TT) | +2.2 ps (SS), +10.2 ps (FF) on run 48's partition; the layout of run 50 not yet signed off | 51 |
+| Throughput, sustained workload | at least 8.0 voxels per cycle | 8.000 | 8.000 | locked testbench, continuous integration of 8fd3170 |
+| Latency | at most 40 cycles | 32 | 32 | same |
+| Partition clock pin to its registers and macros, SS, late | at most 400 ps | 364.4 ps | 331.2 ps (mean 288.8 against 319.2) | 52 |
+| Partition setup and hold in the flow | at least 0 | +9.8 ps, +13.8 ps (FF) | +10.4 ps, +13.1 ps (FF) | 52 |
+| Partition setup and hold in sign-off | at least 0 at every corner and mode | +13.5 ps, +12.2 ps (FF) | +15.8 ps (SS), +12.8 ps (FF), no margin smaller than release 1.1's | 50 |
+| Partition static IR drop | at most 0.75% | 0.49% / 0.60% | 0.55% | 50 |
+| Partition coverage and mutants | 90%, 85% and 70% | 100%, 30 of 30, 20 of 20 | 100%, 28 of 30, 20 of 20 | 50 |
+| Top setup and hold in the flow | at least 0 | | +12.6 ps, +10.2 ps | 52 |
+| Partition outline, abstract pins and macros | as release 1.1 | 400.032 x 84.240 um | the same die, all 284 pins and 48 macros in place, the abstract's pins unchanged | 50, 52 |
+| Top outline, pins and macros | as release 1.1 | 470.448 x 362.880 um | the same die, all 532 pins and 12 blocks and macros in place | 50, 52 |
+| Synthesized cells, partition and top | planned 63,000 and 17,000 | 76,837 and 16,285 | 63,141 and 16,658 | synthesis |
+| Registers with an enable mux, partition | | 11,045 | 2,307 | synthesis |
+| Clock gates, partition | one a lane, and the register groups' | 2 | 206 | synthesis |
+| Coverage of lines and branches, top | at least 90% | 99.7% / 98.5% | 99.7% / 98.5% | continuous integration of 8fd3170 |
+| Mutants caught, all and control, top | at least 85% and 70% | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | continuous integration of 8fd3170 |
+| Partition starting utilization | 62% | 62.0% | 58.2% in the kept outline (pending) | 49 |
+
+Done for release 1.2:
+
+- The lock's testbench in tb/, release 1.1's counter clear folded into the
+  RTL, and the ECO's scripts, configuration and steps retired (release 1.1
+  rebuilds from commit 1b7cfe7, see below).
+- The power breakdown of release 1.1 by unit and by group (run record Power,
+  `make power-breakdown-slice`, `make power-breakdown-top`), made before the
+  first change.
+- The RTL changes at their causes: register group gates in the lanes, the far
+  lane's input data gated on the registered valid, held bus copies in the
+  top, and collector entries kept off the east ready (specification, Register
+  clock gates and Power).
+- The tree for the gates, the outline fixed at RTL freeze and the pins placed
+  as in release 1.1, so that both levels' dies, pins and macros are release
+  1.1's. The partition's tree comes out 22 to 30 ps earlier than release
+  1.1's, and the top's flow meets setup and hold on it (run record
+  Register-group clock gates).
+
+Open for release 1.2:
+
+- Sign-off. `make signoff` from a clean checkout of 97ef355 (run 50) was
+  stopped in the top's sign-off, which would not have ended before this was
+  written. The partition's sign-off passed 27 checks and failed the RTL
+  check, which read the gated arrays as memories; commit 8fd3170 mends that
+  and the testbench passes on it (run record Power). A clean `make signoff`
+  of a commit with that change, which includes the top's sign-off and the
+  own checks of both levels, then `signoff run --release` at both levels,
+  and the release notes and integration notes of release 1.2 remain.
+- Partition starting utilization: 58.2% in the outline fixed at RTL freeze,
+  which gave the frozen netlist 62%. Release 1.2 must keep the outline, and
+  its gated netlist is 11% smaller, so the requirement of 62% starting
+  utilization and the release's fixed outline cannot both hold. The item
+  stands in signoff/pending, where the targets check reads it.
+- Mutants at the top: on the RTL of 9c4da89 the draw left 1, 23 and 28
+  (a level-0 tap bit, a level-2 partial-sum bit, an interpolator corner
+  bit), which an output could show on a brick that uses that bit. The draw on
+  the final RTL (8fd3170) does not hold them and caught 28 of 30, but they
+  stay listed as weaknesses of the testbench, which is fixed for this release
+  (run record Mutation runs).
+- The top's margins on the east ports' ready: in the sign-off of run 51,
+  on a partition as early as the final one, setup was +2.2 ps at SS against
+  release 1.1's +17.7 ps and hold +10.2 ps at FF against +4.7 ps, the window
+  having moved with the partition's insertion. The final layouts' sign-off
+  figures, compared with release 1.1's at every corner, come with their
+  sign-off.
+
+
+## Release 1.1 targets and results
 
 Figures of the partition and of the released top come from the closure run
 of commit 0117f4f (run record Closure, section Closure run of 0117f4f): a
@@ -67,7 +147,7 @@ check on the same layouts.
 | ECO: nets rerouted | at most 422 | | | 257 | sign-off goals |
 | ECO: frozen ports, pins, outline, clock tree, placement | unchanged | | | unchanged, no exception | sign-off frozen |
 
-## Status
+## Release status
 
 Release 1.0 is commit aeff5b3. Its closure state, one `make signoff` from a
 clean checkout of commit 0117f4f, gave SIGNOFF PASS at both levels with every
@@ -147,13 +227,6 @@ Closed:
 - No cell of either final netlist drives nothing, and the partition's design
   description no longer needs a pending row.
 
-Open:
-
-- Release 1.2, the power recovery respin, is not yet built or signed off.
-  Its goals are at most 131.6 mW for `vsc_slice` and at most 558.4 mW for
-  `vsc_top` on the sustained workload at TT, 10% under release 1.1's figures
-  above. Until it lands, the figures in the tables are release 1.1's.
-
 Open from release 1.1, none of which fails a bar of the specification:
 
 - The top's hold margin is thin on the collectors' `m<p>_axis_tready`
@@ -185,7 +258,10 @@ layout, the equivalence proofs of both final netlists, and the project's own
 checks on the placed designs. The function steps run beside the layout steps.
 Continuous integration passed release 1.1's commit 1b7cfe7, whose steps also
 held the ECO, in 1,612 s (26.9 minutes), within the aim of 30 minutes (run
-record Continuous integration time).
+record Continuous integration time). A dry run on a clean clone of 8fd3170,
+the release 1.2 RTL and flow, with an empty HOME and a bare PATH, passed all
+seven steps in 20.7 minutes while a `make signoff` shared the machine
+(run 52).
 
 | Target | What it does |
 |---|---|
