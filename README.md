@@ -27,9 +27,12 @@ record in runs/.
 ## Release 1.2 so far
 
 Figures for release 1.2 come from the runs named in the last column (run
-table in runs/README.rst). Commit 8fd3170 holds the RTL and flow that they describe:
-the register groups' gates as ICGx4 in SLVT before the tree, and the
-partition's outline, pins and macros where release 1.1 has them.
+table in runs/README.rst). Commit 8fd3170 holds the RTL and flow of release
+1.2: the register groups' gates as ICGx4 in SLVT before the tree, and the
+partition's outline, pins and macros where release 1.1 has them. Runs 50 and
+51 built the earlier commits 97ef355 and 9c4da89, whose RTL differs from it
+only in how the gated arrays are assembled into registers, and run 51's
+partition pins were not yet fixed.
 
 | Target | Goal or specification | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
@@ -80,7 +83,7 @@ Open for release 1.2:
   and the testbench passes on it (run record Power). A clean `make signoff`
   of a commit with that change, which includes the top's sign-off and the
   own checks of both levels, then `signoff run --release` at both levels,
-  and the release notes and integration notes of release 1.2 remain.
+  and the release notes of release 1.2 remain.
 - Partition starting utilization: 58.2% in the outline fixed at RTL freeze,
   which gave the frozen netlist 62%. Release 1.2 must keep the outline, and
   its gated netlist is 11% smaller, so the requirement of 62% starting
@@ -98,7 +101,6 @@ Open for release 1.2:
   having moved with the partition's insertion. The final layouts' sign-off
   figures, compared with release 1.1's at every corner, come with their
   sign-off.
-
 
 ## Release 1.1 targets and results
 
