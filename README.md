@@ -78,7 +78,8 @@ Open for release 1.2:
 
 - Sign-off. `make signoff` from a clean checkout of 3c9c43b (run 53, the
   RTL and flow of 8fd3170) gave SIGNOFF PASS at `vsc_slice` (28 passed, the
-  RTL check included) and was still in the top's sign-off at this stop, so
+  RTL check included, power 116.9 mW) and was still in the top's sign-off at
+  this stop, so
   the top's result and the own checks are not yet recorded.
 - `make signoff` from a clean checkout of 97ef355 (run 50) was
   stopped in the top's sign-off, which would not have ended before this was
