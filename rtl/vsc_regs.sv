@@ -18,6 +18,7 @@ module vsc_regs #(
 
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      reset_sync_n,
   output logic [LANES-1:0]          lane_enable,
   input  logic [LANES-1:0]          lane_busy,
   input  logic [LANES-1:0]          lane_free,
@@ -45,6 +46,7 @@ module vsc_regs #(
 
   // Register side
   logic        request;
+  logic        request_level;
   logic        ack_q;
   logic        ack_sync;
   logic        hold_we;
@@ -54,6 +56,7 @@ module vsc_regs #(
   // Core side
   logic             request_sync;
   logic             reply;
+  logic             reply_level;
   core_state_t      state;
   logic [5:0]       select;
   logic             write;
@@ -101,10 +104,15 @@ module vsc_regs #(
       reg_rdata <= read_data;
   end
 
+  // Each level crosses masked by its own side's reset synchronizer, which
+  // clears at once as the port reset asserts. A side whose clock is stopped
+  // under its reset then shows no access, whatever its flops hold.
+  assign request_level = request && reg_rst_n;
+
   vsc_sync u_ack_sync (
     .clk      (reg_clk),
     .rst_n    (reg_rst_n),
-    .data_in  (reply),
+    .data_in  (reply_level),
     .data_out (ack_sync)
   );
 
@@ -112,9 +120,11 @@ module vsc_regs #(
   vsc_sync u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (request),
+    .data_in  (request_level),
     .data_out (request_sync)
   );
+
+  assign reply_level = reply && reset_sync_n;
 
   for (genvar index = 0; index < 6; index++) begin : g_decode
     assign address_select[index] = hold_addr == 16'(4 * index);

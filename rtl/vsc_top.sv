@@ -343,6 +343,7 @@ module vsc_top (
     .reg_ack           (reg_ack),
     .clk               (clk),
     .rst_n             (reset_west_n),
+    .reset_sync_n      (core_sync_n),
     .lane_enable       (lane_enable),
     .lane_busy         (lane_busy_q),
     .lane_free         (lane_free_q),

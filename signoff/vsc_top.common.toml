@@ -44,10 +44,13 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously at the ports and released through synchronizers"
 
 # Register port: request and acknowledge levels cross through two-stage synchronizers,
-# and the held address, data and read value are taken only once the level has arrived
+# and the held address, data and read value are taken only once the level has arrived.
+# Each level is masked by its own side's reset synchronizer, so that it shows no access
+# while that side is in reset, with its clock running or not.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.reply"]
+gated_by = ["u_reg_reset.sync_n", "u_core_reset.sync_n"]
 reason = "four-phase handshake levels between reg_clk and clk"
 
 [[crossing]]
