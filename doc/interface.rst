@@ -149,7 +149,9 @@ alike.
      - in
      - ``clk``
      - Scan test, 0 in ``func``. While high, every clock gate stays open.
-       The resets pass their synchronizers in test mode too.
+       The resets pass their synchronizers in test mode too. The function is
+       specified in ``func`` only. With ``test_mode`` high the register groups
+       behind their own clock gates load in every cycle.
      - 40% of ``clk``
    * - ``scan_in``
      - 20
@@ -204,9 +206,9 @@ Output streams
 Each east port carries the beats of its partition's two lanes, two voxels a
 beat, in the format of the specification (Output beats). ``m<p>_axis_tid``
 names the lane, and ``m<p>_axis_tlast`` marks the last beat of a brick within
-its ``tid``. The beats of the two lanes interleave in any order, and the
-beats of one ``tid`` come in box order. A brick with an empty box produces no
-beat. The four ports run independently, so there is no order between them.
+its ``tid``. While both lanes have beats waiting, their beats alternate, and
+the beats of one ``tid`` come in box order. A brick with an empty box produces
+no beat. The four ports run independently, so there is no order between them.
 
 A beat moves at a rising edge of ``clk`` at which ``tvalid`` and ``tready``
 are both high. The block keeps ``tdata``, ``tid`` and ``tlast`` stable while
@@ -259,7 +261,7 @@ changes after a rising edge of ``reg_clk`` and is sampled on one.
 .. list-table::
    :header-rows: 1
 
-   * - Timing, with the core out of reset
+   * - Timing in ``func``, with the core out of reset
      - Value
    * - ``reg_req`` rising to ``reg_ack`` rising
      - at most 8 ``reg_clk`` cycles
@@ -288,7 +290,8 @@ Counters
      - Event
      - Events at one ``clk`` edge
    * - ``BRICKS_IN``
-     - A frame's first beat taken at the west port
+     - A frame's first beat taken at the west port. A frame that is dropped
+       whole after a frame without ``tlast`` on beat 263 is not counted.
      - 0 or 1
    * - ``BRICKS_DONE``
      - A beat with ``tlast`` taken at an east port
@@ -366,6 +369,10 @@ output is low.
        after ``reg_rst_n`` is released, and completes once the core is out of
        reset.
 
+Either clock may be stopped, or not yet started, while its own reset is
+asserted, and ``reg_clk`` also while no access is in progress. The other side
+runs on.
+
 A request may start in the first ``reg_clk`` cycle after ``reg_rst_n`` is
 released, and a beat may be offered in the first ``clk`` cycle after
 ``rst_n`` is released. Each is then taken as soon as the logic behind the port
@@ -407,10 +414,13 @@ case that it checks as a ``BENCH CASE`` line with its result.
    * - ``reg_rst_n`` during an access
      - The access is abandoned, and a write may or may not have taken effect.
        The port takes a new request from the second rising edge of
-       ``reg_clk`` after the release, so a request raised in the first cycle
-       is answered two ``reg_clk`` cycles later than in a running port. A new
-       request never completes on the old acknowledgement. It waits until the
-       core side has closed the old access.
+       ``reg_clk`` after the first one at which ``reg_rst_n`` is high, so a
+       request raised in the first cycle is answered two ``reg_clk`` cycles
+       later than in a running port. A new request never completes on the old
+       acknowledgement. It waits until the core side has closed the old
+       access. With ``clk`` running, the core side has closed the old access
+       before the reset's minimum length ends, so the new request is answered
+       within the timing table's limits, counted from the edge that takes it.
      - ``test=reset_reg``, ``test=reset_min,seed=3``
    * - ``rst_n`` and ``reg_rst_n`` together
      - As in the reset table. An access started after ``reg_rst_n`` ends
@@ -451,11 +461,13 @@ case that it checks as a ``BENCH CASE`` line with its result.
        request, so the counter holds either the count without the clear or
        the count that the window gives. A clear raised in the first
        ``reg_clk`` cycle after the release is taken from the second rising
-       edge of ``reg_clk`` after it, and its window applies at the edge that
-       takes it.
+       edge of ``reg_clk`` after the first one at which ``reg_rst_n`` is high,
+       and its window applies at the edge that takes it.
      - ``test=reset_reg``
    * - A ``CTRL.lane_enable`` write while the router picks a lane
-     - The pick uses the old or the new value.
+     - The pick uses the old or the new value. A frame whose first beat the
+       port takes after the write's ``reg_ack`` has risen goes by the new
+       value.
      - ``test=registers``
    * - A ``CTRL.lane_enable`` write that disables a lane loading or
        converting a brick
