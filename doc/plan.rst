@@ -85,7 +85,8 @@ Box
 
 The box holds ``size_x * size_y * size_z`` voxels, visited with x fastest, then
 y, then z. A box with any size of 0 is empty: the lane frees the brick's buffer
-once it is loaded and produces no output beat for it.
+once it is loaded and the lane's earlier brick is converted, and produces no
+output beat for it.
 
 Reference arithmetic
 --------------------
@@ -206,8 +207,8 @@ A lane's voxels go out two to a beat, in box order:
 
 ``m<p>_axis_tid`` is the lane within partition ``p`` (0 for the west lane, 1
 for the east lane), so the block's lane number is ``2p + tid``.
-``m<p>_axis_tlast`` marks the last beat of a brick within its ``tid``. The
-beats of the two lanes interleave in any order.
+``m<p>_axis_tlast`` marks the last beat of a brick within its ``tid``. While
+both lanes have beats waiting, their beats alternate.
 
 Banks
 -----
@@ -472,16 +473,18 @@ The deframer counts beats and enforces the frame of 8 header beats and 256
 sample beats:
 
 - A frame whose ``tlast`` comes early is padded: the missing sample beats are
-  written as zero samples, ``STATUS.short_frame`` is set, and a header-only
-  frame is padded in the same way. Header words that a frame lacks, when
-  ``tlast`` comes within the header, read as zero.
+  written as zero samples at one beat a cycle, ``STATUS.short_frame`` is set,
+  and a header-only frame is padded in the same way. Header words that a frame
+  lacks, when ``tlast`` comes within the header, read as zero.
 - A frame with beats past the 264th drops them up to and including the beat
   with ``tlast`` and sets ``STATUS.long_frame``.
 - A frame whose beat 263 lacks ``tlast`` is taken as long. Its brick closes at
   beat 263 and converts normally, and everything up to and including the next
   ``tlast`` is dropped, which in practice loses the next frame whole.
 
-Both status bits stay set until software clears them.
+The status bit is set two ``clk`` cycles after the edge that takes the beat
+with the early ``tlast``, or beat 263 without ``tlast``, at the port. Both
+status bits stay set until software clears them.
 
 A lane therefore always completes the buffer that it loads. While the deframer
 pads, ``s_axis_tready`` is low, so the next frame waits for the padding to end.
@@ -522,7 +525,10 @@ write are ignored.
      - RO, W1C
      - 0x00FF0000
      - 0 ``short_frame`` (W1C), 1 ``long_frame`` (W1C), 15:8 ``lane_busy``
-       (RO), 23:16 ``lane_free`` (RO)
+       (RO), 23:16 ``lane_free`` (RO). A read that takes ``STATUS`` at a
+       ``clk`` edge sees a brick in ``lane_busy`` and ``lane_free`` first at
+       the edge 8 cycles after the one at which the port takes the brick's
+       beat 8, or 9 cycles for lanes 1, 3, 5 and 7.
    * - 0x000C
      - ``BRICKS_IN``
      - WC (RO in release 1.0)
