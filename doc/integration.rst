@@ -49,8 +49,7 @@ chip the changes are these:
   30 ps earlier than release 1.1's (run record Register-group clock gates),
   and the top's tree is balanced against it. Each partition now holds 206
   clock gates, two for the lanes and 204 for register groups, all held open
-  by ``scan_en`` or ``test_mode``, so scan and test see every register as
-  before.
+  by ``scan_en`` or ``test_mode``, so shift and capture clock every register.
 
 Release 1.1
 -----------
@@ -448,7 +447,10 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the block. They need no order between them and
-may overlap. The interface specification (Resets) gives the full behaviour.
+may overlap. Either clock may be stopped, or not yet started, while its own
+reset is asserted, and ``reg_clk`` also while no access is in progress. The
+other side runs on. The interface specification (Resets) gives the full
+behaviour.
 
 .. list-table::
    :header-rows: 1
