@@ -44,7 +44,8 @@ if {$mode eq "func"} {
   # Shift mode holds the scan enable and the test mode on
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 } else {
-  # The flow holds test mode off, since its reset bypass matters only at the shift period
+  # The flow holds test_mode low, as the system does. It only forces the partitions' clock
+  # gates open and is static under test, so it has no path to time at the functional period.
   set_case_analysis 0 [get_ports test_mode]
 }
 
