@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 import tomllib
@@ -29,6 +30,7 @@ TARGETS = {
         ],
         "chains": {"clk": 3, "reg_clk": 1},
         "block_chains": 4,
+        "design": "design.json",
     },
     "vsc_slice": {
         "limits": "signoff/vsc_slice.limits.toml",
@@ -40,10 +42,12 @@ TARGETS = {
         ],
         "chains": {"clk": 4},
         "block_chains": 0,
+        "design": "designs/vsc_slice.json",
     },
 }
 ORIENTATIONS = {"N", "FN"}  # R0 and MY
 FIRST_STAGE = "DFFASRHQN"
+RESET_SYNCHRONIZER = "vsc_sync_reset"
 
 
 def unescape(name):
@@ -136,6 +140,23 @@ def read_def(path):
         for box in re.findall(r"- PLACEMENT \+ SOFT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
     design["routed_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d|Pad) ", text.split("\nNETS", 1)[-1])) if "\nNETS" in text else set()
     return design
+
+
+def reset_synchronizer_stages(root, design_file):
+    """Names of the two stages of every reset synchronizer that the level's RTL instantiates."""
+    with open(f"{root}/{design_file}") as handle:
+        files = json.load(handle)["files"]
+    with open(f"{root}/rtl/{RESET_SYNCHRONIZER}.sv") as handle:
+        body = handle.read()
+    stages = sorted(set(re.findall(r"^\s*(\w+)\s*<=", body, re.M)))
+    if len(stages) != 2:
+        raise SystemExit(f"check: {RESET_SYNCHRONIZER} assigns {stages}, not two stages")
+    instances = []
+    for path in files:
+        if path.startswith("rtl/"):
+            with open(f"{root}/{path}") as handle:
+                instances += re.findall(rf"^\s*{RESET_SYNCHRONIZER}\s+(\w+)\s*\(", handle.read(), re.M)
+    return [f"{instance}.{stage}" for instance in instances for stage in stages]
 
 
 def read_settings(path):
@@ -367,10 +388,11 @@ def main():
 
     flops = [name for name, comp in comps.items() if comp["master"].startswith("SDFH")]
     plain = [name for name, comp in comps.items() if re.match(r"(DFF|DHL|DLL)", comp["master"])]
-    keep_out = re.findall(r"\S+", settings.get("scan_keep_out", "{}").strip("{}"))
-    strays = [name for name in plain if not comps[name]["master"].startswith(FIRST_STAGE)
-              and not any(fnmatch.fnmatchcase(name, p) for p in keep_out)]
+    # Full scan: every flop is on a chain but the two stages of each reset synchronizer
+    exempt = reset_synchronizer_stages(options.root, target["design"])
+    strays = [name for name in plain if re.sub(r"\$.*", "", name) not in exempt]
     result.check(not strays, f"{len(strays)} flops outside scan that are no reset synchronizer stage, such as {strays[:3]}")
+    print(f"check: {len(plain)} flops outside scan, {len(exempt)} reset synchronizer stages in the RTL")
 
     on_chain = Counter()
     chains_by_clock = Counter()

@@ -6,6 +6,7 @@
 #   scan_blocks   {master chains} for hardened blocks: instance N takes port bits from N * chains
 #                 (empty in the partition)
 #   scan_regions  optional x ranges in um, {low high} each, that chains keep within
+#   scan_first_stages  optional patterns of synchronizer first stages on the chains
 #   scan_report   file that receives the chains in shift order
 # A clock's flops are cut into bands of equal count from north to south, one per chain. Each
 # chain runs east along the upper half of its band and back west along the lower half, so that
@@ -16,6 +17,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 if {![info exists scan_regions]} {
   set scan_regions {}
+}
+if {![info exists scan_first_stages]} {
+  set scan_first_stages {}
 }
 
 # Clock root of a flop: the port reached back through buffers, inverters and clock gates
@@ -76,6 +80,47 @@ proc scan_serpentine {points eastward} {
     lappend keyed [list $column $rank $item]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Synchronizer first stages among the flops, by the scan_first_stages patterns
+proc scan_first_stages {insts} {
+  global scan_first_stages
+  set found {}
+  foreach inst $insts {
+    foreach pattern $scan_first_stages {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# The one flop whose D the first stage drives, through buffers and inverters
+proc scan_second_stage {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $cell]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^SDFH} $cell] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+        error "scan: first stage [$first getName] also drives [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: first stage [$first getName] drives [llength $found] flops"
+  }
+  return [lindex $found 0]
 }
 
 # Bands of equal count, north to south, each walked out along its upper half and back
@@ -254,10 +299,24 @@ dict for {root chains} $chains_by_clock {
       lappend order {*}$band
     }
   }
+  # A synchronizer's first stage goes just ahead of its second stage, so that its output
+  # feeds that flop alone in every mode, and no cut leaves it at the end of a chain.
+  foreach first [scan_first_stages $order] {
+    set second [scan_second_stage $first]
+    set order [lsearch -all -inline -not -exact $order $first]
+    set order [linsert $order [lsearch -exact $order $second] $first]
+  }
   set bands {}
   set count [llength $chains]
   for {set k 0} {$k < $count} {incr k} {
     lappend bands [lrange $order [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  }
+  for {set k 0} {$k < $count - 1} {incr k} {
+    set last [lindex $bands $k end]
+    if {$last in [scan_first_stages $order]} {
+      lset bands $k [lrange [lindex $bands $k] 0 end-1]
+      lset bands [expr {$k + 1}] [linsert [lindex $bands [expr {$k + 1}]] 0 $last]
+    }
   }
   foreach chain $chains band $bands {
     lassign $chain clock scan_in scan_out

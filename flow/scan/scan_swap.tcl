@@ -2,7 +2,7 @@
 #
 # Source it once the floorplan is made, with the design loaded, after setting:
 #   scan_enable    port that drives every scan enable (scan_en)
-#   scan_keep_out  glob patterns of flops that stay out of scan (the synchronizers' first stages)
+#   scan_keep_out  glob patterns of flops that stay out of scan (the reset synchronizers' stages)
 # Every DFFHQNx<n> becomes SDFHx<n> on the same D, CLK and QN, with SE on scan_enable and SI
 # open until scan_stitch.tcl joins the chains.
 

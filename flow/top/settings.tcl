@@ -56,7 +56,8 @@ set reset_port rst_n
 # Only the reset synchronizers' two stages stay out of the chains. Chain 19 takes the reg_clk
 # flops and 16 to 18 the clk flops of the top. Partition p takes port bits 4p to 4p + 3.
 set scan_enable_port scan_en
-set scan_keep_out {*.first_n$* *_reset.sync_n$* *.first_stage$*}
+set scan_keep_out {*_reset.first_n$* *_reset.sync_n$*}
+set scan_first_stages {*.first_stage$*}
 set scan_chains {
   {clk scan_in[16] scan_out[16]}
   {clk scan_in[17] scan_out[17]}
