@@ -483,8 +483,8 @@ case that it checks as a ``BENCH CASE`` line with its result.
      - ``s_axis_tready`` stays low until the padding has ended.
      - ``test=malformed``
    * - Two lanes of a partition with beats for one east port
-     - The order between the two ``tid`` values is free. Each ``tid``'s beats
-       stay in box order.
+     - While both lanes have beats waiting, their beats alternate. Each
+       ``tid``'s beats stay in box order.
      - ``test=backpressure,seed=1``
    * - Two bricks with the same tag in flight
      - The tag is carried and not interpreted. Each brick is converted

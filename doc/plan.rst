@@ -483,8 +483,10 @@ sample beats:
   ``tlast`` is dropped, which in practice loses the next frame whole.
 
 The status bit is set two ``clk`` cycles after the edge that takes the beat
-with the early ``tlast``, or beat 263 without ``tlast``, at the port. Both
-status bits stay set until software clears them.
+with the early ``tlast``, or beat 263 without ``tlast``, at the port. In a
+frame of two or three beats whose first beat still waits in the router for an
+enabled lane, it is set only once the router takes that beat. Both status bits
+stay set until software clears them.
 
 A lane therefore always completes the buffer that it loads. While the deframer
 pads, ``s_axis_tready`` is low, so the next frame waits for the padding to end.
