@@ -614,9 +614,12 @@ released through two-stage synchronizers. Every other register is reset
 synchronously. Both stages of each synchronizer are cleared asynchronously,
 and its output gates the port handshakes (``s_axis_tready``,
 ``m<p>_axis_tvalid``, ``reg_ack``) directly, so no port accepts a transfer
-from the moment its reset asserts. The first stage feeds nothing but the
-second, so only the second stage's output reaches logic at the release. The core reset reaches the partitions through two register stages
-and the partition's input register. Each lane's clock gate is forced open
+from the moment its reset asserts. The same outputs mask the request and
+acknowledge levels of the register crossing, so each side shows the other no
+access while its own reset is asserted, whether its clock runs or not. The
+first stage feeds nothing but the second, so only the second stage's output
+reaches logic at the release. The core reset reaches the partitions through
+two register stages and the partition's input register. Each lane's clock gate is forced open
 while the lane's reset is asserted.
 
 .. list-table::
