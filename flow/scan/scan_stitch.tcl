@@ -97,25 +97,35 @@ proc scan_first_stages {insts} {
   return $found
 }
 
-# The one flop whose D the first stage drives, through buffers and inverters
+# The one flop whose D the first stage drives, through gates such as the second stage's
+# reset. Any other flop, clock gate or block in that cone is an error.
 proc scan_second_stage {first} {
   set nets [list [[$first findITerm QN] getNet]]
   set found {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $cell]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^SDFH} $cell] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
-      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
-        error "scan: first stage [$first getName] also drives [$inst getName]/[[$iterm getMTerm] getName]"
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDFH} $cell] && $pin eq "D"} {
+          lappend found $inst
+        } elseif {$pin eq "SI"} {
+          continue
+        } elseif {[regexp {^(SDFH|DFF|DHL|DLL|ICG)} $cell] || [[$inst getMaster] isBlock]} {
+          error "scan: first stage [$first getName] reaches [$inst getName]/$pin"
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
       }
     }
+    set nets $next
   }
   if {[llength $found] != 1} {
     error "scan: first stage [$first getName] drives [llength $found] flops"
