@@ -54,6 +54,11 @@ gated_by = ["u_reg_reset.sync_n", "u_core_reset.sync_n"]
 reason = "four-phase handshake levels between reg_clk and clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_n", "u_reg_reset.sync_n"]
+reason = "each side's reset synchronizer output masks that side's handshake level, so it reaches the other clock only at the first stage of the handshake synchronizer there"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
 to = ["u_regs.select", "u_regs.write_data", "u_regs.write"]
