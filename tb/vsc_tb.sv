@@ -69,6 +69,10 @@ module vsc_tb;
   int unsigned random_east = 32'h2;
   int unsigned random_west = 32'h3;
 
+  // the two power-up cases start with one clock held low
+  bit clk_on = 1'b1;
+  bit reg_clk_on = 1'b1;
+
   function automatic int unsigned mix(input int unsigned value);
     int unsigned x;
     x = value ^ 32'h9E37_79B9;
@@ -100,6 +104,8 @@ module vsc_tb;
       reg_phase_ns = 1.013 + real'(mix(seed + 404) % 8000) / 1000.0;
     else
       reg_phase_ns = 3.137;
+    clk_on = (test_name != "reset_core");
+    reg_clk_on = (test_name != "reset_reg");
   endfunction
 
   // xorshift, one state per stream so that the streams do not disturb each other
@@ -121,27 +127,35 @@ module vsc_tb;
   // ---------------------------------------------------------------------------
   // Clocks
 
+  // A clock held low by clk_on or reg_clk_on keeps the edges of the free-running one, so that
+  // it starts again in its old phase to the other clock.
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
   initial begin : core_clock
     real edge_ns;
+    bit level;
     read_settings();
     edge_ns = 0.0;
+    level = 1'b0;
     forever begin
       edge_ns = edge_ns + clk_period_ns / 2.0;
       #(edge_ns - $realtime);
-      clk = ~clk;
+      level = ~level;
+      clk = level && clk_on;
     end
   end
 
   initial begin : register_clock
     real edge_ns;
+    bit level;
     read_settings();
     edge_ns = reg_phase_ns;
+    level = 1'b0;
     forever begin
       #(edge_ns - $realtime);
-      reg_clk = ~reg_clk;
+      level = ~level;
+      reg_clk = level && reg_clk_on;
       edge_ns = edge_ns + reg_period_ns / 2.0;
     end
   end
@@ -1486,6 +1500,83 @@ module vsc_tb;
     cycles(4);
   endtask
 
+  // Both resets fall just after time zero, since a two-state start gives an asynchronous clear no power-up level
+  task automatic resets_at_power_up();
+    #0.5;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #0.001;
+    checks_on = 1'b1;
+    reg_checks_on = 1'b1;
+  endtask
+
+  // An access raised now while the core is in reset. It must be answered only after rst_n is
+  // released, by the access that the core then makes.
+  task automatic access_held_by_core(input bit write, input logic [15:0] address, input logic [31:0] data, input string label,
+                                     output logic [31:0] value);
+    bit completed;
+    realtime requested;
+    requested = $realtime;
+    forbid_ack_in_reset = 1'b1;
+    reg_access(write, address, data, 1'b1, value, completed);
+    forbid_ack_in_reset = 1'b0;
+    if (!completed)
+      fail({label, ": the access did not complete"});
+    else if (rst_n !== 1'b1 || core_release_time < requested || ack_time_last < core_release_time)
+      fail($sformatf("%s: reg_ack seen at %0.3f ns, before the core was out of reset", label, ack_time_last));
+  endtask
+
+  // Power-up with reg_clk running and clk not yet started
+  task automatic power_up_without_clk();
+    logic [31:0] unused;
+    int mark;
+    mark = error_count;
+    resets_at_power_up();
+    repeat (RegResetCycles) @(posedge reg_clk);
+    #(reg_drive_delay_ns);
+    reg_rst_n = 1'b1;
+    reg_release_time = $realtime;
+    fork
+      access_held_by_core(1'b1, AddrCtrl, 32'h5A, "CTRL write at power-up", unused);
+      begin
+        repeat (30) @(posedge reg_clk);
+        clk_on = 1'b1;
+        repeat (CoreResetCycles) @(posedge clk);
+        #(drive_delay_ns);
+        rst_n = 1'b1;
+      end
+    join
+    reg_expect(AddrCtrl, 32'hFFFF_FFFF, 32'h5A, "CTRL after the write at power-up");
+    lane_mask = 8'h5A;
+    case_end("power-up with reg_clk running and clk not yet started", mark,
+             "both resets from just after time zero, a CTRL write of 0x5A raised in the first reg_clk cycle after reg_rst_n, clk started 30 reg_clk cycles later and rst_n released after 16 clk cycles: reg_ack low until the core was out of reset, CTRL then 0x5A");
+  endtask
+
+  // Power-up with clk running and reg_clk not yet started. Whatever the register side holds, no
+  // register may be written or cleared.
+  task automatic power_up_without_reg_clk();
+    int mark;
+    int started;
+    mark = error_count;
+    resets_at_power_up();
+    repeat (CoreResetCycles) @(posedge clk);
+    #(drive_delay_ns);
+    rst_n = 1'b1;
+    started = cycle;
+    send_frames(0, 3);
+    wait_bricks(4000);
+    cycles(2000);
+    reg_clk_on = 1'b1;
+    repeat (RegResetCycles) @(posedge reg_clk);
+    #(reg_drive_delay_ns);
+    reg_rst_n = 1'b1;
+    reg_release_time = $realtime;
+    check_counters(2'b00, "after the power-up without reg_clk");
+    case_end("power-up with clk running and reg_clk not yet started", mark,
+             $sformatf("both resets from just after time zero, rst_n released after 16 clk cycles, 3 frames converted, reg_clk started %0d clk cycles after the release and reg_rst_n released after 4 reg_clk cycles: CTRL 0xFF, STATUS idle, the counters against the traffic",
+                       cycle - started));
+  endtask
+
   // Counters against the traffic seen since the last core reset or clear, status and control
   task automatic check_counters(input logic [1:0] status_bits, input string label);
     for (int c = 0; c < Counters; c++)
@@ -2045,6 +2136,7 @@ module vsc_tb;
     load_case("reset");
     watchdog_cycles = 60000;
     route_check_on = 1'b1;
+    power_up_without_clk();
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
     positions = '{0, 3, 8, 137, 263, 264};
     fork
@@ -2154,6 +2246,7 @@ module vsc_tb;
     load_case("reset");
     watchdog_cycles = 60000;
     route_check_on = 1'b1;
+    power_up_without_reg_clk();
     power_up(CoreResetCycles + 4, RegResetCycles + 1);
     measure_port();
     reg_write(AddrCtrl, 32'h7F);
@@ -2361,6 +2454,99 @@ module vsc_tb;
     wait_bricks(4000);
     check_counters(2'b00, "after the minimum resets");
     case_end("traffic after the minimum-length resets", mark, "every brick of the case converted on the lanes that CTRL enables, counters against the traffic");
+
+    // clk stopped under rst_n through a crossing
+    watchdog_cycles = cycle + 100000;
+    stopped_clock_sweep(1'b1);
+    stopped_clock_sweep(1'b0);
+  endtask
+
+  // clk stopped under rst_n in clk cycle k after the request of a STATUS read. reg_rst_n then
+  // abandons the read, and a CTRL write or an ID read raised in the first reg_clk cycle after its
+  // release waits for the core, whose clock starts again 40 reg_clk cycles later.
+  task automatic stop_in_crossing(input int k, input bit write, input logic [31:0] written, output bit abandoned);
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] after;
+    bit completed;
+    string label;
+    label = $sformatf("%s after clk stopped %0d clk cycles into a read", choose(write, "CTRL write", "ID read"), k);
+    value = '0;
+    fork
+      reg_access(1'b0, AddrStatus, 32'h0, 1'b0, unused, completed);
+      begin
+        @(posedge reg_clk);
+        #(reg_drive_delay_ns + real'(k) * clk_period_ns);
+        @(posedge clk);
+        #(0.3 * clk_period_ns);
+        if ($realtime - reg_edge_time < 0.1 || $realtime - reg_edge_time > reg_period_ns - 0.1)
+          #0.2;
+        clk_on = 1'b0;
+        fork
+          core_reset_now(CoreResetCycles);
+          begin
+            @(posedge reg_clk);
+            #(0.3 * reg_period_ns);
+            register_reset_now(RegResetCycles);
+            fork
+              access_held_by_core(write, write ? AddrCtrl : AddrId, written, label, value);
+              begin
+                repeat (40) @(posedge reg_clk);
+                clk_on = 1'b1;
+              end
+            join
+          end
+        join
+      end
+    join
+    abandoned = !completed;
+    if (write) begin
+      reg_read(AddrCtrl, after);
+      if (after !== written)
+        fail($sformatf("%s: CTRL reads 0x%08h afterwards, expected 0x%08h", label, after, written));
+      lane_mask = after[7:0];
+    end else if (value !== IdValue) begin
+      fail($sformatf("%s: ID reads 0x%08h", label, value));
+    end
+  endtask
+
+  // Every stop point of one crossing, with one kind of new access
+  task automatic stopped_clock_sweep(input bit write);
+    logic [31:0] value;
+    bit completed;
+    bit abandoned;
+    realtime started;
+    int span;
+    int mark;
+    int errors_before;
+    int dropped;
+    int failed;
+    string failed_at;
+    mark = error_count;
+    @(posedge reg_clk);
+    #(reg_drive_delay_ns);
+    started = $realtime;
+    reg_access(1'b0, AddrStatus, 32'h0, 1'b1, value, completed);
+    span = int'((ack_time_last - started) / clk_period_ns);
+    dropped = 0;
+    failed = 0;
+    failed_at = "";
+    for (int k = 0; k <= span; k++) begin
+      errors_before = error_count;
+      stop_in_crossing(k, write, {24'h0, 8'h5A ^ 8'(k)}, abandoned);
+      if (abandoned)
+        dropped = dropped + 1;
+      if (error_count != errors_before) begin
+        failed = failed + 1;
+        failed_at = {failed_at, $sformatf(" %0d", k)};
+      end
+    end
+    if (failed > 0)
+      $display("BENCH NOTE stop points that failed:%s", failed_at);
+    case_end($sformatf("clk stopped under rst_n in each clk cycle of a crossing, then reg_rst_n and %s", choose(write, "a CTRL write", "an ID read")), mark,
+             $sformatf("%0d stop points from the request of a STATUS read to its reg_ack (%0d failed), %0d reads abandoned by reg_rst_n, %s raised in the first reg_clk cycle after its release, clk started 40 reg_clk cycles later: reg_ack low until the core was out of reset, %s",
+                       span + 1, failed, dropped, choose(write, "a CTRL write", "an ID read"),
+                       choose(write, "CTRL then the written value", "ID 0x56534302")));
   endtask
 
   localparam int SweepCore = 0;
