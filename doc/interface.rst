@@ -542,6 +542,17 @@ at each clock edge that no port transfers while its reset is asserted.
        each ``clk`` cycle of a register transfer, from before the request to
        after ``reg_ack`` falls
      - ``test=reset_min,seed=3``
+   * - ``clk`` stopped under ``rst_n`` in each ``clk`` cycle of a register
+       transfer, from the request to ``reg_ack``, then ``reg_rst_n`` and a
+       ``CTRL`` write or an ``ID`` read in the first ``reg_clk`` cycle after
+       it ends, with ``clk`` started again 40 ``reg_clk`` cycles later
+     - ``test=reset_min,seed=3``
+   * - Power-up with ``reg_clk`` running and ``clk`` not yet started, and a
+       ``CTRL`` write in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
+     - ``test=reset_core``
+   * - Power-up with ``clk`` running and ``reg_clk`` not yet started, with
+       frames flowing before ``reg_clk`` starts
+     - ``test=reset_reg``
    * - ``rst_n`` at 14 positions in a frame, then the DMA's restart
      - ``test=restart``
 
@@ -549,8 +560,9 @@ The start state is unknown in the project's four-state simulator. Sign-off
 runs the testbench from zeros on the RTL, and from three random starts and
 from all ones on the netlists. The testbench cannot set the state inside the
 block, so the states that random traffic leaves stand in for further random
-starts. The four reset runs also passed from three random starts of the
-simulator's two-state mode (commit 0973d8a).
+starts. The four reset runs also passed from ten random starts of the
+simulator's two-state mode, and the other eight runs from three (commit
+974c550).
 
 Ports of vsc_slice
 ------------------
