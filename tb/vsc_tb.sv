@@ -2312,6 +2312,91 @@ module vsc_tb;
     join
     wait_bricks(4000);
     check_counters(2'b00, "after the clears that reg_rst_n met");
+
+    // a write request left behind by reg_rst_n with reg_clk stopped
+    watchdog_cycles = cycle + 30000;
+    writes_left_by_register_reset();
+  endtask
+
+  // A CTRL write whose request level rose at the last reg_clk edge, when reg_rst_n and rst_n
+  // assert together a fraction of a clk cycle later. reg_clk then stays low until the core has
+  // left its reset and converted some frames, so the register side's flops keep the request
+  // all that time and only its reset can hide it from the core.
+  task automatic write_left_by_register_reset(input real fraction, input logic [7:0] written, input int first_frame,
+                                              output int traffic);
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit completed;
+    int released;
+    if (lane_mask_unsure || written == lane_mask || written == 8'hFF)
+      fail($sformatf("the write of 0x%02h could not be told from CTRL 0x%02h", written, lane_mask));
+    fork
+      reg_access(1'b1, AddrCtrl, {24'h0, written}, 1'b0, unused, completed);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        #(fraction * clk_period_ns);
+        reg_clk_on = 1'b0;
+        fork
+          register_reset_now(RegResetCycles);
+          begin
+            core_reset_now(CoreResetCycles);
+            released = cycle;
+            send_frames(first_frame, 2);
+            wait_bricks(4000);
+            cycles(2000);
+            traffic = cycle - released;
+            reg_clk_on = 1'b1;
+          end
+
+          // The edge checks of reg_ack see nothing while reg_clk is stopped, so it is watched here.
+          begin
+            #0.001;
+            wait (reg_ack !== 1'b0 || reg_rst_n === 1'b1);
+            if (reg_rst_n !== 1'b1)
+              fail("reg_ack rose while reg_rst_n was asserted and reg_clk stopped");
+          end
+        join
+      end
+    join
+    if (completed)
+      fail("the CTRL write completed although reg_rst_n met it");
+    reg_read(AddrCtrl, value);
+    if (value !== 32'hFF)
+      fail($sformatf("CTRL reads 0x%08h after the core reset, expected 0x000000ff; 0x%02h is the write that reg_rst_n abandoned",
+                     value, written));
+    lane_mask = value[7:0];
+    check_counters(2'b00, $sformatf("after a CTRL write left by reg_rst_n %0.1f clk cycles after its request", fraction));
+  endtask
+
+  // three stop points, one stated case
+  task automatic writes_left_by_register_reset();
+    real fractions [3];
+    logic [7:0] values [3];
+    int mark;
+    int errors_before;
+    int traffic;
+    int failed;
+    string failed_at;
+    fractions = '{0.1, 0.3, 0.5};
+    values = '{8'h3C, 8'hC3, 8'h5A};
+    mark = error_count;
+    failed = 0;
+    failed_at = "";
+    traffic = 0;
+    for (int i = 0; i < 3; i++) begin
+      errors_before = error_count;
+      write_left_by_register_reset(fractions[i], values[i], 2 * i, traffic);
+      if (error_count != errors_before) begin
+        failed = failed + 1;
+        failed_at = {failed_at, $sformatf(" %0.1f", fractions[i])};
+      end
+    end
+    if (failed > 0)
+      $display("BENCH NOTE stops that failed, in clk cycles after the request's reg_clk edge:%s", failed_at);
+    case_end("a CTRL write left by reg_rst_n with reg_clk stopped and rst_n asserted with it", mark,
+             $sformatf("both resets asserted 0.1, 0.3 and 0.5 clk cycles after the reg_clk edge that raised the request level (%0d failed), rst_n released after 16 clk cycles, 2 frames converted, reg_clk started about %0d clk cycles after the release and reg_rst_n released after 4 reg_clk cycles: reg_ack low while reg_rst_n was asserted, the write never made, CTRL 0xFF, STATUS idle, the counters against the traffic since the core reset",
+                       failed, traffic));
   endtask
 
   bit random_registers = 1'b0;
