@@ -425,8 +425,10 @@ case that it checks as a ``BENCH CASE`` line with its result.
    * - ``rst_n`` and ``reg_rst_n`` together
      - As in the reset table. An access started after ``reg_rst_n`` ends
        completes once the core is out of reset. A write that both resets meet
-       leaves its register at the written value or its reset value.
-     - ``test=reset_min,seed=3``
+       leaves its register at the written value or its reset value. An access
+       abandoned by ``reg_rst_n`` is never made after a core reset that
+       overlaps that ``reg_rst_n``, whether or not ``reg_clk`` runs.
+     - ``test=reset_min,seed=3``, ``test=reset_reg``
    * - A ``STATUS`` W1C bit set by hardware and cleared by a write in the same
        cycle
      - Set wins, and the bit reads 1. Seen at the ports, a bit set after the
@@ -553,6 +555,10 @@ at each clock edge that no port transfers while its reset is asserted.
    * - Power-up with ``clk`` running and ``reg_clk`` not yet started, with
        frames flowing before ``reg_clk`` starts
      - ``test=reset_reg``
+   * - ``reg_rst_n`` and ``rst_n`` together, 0.1 to 0.5 ``clk`` cycles after
+       the ``reg_clk`` edge that takes a ``CTRL`` write, with ``reg_clk``
+       stopped until frames have flowed after ``rst_n`` ends
+     - ``test=reset_reg``
    * - ``rst_n`` at 14 positions in a frame, then the DMA's restart
      - ``test=restart``
 
@@ -561,8 +567,7 @@ runs the testbench from zeros on the RTL, and from three random starts and
 from all ones on the netlists. The testbench cannot set the state inside the
 block, so the states that random traffic leaves stand in for further random
 starts. The four reset runs also passed from ten random starts of the
-simulator's two-state mode, and the other eight runs from three (commit
-974c550).
+simulator's two-state mode, and the other eight runs from three.
 
 Ports of vsc_slice
 ------------------
