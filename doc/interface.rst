@@ -566,8 +566,9 @@ The start state is unknown in the project's four-state simulator. Sign-off
 runs the testbench from zeros on the RTL, and from three random starts and
 from all ones on the netlists. The testbench cannot set the state inside the
 block, so the states that random traffic leaves stand in for further random
-starts. The four reset runs also passed from ten random starts of the
-simulator's two-state mode, and the other eight runs from three.
+starts. With the testbench of commit 268c724, the four reset runs also passed
+from ten random starts of the simulator's two-state mode, and the other eight
+runs from three.
 
 Ports of vsc_slice
 ------------------
