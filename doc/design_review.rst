@@ -105,8 +105,8 @@ RTL as it now stands.
      - Scan shift simulation through every chain (``make check-scan``,
        ``make check-scan-final``)
      - passed on the placed and the final layouts of both levels: four
-       partition chains of 4,894 and 4,895 flops, three top chains of 1,770 on
-       ``clk`` and one of 60 on ``reg_clk``
+       partition chains of 4,894 and 4,895 flops, three top chains of 1,770,
+       1,770 and 1,771 on ``clk`` and one of 61 on ``reg_clk``
    * - R11
      - With the partition's clock pin on its west edge, its east registers sit
        372 um down the tree, and a 40% output budget leaves about 133 ps of

@@ -629,16 +629,21 @@ high.
      - ``clk``
      - 4,895 each
      - inverted
-   * - 16 to 18
+   * - 16 and 17
      - top
      - ``clk``
      - 1,770 each
      - as it entered
+   * - 18
+     - top
+     - ``clk``
+     - 1,771
+     - inverted
    * - 19
      - top
      - ``reg_clk``
-     - 60
-     - as it entered
+     - 61
+     - inverted
 
 ASAP7's scan flop has only an inverted output, so each flop inverts what it
 shifts and a chain of odd length inverts the pattern. A full load of the

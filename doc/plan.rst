@@ -1466,10 +1466,11 @@ sign-off checks by their check name and own checks by their make target.
      - met, shift setup +5.64 ns (partition) and +5.01 ns (top)
      - sign-off
    * - Full scan
-     - ``make check-top`` (no flop off a chain but the synchronizer stages,
-       none on two chains) and ``make check-scan-final``
-     - met, all 19,579 partition flops on 4 chains and 5,370 of the top's
-       5,378 on 4 (the 8 others are synchronizer stages)
+     - ``make check-top`` (no flop off a chain but the two stages of each
+       reset synchronizer, none on two chains) and ``make check-scan-final``
+     - met, all 19,579 partition flops on 4 chains and 5,372 of the top's
+       5,378 on 4 (the 6 others are the stages of the three reset
+       synchronizers)
      - ``make check-scan-final`` and the scan chain reports in the release
        run, ``make check-top`` in the continuous-integration run
    * - Clock gates per lane
