@@ -583,9 +583,10 @@ Scan and test mode
 ------------------
 
 Scan is full scan. Every flop is on a chain except the two stages of each
-reset synchronizer. Chains never mix clocks, and each lane, header queue and
-collector has its own clock gate, which stays open while ``test_mode`` is
-high.
+reset synchronizer. Chains never mix clocks. Each lane, header queue and
+collector has its own clock gate. The partitions' gates stay open while
+``scan_en`` or ``test_mode`` is high, the header queues' and collectors' while
+``scan_en`` is high.
 
 .. list-table::
    :header-rows: 1

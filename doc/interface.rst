@@ -148,8 +148,9 @@ alike.
      - 1
      - in
      - ``clk``
-     - Scan test, 0 in ``func``. While high, every clock gate stays open.
-       The resets pass their synchronizers in test mode too. The function is
+     - Scan test, 0 in ``func``. While high, every clock gate in the
+       partitions stays open. The header queues' and collectors' gates open
+       on ``scan_en`` alone. The resets pass their synchronizers in test mode too. The function is
        specified in ``func`` only. With ``test_mode`` high the register groups
        behind their own clock gates load in every cycle.
      - 40% of ``clk``

@@ -1,0 +1,132 @@
+Register crossing with a clock stopped under its reset
+======================================================
+
+The register port's request and acknowledge levels cross between ``reg_clk``
+and ``clk`` through two-stage synchronizers. Each side cleared its own level
+only by a synchronous reset, so a side whose clock was stopped, or not yet
+started, under its reset kept the level of its last access, or its power-up
+value, and the other side read it as true. Both resets may overlap in any
+order, and the minimum length of ``rst_n`` counts cycles of a running ``clk``,
+so ``clk`` may well be stopped under ``rst_n``, as at power-up before the
+core's PLL locks.
+
+Two faults followed:
+
+- The register side, fresh from ``reg_rst_n``, starts a request when
+  ``ack_sync`` is low. That was only its synchronizer's reset value. Two
+  ``reg_clk`` cycles later the core side's stale ``reply`` arrived,
+  ``reg_ack`` rose about 5 ``reg_clk`` cycles after the request with ``clk``
+  stopped and ``rst_n`` low, and the write was lost (``CTRL`` read 0xFF).
+- With ``reg_clk`` stopped under ``reg_rst_n``, the register side's
+  ``request`` and its held address and data crossed into a core that was
+  running, which made the access. A CTRL write raised just before both resets
+  was made after the core's reset.
+
+The fix masks each level with its own side's reset synchronizer output,
+``request && reg_sync_n`` and ``reply && core_sync_n``. Both outputs clear at
+once as their port reset asserts, so each side shows the other no access from
+then on, with its clock running or not. The held address, data and read value
+are taken only after a synchronized level, so they need nothing more. The
+flops stay synchronous and scannable. An asynchronous clear on ``reply``
+driven by ``core_sync_n`` would not do in the two-state simulation, since a
+net that powers up already low gives the clear no edge.
+
+Masking makes each synchronizer output a crossing of its own into the other
+clock, at the first stage of the handshake synchronizer there. The crossings
+check of the new top layout found both unlisted::
+
+    fail unlisted/func: 2 crossings with no [[crossing]] entry: u_core_reset.sync_n (clk)
+         to u_regs.u_ack_sync.first_stage (reg_clk), u_reg_reset.sync_n (reg_clk) to
+         u_regs.u_request_sync.first_stage (clk)
+
+They are listed as reset crossings, and the handshake entry names both outputs
+as gates. The check then passed.
+
+Testbench
+---------
+
+Three tests went into the reset runs, each a stated case. The old RTL is the
+parent of commit a6a907a, run from a scratch copy of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and run
+     - Old RTL
+     - With the fix
+   * - ``clk`` stopped under ``rst_n`` in each of the 74 ``clk`` cycles of a
+       STATUS read, then ``reg_rst_n`` and a CTRL write, and again with an ID
+       read (``test=reset_min,seed=3``)
+     - fails at 43 of 74 stop points with the write (cycles 14 to 56) and 42
+       with the read, in sign-off's bench and from 10 of 10 random two-state
+       starts
+     - passes, in sign-off's bench and from 10 random two-state starts
+   * - Power-up with ``reg_clk`` running and ``clk`` not yet started, a CTRL
+       write in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
+       (``test=reset_core``)
+     - passes from zeros, fails from 5 of 10 random two-state starts
+       (``reg_ack`` before ``clk`` started, CTRL 0xFF)
+     - passes from zeros and from 10 random two-state starts
+   * - Both resets 0.1, 0.3 and 0.5 ``clk`` cycles after the ``reg_clk`` edge
+       that takes a CTRL write, ``reg_clk`` stopped until frames have flowed
+       (``test=reset_reg``)
+     - fails at 3 of 3 stop points (CTRL reads the written 0x3C, 0xC3,
+       0x5A), in sign-off's bench and from 5 of 5 random starts
+     - passes, in sign-off's bench and from 10 random two-state starts
+
+A fourth test, the power-up with ``clk`` running and ``reg_clk`` not yet
+started (at the start of ``test=reset_reg``), checks the random power-up
+itself. It passed on the old RTL too: it shows the fault only if the register
+side powers up holding a write to a mapped register with a value that differs
+from the register's, about one start in 260,000. Started in that state by a
+scratch copy of the testbench that forces it (which the committed testbench
+may not do), it failed on the old RTL and passed on the fix, from 5 seeds
+each. The third test above is the deterministic test of the same fault.
+
+The twelve runs took 28.5 s together in sign-off's bench before these tests
+and 37.3 s after, on a lightly loaded machine, against the 40 s that the
+command asks for. The bench's watchdog counts ``clk`` cycles, so it cannot fire
+while ``clk`` is stopped. Each wait in the new phases is bounded by counted
+``reg_clk`` edges instead.
+
+Scan chains
+-----------
+
+The top's scan keep-out pattern ``*.first_stage$*`` matched the request and
+acknowledge synchronizers' first stages, which belong to no reset
+synchronizer, so 8 flops stayed off the chains where the full-scan rule
+exempts 6. The floorplan check took its exemptions from the
+same list and could not see it. Now the list names only the reset
+synchronizers' stages, and the check takes its exemptions from the rule, the
+two stages of each ``vsc_sync_reset`` instance in the level's RTL. The
+stitcher puts each handshake first stage just ahead of its second stage, so
+that in every mode it feeds that flop alone and no chain ends on it. Its walk
+to the second stage first stopped at the NOR gate that synthesis makes of the
+second stage's synchronous reset::
+
+    Error: 6_scan_stitch.tcl, 21 scan: first stage u_regs.u_request_sync.first_stage$_DFF_P_
+           also drives _28227_/A
+
+and now follows gates up to four levels, failing on any other flop, clock gate
+or block in the cone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chains
+     - Before
+     - After
+   * - ``clk`` (16 to 18)
+     - 1,770 each
+     - 1,770, 1,770 and 1,771
+   * - ``reg_clk`` (19)
+     - 60
+     - 61
+   * - Flops off the chains
+     - 8
+     - 6 (``u_core_reset``, ``u_reg_reset`` and ``u_east_reset``, two stages
+       each)
+
+``make check-top`` passed (2,509 items, 6 flops outside scan against 6 reset
+synchronizer stages in the RTL), and the scan shift simulation of both final
+layouts checked every one of the 20 chains with no wrong bit.
