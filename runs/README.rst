@@ -539,3 +539,23 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - top 141,896 um2
      - `Register-group clock gates <clock_gates.rst>`_
+   * - 53
+     - vsc_slice, vsc_top
+     - clean make signoff of 3c9c43b (the RTL and flow of 8fd3170): partition SIGNOFF PASS, 28 checks, power 116.9 mW; ended by the session's stop in the top's sign-off, after slack (42 of 42) and rtl had passed
+     - +16.2 (partition, sign-off)
+     - 0.00
+     - +12.4 (partition FF, sign-off)
+     - 0
+     - 0
+     - 62,779 cells
+     - `Power <power.rst>`_
+   * - 54
+     - vsc_top
+     - top rebuilt with the register crossing's masked levels and the handshake synchronizers' first stages on the chains (flow of cfa31da): chains 1,770, 1,770, 1,771 and 61; sign-off's slack on it 42 of 42 (+6.9 ps SS, +7.1 ps FF hold), crossings failed on two unlisted reset crossings, listed in 5f855c2, then passed
+     - +10.47 (flow), +6.9 (sign-off)
+     - 0.00
+     - +8.78 (flow), +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - top 141,850 um2
+     - `Register crossing <register_crossing.rst>`_
