@@ -559,3 +559,23 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - top 141,850 um2
      - `Register crossing <register_crossing.rst>`_
+   * - 55
+     - vsc_slice, vsc_top
+     - make signoff of e61374c (release 1.2 with the register crossing fix), its layout stages current by content: SIGNOFF PASS at both levels (28 and 29 checks), every own check passed; power 116.9 and 502.7 mW against goals of 131.6 and 558.4; exit 0 after 93 minutes
+     - +16.2 (partition), +6.9 (top), sign-off
+     - 0.00
+     - +12.4 (partition FF), +7.1 (top FF), sign-off
+     - 0
+     - 0
+     - 62,779 and 16,739 cells
+     - `Register crossing <register_crossing.rst>`_
+   * - 56
+     - vsc_slice, vsc_top
+     - continuous integration dry run of e61374c from a clean clone with an empty build folder: 7 of 7 steps in 1,220 s; placed and final DEFs of both levels byte-identical to run 55's; top mutants 28 of 30 and 19 of 20
+     - +10.37 (partition), +10.47 (top), flow
+     - 0.00
+     - +13.11 (partition FF), +8.78 (top), flow
+     - 0
+     - 0
+     - top 141,850 um2
+     - `Register crossing <register_crossing.rst>`_

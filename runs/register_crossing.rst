@@ -130,3 +130,50 @@ or block in the cone.
 ``make check-top`` passed (2,509 items, 6 flops outside scan against 6 reset
 synchronizer stages in the RTL), and the scan shift simulation of both final
 layouts checked every one of the 20 chains with no wrong bit.
+
+Sign-off
+--------
+
+The top was laid out once with both changes, and ``make signoff`` of commit
+e61374c (run 55) signed off both levels with every own check passing. The
+partition did not change, and its sign-off gave the figures of run 53 again.
+A clean clone's continuous integration run of the same commit (run 56)
+rebuilt both levels with byte-identical DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Release 1.1 (closure run of 0117f4f)
+     - Run 55
+   * - Setup, SS
+     - +17.7 ps
+     - +6.9 ps (``m1_axis_tready`` to ``g_part[1].u_collector.count[2]``)
+   * - Hold, TT / SS / FF
+     - +2.4 / +4.0 / +4.7 ps
+     - +7.8 / +8.1 / +7.1 ps (``m3_axis_tready`` to ``g_part[3].u_collector.count[2]``)
+   * - Flat setup and hold
+     - +13.5 ps, +4.0 / +4.7 ps
+     - +6.9 ps, +8.1 / +7.1 ps
+   * - Clock across a partition's edge
+     - 49.4 ps
+     - 50.4 ps, none of 1,092 paths over 60 ps
+   * - IR drop, VDD / VSS
+     - 0.66% / 1.52%
+     - 0.58% / 1.22%
+   * - Power on the workload, block
+     - 620.5 mW
+     - 502.7 mW
+   * - Crossings
+     - 
+     - 8 of 8 items, the two reset crossings listed
+
+Both the worst setup and the worst hold of the top sit on the collectors'
+``m<p>_axis_tready`` paths, as in release 1.1. Setup lost 10.8 ps against
+release 1.1 and hold gained 2.4 to 5.4 ps, because the partition's insertion
+is about 30 ps earlier in release 1.2 and the top's tree, balanced against it,
+moves the collectors' gated clock with it (run record Register-group clock
+gates, where run 51 read +2.2 ps setup on an earlier partition). The register
+crossing's change adds a gate on each handshake level and moves no path near
+these margins. The crossing's own paths are bounded by the SDC's maximum delay between the
+clocks and passed.

@@ -11,245 +11,126 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-Release 1.1 (commit 1b7cfe7) is the latest release. Release 1.2, a power
-recovery respin of both levels that must take at least 10% off the block's
-power on the sustained workload, is built on this branch but not yet signed
-off. Its RTL folds in release 1.1's counter clear (`ID` 0x56534302), puts
-204 clock gates below the lanes' gates of each partition for register groups
-that hold on most cycles, and lets the top's copies of the sample bus hold
-their data between beats for their partition. The testbench and its vectors
-are release 1.1's, fixed for this job. The release notes in doc/ describe
-releases 1.0 and 1.1. The specification, the interface specification, the
-design review and the integration notes are in doc/, and tools/README.rst
-lists the tools that run each step. Every run that decided something has a
-record in runs/.
+Release 1.1 (commit 1b7cfe7) is the latest release. This branch holds release
+1.2: a power recovery respin of both levels, the register crossing mended for
+a clock that is stopped, or not yet started, under its reset, and full scan of
+the register port's handshake synchronizers. One `make signoff` of commit
+e61374c gave SIGNOFF PASS at `vsc_slice` and `vsc_top`, and every own check
+passed (run 55). The specification, the interface specification, the design
+review, the integration notes and the release notes are in doc/, and
+tools/README.rst lists the tools that run each step. Every run that decided
+something has a record in runs/.
 
-## Release 1.2 so far
+## Targets and results
 
-Figures for release 1.2 come from the runs named in the last column (run
-table in runs/README.rst). Commit 8fd3170 holds the RTL and flow of release
-1.2: the register groups' gates as ICGx4 in SLVT before the tree, and the
-partition's outline, pins and macros where release 1.1 has them. Runs 50 and
-51 built the earlier commits 97ef355 and 9c4da89, whose RTL differs from it
-only in how the gated arrays are assembled into registers, and run 51's
-partition pins were not yet fixed.
+The figures come from run 55 (run table in runs/README.rst), a `make signoff`
+of commit e61374c in a clean checkout. Its build folder held the layouts that
+the same flow had built from earlier commits whose layout inputs equal
+e61374c's, so its make found every layout stage current by content and ran the
+hand-off views, both sign-off runs and the own checks (exit 0 after 93
+minutes). A clean clone of e61374c with an empty build folder then rebuilt
+both levels in continuous integration's run (run 56), and its placed and final
+DEFs of both levels are byte-identical to run 55's. Where the source names a
+project check, the figure comes from that check on the same layouts. Release
+1.1's figures are those of its partition and of its top before the counter
+clear's ECO, from the closure run of 0117f4f. The ECO's top of release 1.1 had
+setup +19.0 ps and hold +3.8 ps at TT, and the same power.
 
-| Target | Goal or specification | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|
-| Power on the workload, TT, partition | at most 131.6 mW | 146.3 mW | **117.4 mW** (19.7% less) | 50, sign-off power |
-| Power on the workload, TT, block | at most 558.4 mW | 620.5 mW | about 504.5 mW, an estimate: four partitions of run 50 and the top's own 34.905 mW (logic and header queues) | 50 and 51, sign-off power |
-| Top setup and hold in sign-off | at least 0 | +17.7 ps (SS), +2.4 ps (TT) | +2.2 ps (SS), +10.2 ps (FF) on run 48's partition; the layout of run 50 not yet signed off | 51 |
-| Throughput, sustained workload | at least 8.0 voxels per cycle | 8.000 | 8.000 | locked testbench, continuous integration of 8fd3170 |
-| Latency | at most 40 cycles | 32 | 32 | same |
-| Partition clock pin to its registers and macros, SS, late | at most 400 ps | 364.4 ps | 331.2 ps (mean 288.8 against 319.2) | 52 |
-| Partition setup and hold in the flow | at least 0 | +9.8 ps, +13.8 ps (FF) | +10.4 ps, +13.1 ps (FF) | 52 |
-| Partition setup and hold in sign-off | at least 0 at every corner and mode | +13.5 ps, +12.2 ps (FF) | +15.8 ps (SS), +12.8 ps (FF), no margin smaller than release 1.1's | 50 |
-| Partition static IR drop | at most 0.75% | 0.49% / 0.60% | 0.55% | 50 |
-| Partition coverage and mutants | 90%, 85% and 70% | 100%, 30 of 30, 20 of 20 | 100%, 28 of 30, 20 of 20 | 50 |
-| Top setup and hold in the flow | at least 0 | | +12.6 ps, +10.2 ps | 52 |
-| Partition outline, abstract pins and macros | as release 1.1 | 400.032 x 84.240 um | the same die, all 284 pins and 48 macros in place, the abstract's pins unchanged | 50, 52 |
-| Top outline, pins and macros | as release 1.1 | 470.448 x 362.880 um | the same die, all 532 pins and 12 blocks and macros in place | 50, 52 |
-| Synthesized cells, partition and top | planned 63,000 and 17,000 | 76,837 and 16,285 | 63,141 and 16,658 | synthesis |
-| Registers with an enable mux, partition | | 11,045 | 2,307 | synthesis |
-| Clock gates, partition | one a lane, and the register groups' | 2 | 206 | synthesis |
-| Coverage of lines and branches, top | at least 90% | 99.7% / 98.5% | 99.7% / 98.5% | continuous integration of 8fd3170 |
-| Mutants caught, all and control, top | at least 85% and 70% | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | continuous integration of 8fd3170 |
-| Partition starting utilization | 62% | 62.0% | 58.2% in the kept outline (pending) | 49 |
-
-Done for release 1.2:
-
-- The lock's testbench in tb/, release 1.1's counter clear folded into the
-  RTL, and the ECO's scripts, configuration and steps retired (release 1.1
-  rebuilds from commit 1b7cfe7, see below).
-- The power breakdown of release 1.1 by unit and by group (run record Power,
-  `make power-breakdown-slice`, `make power-breakdown-top`), made before the
-  first change.
-- The RTL changes at their causes: register group gates in the lanes, the far
-  lane's input data gated on the registered valid, held bus copies in the
-  top, and collector entries kept off the east ready (specification, Register
-  clock gates and Power).
-- The tree for the gates, the outline fixed at RTL freeze and the pins placed
-  as in release 1.1, so that both levels' dies, pins and macros are release
-  1.1's. The partition's tree comes out 22 to 30 ps earlier than release
-  1.1's, and the top's flow meets setup and hold on it (run record
-  Register-group clock gates).
-
-Open for release 1.2:
-
-- Sign-off. `make signoff` from a clean checkout of 3c9c43b (run 53, the
-  RTL and flow of 8fd3170) gave SIGNOFF PASS at `vsc_slice` (28 passed, the
-  RTL check included, power 116.9 mW) and was still in the top's sign-off at
-  this stop, so
-  the top's result and the own checks are not yet recorded.
-- `make signoff` from a clean checkout of 97ef355 (run 50) was
-  stopped in the top's sign-off, which would not have ended before this was
-  written. The partition's sign-off passed 27 checks and failed the RTL
-  check, which read the gated arrays as memories; commit 8fd3170 mends that
-  and the testbench passes on it (run record Power). A clean `make signoff`
-  of a commit with that change, which includes the top's sign-off and the
-  own checks of both levels, then `signoff run --release` at both levels,
-  and the release notes of release 1.2 remain.
-- Partition starting utilization: 58.2% in the outline fixed at RTL freeze,
-  which gave the frozen netlist 62%. Release 1.2 must keep the outline, and
-  its gated netlist is 11% smaller, so the requirement of 62% starting
-  utilization and the release's fixed outline cannot both hold. The item
-  stands in signoff/pending, where the targets check reads it.
-- Mutants at the top: on the RTL of 9c4da89 the draw left 1, 23 and 28
-  (a level-0 tap bit, a level-2 partial-sum bit, an interpolator corner
-  bit), which an output could show on a brick that uses that bit. The draw on
-  the final RTL (8fd3170) does not hold them and caught 28 of 30, but they
-  stay listed as weaknesses of the testbench, which is fixed for this release
-  (run record Mutation runs).
-- The top's margins on the east ports' ready: in the sign-off of run 51,
-  on a partition as early as the final one, setup was +2.2 ps at SS against
-  release 1.1's +17.7 ps and hold +10.2 ps at FF against +4.7 ps, the window
-  having moved with the partition's insertion. The final layouts' sign-off
-  figures, compared with release 1.1's at every corner, come with their
-  sign-off.
-
-## Release 1.1 targets and results
-
-Figures of the partition and of the released top come from the closure run
-of commit 0117f4f (run record Closure, section Closure run of 0117f4f): a
-clean checkout with an empty build folder ran `make signoff` and gave SIGNOFF
-PASS at both levels with every own check passing, and its final DEFs are
-byte-identical to those of the earlier closure run of 7c04895. Figures of the
-changed top (`vsc_top_eco`, release 1.1) come from the release run of commit
-815ef27: a clean checkout ran `make signoff` through both levels as released,
-the ECO and the sign-off of all three levels, and gave SIGNOFF PASS at each
-(run record ECO, section Release run of 815ef27). Its three final DEFs are
-byte-identical to those of the closure run and of the ECO's first sign-off on
-a copy of the closure build, and its recorded figures equal that sign-off's.
-`signoff run --release` on the release commit 1b7cfe7, in the same folder,
-gave the same figures at all three levels.
-Where the source column names a project check, the figure comes from that
-check on the same layouts.
-
-| Target | Specification | vsc_slice (partition) | vsc_top (top) | vsc_top_eco (top, release 1.1) | Source |
+| Target | Specification or goal | vsc_slice (partition) | vsc_top (top) | Release 1.1 (partition, top) | Source |
 |---|---|---|---|---|---|
-| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +13.5 ps | setup +17.7 ps | setup +19.0 ps | sign-off slack |
-| Hold, every mode and corner | at least 0 | +12.2 ps (FF) | **+2.4 ps** (TT; +4.0 SS, +4.7 FF) | +3.8 ps (TT; +5.3 SS, +4.7 FF) | sign-off slack |
-| Flat timing across both levels | at least 0 | | setup +13.5 ps (SS), hold +4.0 ps (SS) and +4.7 ps (FF), both modes | setup +13.5 ps (SS), hold +5.3 ps (SS) and +4.7 ps (FF), both modes | `make check-flat` |
-| Clock across a partition's edge | at most 60 ps | | 49.4 ps, none of 1,092 paths over | 49.4 ps, none of 1,092 paths over | `make check-flat` |
+| Clock | 1.45 GHz (689.6 ps) at SS, 5% derate, 20 ps uncertainty | setup +16.2 ps | setup +6.9 ps | +13.5 ps, +17.7 ps | sign-off slack |
+| Hold, every mode and corner | at least 0 | +12.4 ps (FF) | +7.1 ps (FF; +7.8 TT, +8.1 SS) | +12.2 ps, +2.4 ps (TT) | sign-off slack |
+| Flat timing across both levels | at least 0 | | setup +6.9 ps (SS), hold +8.1 ps (SS) and +7.1 ps (FF), both modes | setup +13.5 ps, hold +4.0 ps (SS) and +4.7 ps (FF) | `make check-flat` |
+| Clock across a partition's edge | at most 60 ps | | 50.4 ps, none of 1,092 paths over | 49.4 ps | `make check-flat` |
+| Power on the workload, TT | goals 131.6 and 558.4 mW, 10% below release 1.1 | **116.9 mW** (20.1% less) | **502.7 mW** for the block (19.0% less) | 146.3 mW, 620.5 mW | sign-off power, SRAMs at the specification's assumed power |
 | Throughput, sustained workload | at least 8.0 voxels per cycle | | 8.000 | 8.000 | testbench `FIGURE voxels_per_cycle` |
 | Latency | at most 40 cycles | | 32 | 32 | testbench `FIGURE latency_cycles` |
-| Level-0 read in one cycle | every tap register | 1,024 of 1,024 | | 1,024 of 1,024 | `make check-flat` |
-| SRAM macros | 200 | 48 | 8, and 4 partitions | 8, and 4 partitions | `make check-targets` |
-| Synthesized cells | planned 76,000 and 16,000 | 76,837 | 16,285 (323,633 in all) | 16,403 | sign-off figure `synth_cells` |
-| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.49% / 0.60% | 0.66% / 1.52% | 0.66% / 1.52% | sign-off ir |
-| Power on the workload, TT | estimate 750 mW | 146.3 mW | 620.5 mW for the block | 620.5 mW | sign-off power, SRAMs at the specification's assumed power |
-| Port skew against the mean clock arrival | at most 34.5 ps | 12.8 ps (FF) | 20.2 ps (SS) | 20.2 ps (SS) | sign-off clocks |
-| Clock slew | at most 60 ps | 30.8 ps | 41.4 ps | 41.4 ps | sign-off clocks (TT) |
-| Partition clock pin to its registers and macros, SS | at most 400 ps | 364.4 ps (late derate) | | | `make check-targets` |
-| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 243.5 ps | 243.5 ps | `make check-targets` |
-| SLVT share of cells | at most 32% | 12.2% | 13.5% | 13.4% | `make check-targets` |
-| Partition starting utilization | 62% | 62.0% | | | `make check-targets` |
-| Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | unchanged (frozen) | sign-off goals |
+| Level-0 read in one cycle | every tap register | | 1,024 of 1,024 | 1,024 of 1,024 | `make check-flat` |
+| SRAM macros | 200 | 48 | 8, and 4 partitions | the same | `make check-targets` |
+| Synthesized cells | planned 63,000 and 17,000 | 62,779 | 16,739 (266,973 logic cells in all) | 76,837, 16,285 | sign-off figure `synth_cells` |
+| Static IR drop, VDD / VSS | 0.75% partition, 1.75% top | 0.54% / 0.49% | 0.58% / 1.22% | 0.49% / 0.60%, 0.66% / 1.52% | sign-off ir |
+| Port skew against the mean clock arrival | at most 34.5 ps | 12.4 ps (SS) | 17.5 ps (SS) | 12.8 ps, 20.2 ps | sign-off clocks |
+| Clock slew | at most 60 ps | 32.4 ps | 40.7 ps | 30.8 ps, 41.4 ps | sign-off clocks (TT) |
+| Partition clock pin to its registers and macros, SS | at most 400 ps | 331.2 ps (late derate) | | 364.4 ps | `make check-targets` |
+| Die clock pin to each partition's clock pin, SS | at most 250 ps | | 242.2 ps | 243.5 ps | `make check-targets` |
+| SLVT share of cells | at most 32% | 13.2% | 7.0% | 12.2%, 13.5% | `make check-targets` |
+| Partition starting utilization | 62% | **58.1%** (pending) | | 62.0% | `make check-targets` |
+| Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | the same | sign-off goals |
 | Channels between partitions | at most 12 um | | 6.48 um | 6.48 um | `make check-targets` |
 | DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
-| Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | 99.7% / 98.5% | sign-off coverage |
-| Mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | the same | sign-off coverage |
+| Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20; 27 of 30, 19 of 20 | sign-off mutants |
+| Full scan | every flop but the reset synchronizers' two stages | 19,579 flops on 4 chains | 5,372 of 5,378 flops on 4 chains, the 6 others the reset synchronizers' | 5,370 of 5,378 at the top | `make check-top`, `make check-scan-final` |
 | Withdrawn fakeregfile_128x64 | in no netlist, GDS or view | none | none | none | `make check-targets`, `make check-handoff` |
-| ECO: cells added, moved, removed | at most 256, 0, 0 | | | 140, 0, 0 | sign-off goals |
-| ECO: nets rerouted | at most 422 | | | 257 | sign-off goals |
-| ECO: frozen ports, pins, outline, clock tree, placement | unchanged | | | unchanged, no exception | sign-off frozen |
 
-## Release status
+Closed on this branch:
 
-Release 1.0 is commit aeff5b3. Its closure state, one `make signoff` from a
-clean checkout of commit 0117f4f, gave SIGNOFF PASS at both levels with every
-own check passing, and `signoff run --release` then passed at both levels.
+- Release 1.2's power recovery. The power breakdown of release 1.1 by unit
+  and group came first (run record Power). Each partition has 204 clock gates
+  for register groups that hold on most cycles, below the lanes' gates, and
+  the top's copies of the sample bus hold their data between beats for their
+  partition (specification, Register clock gates and Power). The partition's
+  outline is fixed at RTL freeze and its pins are placed as in release 1.1, so
+  both levels' dies, pins and macros are release 1.1's (run record
+  Register-group clock gates).
+- The register crossing with a clock stopped, or not yet started, under its
+  reset. Each handshake level now crosses masked by its own side's reset
+  synchronizer output, so that side shows no access from the moment its reset
+  asserts. The testbench's reset runs sweep a stopped `clk` over every cycle
+  of a transfer, power up with either clock late, and leave a CTRL write to
+  both resets with `reg_clk` stopped. On the RTL before the fix the sweep and
+  the CTRL write fail from every start, and the power-up with `clk` late from
+  half of the random starts (run record Register crossing).
+- Full scan at the top: the request and acknowledge synchronizers' first
+  stages are on the chains, each just ahead of its second stage, and the
+  floorplan check takes its exemptions from the documented rule, the two
+  stages of each reset synchronizer.
+- The interface specification, the specification and the integration notes
+  state clocks under reset, the edge that takes a request after `reg_rst_n`,
+  the handshake timing's mode, the function with `test_mode` high, when
+  `STATUS` and the frame errors show a brick, the padding rate, `BRICKS_IN`
+  for a frame dropped whole, the east ports' alternation and when a new
+  `CTRL.lane_enable` rules.
 
-Release 1.1 is commit 1b7cfe7, the counter-clear ECO on that closure state.
-One `make signoff` from a clean checkout of commit 815ef27, whose design, flow
-and layouts 1b7cfe7 keeps, gave SIGNOFF PASS at `vsc_slice` (28 passed),
-`vsc_top` (29) and `vsc_top_eco` (30), and every own check of both tops
-passed in it (exit 0 after 4 hours 28 minutes). 1b7cfe7 adds the testbench
-patch of f9858f2, records and documents. In that run's folder, its make found
-every layout, ECO and hand-off stage current by the content of its inputs,
-and `signoff run --release` passed on 1b7cfe7 at `vsc_slice` (29 passed),
-`vsc_top` (30) and `vsc_top_eco` (31), with the same figures (run record
-ECO). The figures below come from these runs. A second clean checkout, of
-e3580f4 (1b7cfe7 with a record), ran `make signoff` again: SIGNOFF PASS at
-all three levels with byte-identical final DEFs; the changed top's last own
-checks had not finished when this was written (run record ECO, section Clean
-run of e3580f4).
+Open:
 
-![The ECO's region in the west strip: the 140 new cells, most at the north end
-beside the counters and a few further south beside the copies of the sums and
-of the router's brick_in that they read, and the nets routed again, with the
-partition's edge on the right and a header queue on the left](doc/images/vsc_top_eco_region.png)
-
-| Level | Sign-off run | `signoff run --release` | Own checks |
-|---|---|---|---|
-| `vsc_slice` | SIGNOFF PASS, 28 passed (0117f4f and 815ef27, clean clones) | SIGNOFF PASS, 29 passed (0117f4f and 1b7cfe7) | scan shift, four-state, final layout gate and every `make check-targets` item pass, the clock latency included |
-| `vsc_top` | SIGNOFF PASS, 29 passed (0117f4f and 815ef27, clean clones; drc and levels included) | SIGNOFF PASS, 30 passed (0117f4f and 1b7cfe7; lock, drc, levels and record included) | scan shift, flat setup and hold, clock across partition edges, level-0 read, floorplan, final layout gate, equivalence and hand-off views pass |
-| `vsc_top_eco` | SIGNOFF PASS, 30 passed (815ef27, clean clone; frozen, drc and levels included) | SIGNOFF PASS, 31 passed (1b7cfe7; lock, frozen, drc, levels, goals and record included) | flat timing, scan shift, four-state on the patched RTL, targets 10 of 10, floorplan, final layout gate, equivalence and hand-off views pass |
-
-Closed:
-
-- Release 1.1's change: the specification and interface specification of the
-  clearable counters (with the window that a clear or read takes), the
-  testbench patch that checks every counter read against it, the ECO as a
-  scripted stage on the routed top, its own sign-off configuration, and its
-  sign-off and own checks (run record ECO). No start cell moved or was
-  removed, 140 cells were added against a goal of 256, and every endpoint that
-  moved by more than 1 ps has its cause in the record.
-- The clear's boundary at the full rate for `BRICKS_IN` and `BRICKS_DONE`:
-  the testbench patch after 1b7cfe7 aims clears at an event at F - 1, F and
-  F + 1 while every east port moves a beat each cycle. Its function checks
-  passed with the release's figures, and mutated copies that take the clear
-  two cycles late or count a brick a cycle late fail it (run record ECO).
-- Continuous integration's time: 8fddf7f, rerun from a clean clone as CI runs
-  it, took 40 minutes on this machine like every later commit, and no stage
-  changed its time between them. The 22 minutes recorded for it came from an
-  earlier machine. The function steps now run beside the layout steps, and
-  the own checks beside the ECO's flow; continuous integration passed commit
-  1b7cfe7 in 26.9 minutes, within the aim of 30.
-- The specification, interface specification (every reset case and every
-  place where requests meet, with its outcome and the run that shows it),
-  design review, reference model and the requirements trace in the plan.
-- The RTL at full size with all 200 macros, frozen at commit a51ee9b, and the
-  testbench of twelve runs, which measures 8.000 voxels per cycle and 32
-  cycles of latency against the reference model.
-- Both levels built from a clean checkout by one `make signoff` to GDS and
-  signed off (commit 0117f4f), with DRC, LVS, slack at every corner in both
-  modes, both IR shares and every mutation and coverage bar met.
-- The top's GDS merge: the closure run of 7c04895 failed the top's DRC on
-  M6.AUX.3 (M6 may not bend), because the merge overwrote eight of the top's
-  M5-M6 cut arrays with the partition's via cell of the same name, whose M6
-  plate is 24 nm taller. Commit 18b2e5b renames a hardened block's via cells
-  apart from the top's before the merge; the run of 0117f4f passed DRC.
-- The partition's clock latency: 364.4 ps at SS, late-derated, against
-  400 ps (406.8 ps in release 1.0). The tree is built in LVT and its 147
-  inner buffers turned SLVT, and design repair now sees the clock gates'
-  test-enable net, which the modes' constants had hidden from it (run
-  record Closure). signoff/pending lists nothing.
-- Every own check of the closure run of 0117f4f passed, including the clock across a
-  partition's edge (49.4 ps against 60 ps).
-- The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at SS,
-  TT and FF, netlists with and without supplies, SPEF, SDC of each mode and a
-  manifest), described in the integration notes. None names the withdrawn
-  macro.
-- No cell of either final netlist drives nothing, and the partition's design
-  description no longer needs a pending row.
-
-Open from release 1.1, none of which fails a bar of the specification:
-
-- The top's hold margin is thin on the collectors' `m<p>_axis_tready`
-  paths: +2.4 ps at TT, +4.0 ps at SS and +4.7 ps at FF (release 1.0: +6.6
-  ps), because the collectors' gated clock arrives before the mean at SS and
-  after it at FF (run record Closure).
+- The partition's starting utilization is 58.1% in the outline that release
+  1.2 keeps, against the specification's 62%. The outline was fixed at RTL
+  freeze, when the netlist of release 1.1 gave 62%, and the gated netlist is
+  smaller, so the two requirements cannot both hold. The item stands in
+  signoff/pending, where the targets check reads it.
+- `signoff run --release` of both levels and the release notes of release
+  1.2 are not yet on this branch.
+- The top's margins sit on the collectors' `m<p>_axis_tready` paths: setup
+  +6.9 ps at SS (release 1.1 +17.7 ps) and hold +7.1 ps at FF (+4.7 ps). The
+  window moved with the partition's insertion, which is about 30 ps earlier
+  than release 1.1's.
+- The testbench's twelve runs took 37.3 s together in sign-off's bench on a
+  lightly loaded machine, against the 40 s that the sign-off command asks
+  for, since the new reset phases added about 9 s.
+- The power-up with `reg_clk` not yet started shows the fault only from a
+  start state in which the register side holds a write to a mapped register,
+  about one start in 260,000, so that run passed on the old RTL too. The
+  deterministic test with `reg_clk` stopped under both resets covers the same
+  fault.
 - The SRAM views are typical only, so their timing, power and IR are
-  estimates.
-- Three of the top's 30 mutants and one of its 20 control mutants survive;
-  the run record Mutation runs shows why no output can show them.
-- The testbench's catch of a clear that drops its own cycle's count rests on
-  one phase (the `reg_clk` edge on a `clk` edge) and on the simulator's order
-  of events at equal times.
+  estimates, and the run-time SRAM Liberty copies carry no power of their own
+  (the locked `macro_mw` adds the assumed power).
+- Mutants that survive: the partition's 5 (the test enable of one register
+  group's gate, which no functional output shows) and the top's 6, 29 and 95,
+  which no output can show (run record Mutation runs). The earlier draw's 1,
+  23 and 28 (datapath bits that an output could show) stay listed as
+  weaknesses of the testbench.
+- The hand-off manifest of run 55 marks its commit dirty, because the run's
+  own log files stood untracked in the checkout. No tracked file differed.
 
-Release 1.0 (commit aeff5b3) stays described in the release notes, with its
-own figures.
+## Earlier releases
+
+Release 1.0 is commit aeff5b3 and release 1.1 commit 1b7cfe7, the counter
+clear made as an ECO on the routed top of release 1.0's closure state. Both
+were signed off by `make signoff` from a clean checkout and `signoff run
+--release` at every level. The release notes in doc/ give their figures and
+open items, and the rebuild of each is described below.
 
 ## Building and testing
 
@@ -263,12 +144,11 @@ mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
 checks on the placed designs. The function steps run beside the layout steps.
-Continuous integration passed release 1.1's commit 1b7cfe7, whose steps also
-held the ECO, in 1,612 s (26.9 minutes), within the aim of 30 minutes (run
-record Continuous integration time). A dry run on a clean clone of 8fd3170,
-the release 1.2 RTL and flow, with an empty HOME and a bare PATH, passed all
-seven steps in 20.7 minutes while a `make signoff` shared the machine
-(run 52).
+Continuous integration passed the last landing, release 1.2's RTL and flow
+before the register crossing fix, in 1,321 s (22.0 minutes), within the aim of
+30 minutes. A dry run on a clean clone of e61374c, with an empty HOME and a
+bare PATH, passed all seven steps in 1,220 s (20.3 minutes) while run 55
+shared the machine (run 56).
 
 | Target | What it does |
 |---|---|
