@@ -171,3 +171,11 @@ The partition's draw on commit 97ef355 (run 50, run record Power) caught 28
 of 30 and 20 of 20. Both survivors change the test enable of one register
 group's gate, which keeps a clock running in function mode or acts only in
 shift mode, so no output of the function testbench can show them.
+
+The testbench gained the register crossing's reset tests in commit 268c724,
+which changes the draw again. In the sign-off of e61374c (run 55) the top's
+draw caught 28 of 30 and 19 of 20, with the same survivors 6, 29 and 95 as on
+8fd3170, and the partition's caught 29 of 30 and 20 of 20. The partition's one
+survivor, 5, inverts the test enable of one register group's gate (a step tag
+of lane 1), which keeps that gate open in function mode and so shows at no
+output.
