@@ -31,13 +31,20 @@ Release 1.2
 -----------
 
 Release 1.2 takes power back without changing what the chip sees at the
-block's ports. It is built but not yet signed off (see the README). For the
-chip the changes are these:
+block's ports, and mends the register crossing under a stopped clock. Its
+figures come from the sign-off of commit e61374c (run 55, see the README).
+For the chip the changes are these:
 
-- Power on the sustained workload at TT: 117.4 mW for each partition against
-  146.3 mW in release 1.1 (run record Power, run 50), and about 504.5 mW for
-  the block against 620.5 mW, an estimate until the top's sign-off measures
-  it. The SRAMs are still counted at the power that the requirements assume.
+- Power on the sustained workload at TT: 116.9 mW for each partition against
+  146.3 mW in release 1.1, and 502.7 mW for the block against 620.5 mW. The
+  SRAMs are still counted at the power that the requirements assume.
+- Either clock may be stopped, or not yet started, while its own reset is
+  asserted. A register access raised then is held until the core is out of
+  reset, and a register side without a clock makes no access (interface
+  specification, Resets).
+- The register port's two handshake synchronizers' first stages are on the
+  scan chains, so the top's chains 18 and 19 are one flop longer (see Scan
+  and test mode).
 - The registers and their function are release 1.1's, with ``ID`` 0x56534302,
   now built from the RTL rather than by an ECO.
 - The outline, the pins and their order, the macros' places, the partition's
