@@ -703,3 +703,55 @@ copies took 0.5 mW there besides what they save in the partitions. With four
 partitions at 117.393 mW and the header queues at 16.0 mW the block comes to
 about 504 mW against the goal of 558.4 mW, an estimate until the top's own
 sign-off measures it.
+
+Release 1.2 measured
+--------------------
+
+The sign-off of commit e61374c (run 55) measured the top with its partitions
+for the first time: 502.685 mW for the block on the workload at TT, against
+620.5 mW in release 1.1 (19.0% less, goal at most 558.4 mW), with 116.904 mW
+in each partition (20.1% less, goal at most 131.6 mW). ``make
+power-breakdown-top`` on that run's sign-off folder splits the top as below;
+every group equals the sign-off figure that it adds to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - mW
+     - Registers
+   * - Deframer
+     - 1.960
+     - 424
+   * - Router
+     - 3.610
+     - 1,218
+   * - Sample-bus copies
+     - 2.925
+     - 524
+   * - Header queue logic
+     - 0.333
+     - 456
+   * - Collectors
+     - 9.305
+     - 2,504
+   * - Register block
+     - 0.637
+     - 238
+   * - Reset distribution and clock tree
+     - 0.294
+     - 14
+   * - Partitions (4 x 116.904)
+     - 467.615
+     - 
+   * - Header-queue SRAMs
+     - 16.003
+     - 
+   * - Total
+     - 502.685
+     - 5,378
+
+The top's own logic takes 19.07 mW (release 1.1: 19.4 mW). The collectors'
+entry buffers (1,876 flops, 3.4 mW) and the router's header staging (992
+flops, 1.7 mW) are the largest register groups left, both loading only on
+their own beats.
