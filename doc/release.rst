@@ -1,6 +1,88 @@
 Turquoise-VSC releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is a power recovery respin of both levels. Each partition has 204
+clock gates for register groups that hold on most cycles, below the lanes'
+own gates, and the top's copies of the sample bus hold their data between
+beats for their partition. On the sustained workload at TT the partition
+takes 116.9 mW (release 1.1: 146.3 mW) and the block 502.7 mW (620.5 mW),
+19.0% less, against the release's goal of 10%. The function, the registers
+(``ID`` 0x56534302), the ports and their timing, the outline of both levels,
+the pins and the macros are release 1.1's, and release 1.1's counter clear is
+folded into the RTL, so release 1.2 holds no ECO.
+
+Two faults of the register crossing and of scan are mended in the same
+layout. A side of the register crossing whose clock is stopped, or not yet
+started, under its reset now shows the other side no access, so a register
+access made after ``reg_rst_n`` while ``clk`` is stopped under ``rst_n`` is
+held until the core is out of reset, and a register side without a clock
+never makes an access (interface specification, Resets and Where requests
+meet). The register port's two handshake synchronizers' first stages are on
+the scan chains, so every flop but the two stages of each reset synchronizer
+is on a chain, and the top's chains are 1,770, 1,770, 1,771 and 61 flops long
+(integration notes, Scan and test mode).
+
+Release 1.2's design, flow and layouts are those of commit e61374c, whose
+``make signoff`` (run 55) signed off both levels with every own check
+passing. In that run's folder ``signoff run --release`` then passed at both
+levels on commit b4421d9, which adds the run's records to e61374c. Later
+commits add documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - ``vsc_slice`` and ``vsc_top`` sign-off
+     - SIGNOFF PASS, 28 and 29 passed (drc and levels included)
+     - ``make signoff`` of e61374c (run 55)
+   * - ``signoff run --release``
+     - SIGNOFF PASS at ``vsc_slice`` (29 passed) and ``vsc_top`` (30),
+       lock and record included
+     - on commit b4421d9 in run 55's folder
+   * - Power on the workload, TT
+     - partition 116.9 mW (goal at most 131.6), block 502.7 mW (goal at most
+       558.4)
+     - both runs above
+   * - Setup and hold, both modes, worst corner
+     - partition +16.2 ps (SS) and +12.4 ps (FF), top +6.9 ps (SS) and
+       +7.1 ps (FF)
+     - both runs above
+   * - Own checks
+     - flat timing, clock across a partition's edge (50.4 ps against 60),
+       level-0 read, targets (9 passed, starting utilization pending), scan
+       shift through all 20 chains, four-state start, floorplan, final layout
+       gates, equivalence and hand-off views pass
+     - run 55
+   * - Testbench
+     - every run passes; 8.000 voxels per cycle, 32 cycles; coverage 100% and
+       99.7% / 98.5%; mutants 29 of 30, 20 of 20 and 28 of 30, 19 of 20
+     - both runs above
+   * - Continuous integration
+     - passed, 1,220 s (20.3 minutes, aim 30), placed and final DEFs of both
+       levels byte-identical to run 55's
+     - clean clone of e61374c (run 56)
+
+Open in release 1.2:
+
+- The partition's starting utilization is 58.1% in the outline that the
+  release keeps, against the specification's 62%, which the netlist of
+  release 1.1 gave in that outline. The item stands in signoff/pending.
+- The top's worst setup is +6.9 ps at SS (release 1.1: +17.7 ps) and its
+  worst hold +7.1 ps at FF, both on the collectors' ``m<p>_axis_tready``
+  paths, whose window moved with the partition's earlier insertion.
+- The twelve testbench runs take about 37 s together, against the 40 s that
+  the sign-off command asks for.
+- The power-up with ``reg_clk`` not yet started can show the crossing's fault
+  only from a rare start state. The deterministic test with ``reg_clk``
+  stopped under both resets covers it.
+- The SRAM views are typical only, so their timing, power and IR are
+  estimates.
+
 Release 1.1
 -----------
 

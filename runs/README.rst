@@ -579,3 +579,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - top 141,850 um2
      - `Register crossing <register_crossing.rst>`_
+   * - 57
+     - vsc_slice, vsc_top
+     - ``signoff run --release`` on b4421d9 (e61374c with run 55's records) in run 55's folder: SIGNOFF PASS at both levels, 29 and 30 checks, lock and record included, figures as run 55's
+     - +16.2 (partition), +6.9 (top), sign-off
+     - 0.00
+     - +12.4 (partition FF), +7.1 (top FF), sign-off
+     - 0
+     - 0
+     - 62,779 and 16,739 cells
+     - `Register crossing <register_crossing.rst>`_

@@ -177,3 +177,7 @@ gates, where run 51 read +2.2 ps setup on an earlier partition). The register
 crossing's change adds a gate on each handshake level and moves no path near
 these margins. The crossing's own paths are bounded by the SDC's maximum delay between the
 clocks and passed.
+
+``signoff run --release`` on commit b4421d9, which adds run 55's records to
+e61374c, then passed in the same folder at both levels (run 57): 29 checks at
+``vsc_slice`` and 30 at ``vsc_top``, lock and record included.

@@ -11,12 +11,14 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-Release 1.1 (commit 1b7cfe7) is the latest release. This branch holds release
-1.2: a power recovery respin of both levels, the register crossing mended for
-a clock that is stopped, or not yet started, under its reset, and full scan of
-the register port's handshake synchronizers. One `make signoff` of commit
-e61374c gave SIGNOFF PASS at `vsc_slice` and `vsc_top`, and every own check
-passed (run 55). The specification, the interface specification, the design
+Release 1.2 is the latest release: a power recovery respin of both levels,
+the register crossing mended for a clock that is stopped, or not yet started,
+under its reset, and full scan of the register port's handshake
+synchronizers. One `make signoff` of commit e61374c gave SIGNOFF PASS at
+`vsc_slice` and `vsc_top`, and every own check passed (run 55). In the same
+folder `signoff run --release` then passed at both levels (29 and 30 checks,
+lock and record included) on commit b4421d9, which adds that run's records;
+later commits add documents and records only. The specification, the interface specification, the design
 review, the integration notes and the release notes are in doc/, and
 tools/README.rst lists the tools that run each step. Every run that decided
 something has a record in runs/.
@@ -99,8 +101,6 @@ Open:
   freeze, when the netlist of release 1.1 gave 62%, and the gated netlist is
   smaller, so the two requirements cannot both hold. The item stands in
   signoff/pending, where the targets check reads it.
-- `signoff run --release` of both levels and the release notes of release
-  1.2 are not yet on this branch.
 - The top's margins sit on the collectors' `m<p>_axis_tready` paths: setup
   +6.9 ps at SS (release 1.1 +17.7 ps) and hold +7.1 ps at FF (+4.7 ps). The
   window moved with the partition's insertion, which is about 30 ps earlier
@@ -127,7 +127,8 @@ Open:
 ## Earlier releases
 
 Release 1.0 is commit aeff5b3 and release 1.1 commit 1b7cfe7, the counter
-clear made as an ECO on the routed top of release 1.0's closure state. Both
+clear made as an ECO on the routed top of release 1.0's closure state. Release
+1.2 folds that change into the RTL and holds no ECO. Both
 were signed off by `make signoff` from a clean checkout and `signoff run
 --release` at every level. The release notes in doc/ give their figures and
 open items, and the rebuild of each is described below.
