@@ -129,7 +129,18 @@ or block in the cone.
 
 ``make check-top`` passed (2,509 items, 6 flops outside scan against 6 reset
 synchronizer stages in the RTL), and the scan shift simulation of both final
-layouts checked every one of the 20 chains with no wrong bit.
+layouts checked every one of the 20 chains with no wrong bit. On a copy of
+the placed top's DEF in which ``u_regs.u_request_sync.first_stage`` was made a
+plain flop again, the check failed as it must::
+
+    check: 7 flops outside scan, 6 reset synchronizer stages in the RTL
+    check: FAIL 1 flops outside scan that are no reset synchronizer stage,
+           such as ['u_regs.u_request_sync.first_stage$_DFF_P_']
+
+The check's rule that no chain ends on a synchronizer's first stage still
+knows first stages by the reset synchronizers' cell, so a chain ending on a
+handshake first stage would pass it. The stitcher never builds one, and the
+sign-off crossings check would fail it.
 
 Sign-off
 --------
