@@ -149,7 +149,8 @@ Continuous integration passed the last landing, release 1.2's RTL and flow
 before the register crossing fix, in 1,321 s (22.0 minutes), within the aim of
 30 minutes. A dry run on a clean clone of e61374c, with an empty HOME and a
 bare PATH, passed all seven steps in 1,220 s (20.3 minutes) while run 55
-shared the machine (run 56).
+shared the machine (run 56), and one of a3931fd, which adds only records and
+documents, passed them in 1,270 s.
 
 | Target | What it does |
 |---|---|
