@@ -527,10 +527,12 @@ write are ignored.
      - RO, W1C
      - 0x00FF0000
      - 0 ``short_frame`` (W1C), 1 ``long_frame`` (W1C), 15:8 ``lane_busy``
-       (RO), 23:16 ``lane_free`` (RO). A read that takes ``STATUS`` at a
-       ``clk`` edge sees a brick in ``lane_busy`` and ``lane_free`` first at
-       the edge 8 cycles after the one at which the port takes the brick's
-       beat 8, or 9 cycles for lanes 1, 3, 5 and 7.
+       (RO), 23:16 ``lane_free`` (RO). A read sees a brick in
+       ``lane_busy``, or a lane's second brick in ``lane_free``, if its F
+       (interface specification, Counters) is at least 5 ``clk`` cycles after
+       the edge at which the port takes the brick's beat 8, and not if F is
+       at most 3 cycles after it. At 4 cycles either can happen. For lanes 1,
+       3, 5 and 7 the figures are 6 and 4, and 5 can go either way.
    * - 0x000C
      - ``BRICKS_IN``
      - WC (RO in release 1.0)
