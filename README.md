@@ -11,17 +11,17 @@ streams carry the voxels east. The block holds 200 SRAM macros.
 ![The routed top level: west strip with the header queues, four partitions as
 abstracts, east strip with the collectors, and the clock trunk](doc/images/vsc_top.png)
 
-Release 1.2 is the latest release: a power recovery respin of both levels,
-the register crossing mended for a clock that is stopped, or not yet started,
-under its reset, and full scan of the register port's handshake
-synchronizers. One `make signoff` of commit e61374c gave SIGNOFF PASS at
-`vsc_slice` and `vsc_top`, and every own check passed (run 55). In the same
-folder `signoff run --release` then passed at both levels (29 and 30 checks,
-lock and record included) on commit b4421d9, which adds that run's records;
-later commits add documents and records only. The specification, the interface specification, the design
-review, the integration notes and the release notes are in doc/, and
-tools/README.rst lists the tools that run each step. Every run that decided
-something has a record in runs/.
+Release 1.2 is the latest release: a power recovery respin of both levels, the
+register crossing mended for a clock that is stopped, or not yet started,
+under its reset, and full scan of the register port's handshake synchronizers.
+One `make signoff` of commit e61374c gave SIGNOFF PASS at `vsc_slice` and
+`vsc_top`, and every own check passed (run 55). In the same folder `signoff
+run --release` then passed at both levels (29 and 30 checks, lock and record
+included) on commit b4421d9, which adds that run's records; later commits add
+documents and records only. The specification, the interface specification,
+the design review, the integration notes and the release notes are in doc/,
+and tools/README.rst lists the tools that run each step. Every run that
+decided something has a record in runs/.
 
 ## Targets and results
 
@@ -145,9 +145,9 @@ mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
 checks on the placed designs. The function steps run beside the layout steps.
-Continuous integration passed the last landing, release 1.2's RTL and flow
-before the register crossing fix, in 1,321 s (22.0 minutes), within the aim of
-30 minutes. A dry run on a clean clone of e61374c, with an empty HOME and a
+Continuous integration passed the last landing, commit 03a09d8 with the
+register crossing fix and its records, in 1,352 s (22.5 minutes), within the
+aim of 30 minutes. A dry run on a clean clone of e61374c, with an empty HOME and a
 bare PATH, passed all seven steps in 1,220 s (20.3 minutes) while run 55
 shared the machine (run 56), and one of a3931fd, which adds only records and
 documents, passed them in 1,270 s.
