@@ -48,6 +48,7 @@ TARGETS = {
 ORIENTATIONS = {"N", "FN"}  # R0 and MY
 FIRST_STAGE = "DFFASRHQN"
 RESET_SYNCHRONIZER = "vsc_sync_reset"
+LEVEL_SYNCHRONIZER = "vsc_sync"
 
 
 def unescape(name):
@@ -157,6 +158,23 @@ def reset_synchronizer_stages(root, design_file):
             with open(f"{root}/{path}") as handle:
                 instances += re.findall(rf"^\s*{RESET_SYNCHRONIZER}\s+(\w+)\s*\(", handle.read(), re.M)
     return [f"{instance}.{stage}" for instance in instances for stage in stages]
+
+
+def level_synchronizer_first_stages(root, design_file):
+    """Names of the first stage of every level synchronizer that the level's RTL instantiates."""
+    with open(f"{root}/{design_file}") as handle:
+        files = json.load(handle)["files"]
+    with open(f"{root}/rtl/{LEVEL_SYNCHRONIZER}.sv") as handle:
+        body = handle.read()
+    stages = re.findall(r"^\s*(\w+)\s*<=\s*data_in\s*;", body, re.M)
+    if len(stages) != 1:
+        raise SystemExit(f"check: {LEVEL_SYNCHRONIZER} takes data_in into {stages}, not one first stage")
+    instances = []
+    for path in files:
+        if path.startswith("rtl/"):
+            with open(f"{root}/{path}") as handle:
+                instances += re.findall(rf"^\s*{LEVEL_SYNCHRONIZER}\s+(\w+)\s*\(", handle.read(), re.M)
+    return [f"{instance}.{stages[0]}" for instance in instances]
 
 
 def read_settings(path):
@@ -394,6 +412,10 @@ def main():
     result.check(not strays, f"{len(strays)} flops outside scan that are no reset synchronizer stage, such as {strays[:3]}")
     print(f"check: {len(plain)} flops outside scan, {len(exempt)} reset synchronizer stages in the RTL")
 
+    # First stages that no chain may end on, besides the reset synchronizers' cells
+    first_stages = level_synchronizer_first_stages(options.root, target["design"])
+    print(f"check: {len(first_stages)} level synchronizer first stages in the RTL")
+
     on_chain = Counter()
     chains_by_clock = Counter()
     lengths = []
@@ -433,7 +455,9 @@ def main():
         if not complete:
             continue
         end_driver = drivers.get(ending)
-        result.check(end_driver is None or not master(end_driver[0]).startswith(FIRST_STAGE),
+        end_name = re.sub(r"\$.*", "", end_driver[0]) if end_driver else ""
+        level_first = any(end_name == stage or end_name.endswith("." + stage) for stage in first_stages)
+        result.check(end_driver is None or not (master(end_driver[0]).startswith(FIRST_STAGE) or level_first),
                      f"chain {port} ends on a synchronizer's first stage")
         if through_block:
             print(f"check: chain {port} to {out_port} through {through_block}")

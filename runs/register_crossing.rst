@@ -137,10 +137,18 @@ plain flop again, the check failed as it must::
     check: FAIL 1 flops outside scan that are no reset synchronizer stage,
            such as ['u_regs.u_request_sync.first_stage$_DFF_P_']
 
-The check's rule that no chain ends on a synchronizer's first stage still
-knows first stages by the reset synchronizers' cell, so a chain ending on a
-handshake first stage would pass it. The stitcher never builds one, and the
-sign-off crossings check would fail it.
+The check's rule that no chain ends on a synchronizer's first stage knows a
+reset synchronizer's first stage by its cell, which is the only flop with an
+asynchronous reset, and a handshake first stage by its name, the first stage
+of each ``vsc_sync`` instance in the level's RTL. The name rule passed on the
+placed top of run 55 (2,509 items, 2 level synchronizer first stages in the
+RTL) and on the placed partition (1,256 items, none). On a copy of the placed
+top's DEF in which the last flop of chain 19 (``u_regs.hold_addr[1]``) and
+``u_regs.u_ack_sync.first_stage`` swapped names, it failed as it must, where
+the cell rule alone had passed the same copy::
+
+    check: FAIL chain scan_in[19] ends on a synchronizer's first stage
+    check: 2508 passed, 1 failed
 
 Sign-off
 --------
