@@ -589,3 +589,13 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 62,779 and 16,739 cells
      - `Register crossing <register_crossing.rst>`_
+   * - 58
+     - vsc_slice, vsc_top
+     - continuous integration dry run of 9744c32 (release 1.2 with documents changed since) from a clean clone with an empty build folder, an empty HOME and a bare PATH: 7 of 7 steps in 1,467 s; final DEFs of both levels byte-identical to run 55's; top mutants 28 of 30 and 19 of 20; the floorplan check of 1eed322 then passed on its placed layouts (2,509 and 1,256 items)
+     - +10.37 (partition), +10.47 (top), flow
+     - 0.00
+     - +13.11 (partition FF), +8.78 (top), flow
+     - 0
+     - 0
+     - top 141,850 um2
+     - `Register crossing <register_crossing.rst>`_

@@ -147,10 +147,10 @@ layout, the equivalence proofs of both final netlists, and the project's own
 checks on the placed designs. The function steps run beside the layout steps.
 Continuous integration passed the last landing, commit 03a09d8 with the
 register crossing fix and its records, in 1,352 s (22.5 minutes), within the
-aim of 30 minutes. A dry run on a clean clone of e61374c, with an empty HOME and a
-bare PATH, passed all seven steps in 1,220 s (20.3 minutes) while run 55
-shared the machine (run 56), and one of a3931fd, which adds only records and
-documents, passed them in 1,270 s.
+aim of 30 minutes. A dry run on a clean clone of e61374c, with an empty HOME
+and a bare PATH, passed all seven steps in 1,220 s (20.3 minutes) while run 55
+shared the machine (run 56), and one of 9744c32, which adds only records and
+documents, passed them in 1,467 s (run 58).
 
 | Target | What it does |
 |---|---|
