@@ -143,37 +143,34 @@ def read_def(path):
     return design
 
 
-def reset_synchronizer_stages(root, design_file):
-    """Names of the two stages of every reset synchronizer that the level's RTL instantiates."""
+def instances_and_body(root, design_file, module):
+    """Instance names of a module in the level's RTL, and the module's own source."""
     with open(f"{root}/{design_file}") as handle:
         files = json.load(handle)["files"]
-    with open(f"{root}/rtl/{RESET_SYNCHRONIZER}.sv") as handle:
-        body = handle.read()
-    stages = sorted(set(re.findall(r"^\s*(\w+)\s*<=", body, re.M)))
-    if len(stages) != 2:
-        raise SystemExit(f"check: {RESET_SYNCHRONIZER} assigns {stages}, not two stages")
     instances = []
     for path in files:
         if path.startswith("rtl/"):
             with open(f"{root}/{path}") as handle:
-                instances += re.findall(rf"^\s*{RESET_SYNCHRONIZER}\s+(\w+)\s*\(", handle.read(), re.M)
+                instances += re.findall(rf"^\s*{module}\s+(\w+)\s*\(", handle.read(), re.M)
+    with open(f"{root}/rtl/{module}.sv") as handle:
+        return instances, handle.read()
+
+
+def reset_synchronizer_stages(root, design_file):
+    """Names of the two stages of every reset synchronizer that the level's RTL instantiates."""
+    instances, body = instances_and_body(root, design_file, RESET_SYNCHRONIZER)
+    stages = sorted(set(re.findall(r"^\s*(\w+)\s*<=", body, re.M)))
+    if len(stages) != 2:
+        raise SystemExit(f"check: {RESET_SYNCHRONIZER} assigns {stages}, not two stages")
     return [f"{instance}.{stage}" for instance in instances for stage in stages]
 
 
 def level_synchronizer_first_stages(root, design_file):
     """Names of the first stage of every level synchronizer that the level's RTL instantiates."""
-    with open(f"{root}/{design_file}") as handle:
-        files = json.load(handle)["files"]
-    with open(f"{root}/rtl/{LEVEL_SYNCHRONIZER}.sv") as handle:
-        body = handle.read()
+    instances, body = instances_and_body(root, design_file, LEVEL_SYNCHRONIZER)
     stages = re.findall(r"^\s*(\w+)\s*<=\s*data_in\s*;", body, re.M)
     if len(stages) != 1:
         raise SystemExit(f"check: {LEVEL_SYNCHRONIZER} takes data_in into {stages}, not one first stage")
-    instances = []
-    for path in files:
-        if path.startswith("rtl/"):
-            with open(f"{root}/{path}") as handle:
-                instances += re.findall(rf"^\s*{LEVEL_SYNCHRONIZER}\s+(\w+)\s*\(", handle.read(), re.M)
     return [f"{instance}.{stages[0]}" for instance in instances]
 
 
