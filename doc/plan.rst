@@ -529,10 +529,11 @@ write are ignored.
      - 0 ``short_frame`` (W1C), 1 ``long_frame`` (W1C), 15:8 ``lane_busy``
        (RO), 23:16 ``lane_free`` (RO). A read sees a brick in
        ``lane_busy``, or a lane's second brick in ``lane_free``, if its F
-       (interface specification, Counters) is at least 5 ``clk`` cycles after
-       the edge at which the port takes the brick's beat 8, and not if F is
-       at most 3 cycles after it. At 4 cycles either can happen. For lanes 1,
-       3, 5 and 7 the figures are 6 and 4, and 5 can go either way.
+       (interface specification, Counters) is at least 5 ``clk`` cycles
+       after the edge at which the west port takes the brick's beat 8, and
+       not if F is at most 3 cycles after it. At 4 cycles either can happen.
+       For lanes 1, 3, 5 and 7 the figures are 6 and 4, and 5 can go either
+       way.
    * - 0x000C
      - ``BRICKS_IN``
      - WC (RO in release 1.0)
