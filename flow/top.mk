@@ -14,8 +14,10 @@ SLICE_GDS ?= $(SLICE_DIR)/final/vsc_slice.gds
 TOP_NEEDS ?= views-slice
 
 # The top's layout reads a copy of the partition's abstract whose obstructions end at its
-# outline. The abstract's own stand 23 nm past it, over the clock pin on the north edge.
+# outline, since the abstract's own stand 23 nm past it, over the clock pin on the north edge.
+# The metal that the partition's GDS holds past its outline is added back in its exact shape.
 TOP_SLICE_LEF = $(TOP_DIR)/views/vsc_slice.lef
+SLICE_PAST_OUTLINE = $(TOP_DIR)/views/vsc_slice_past_outline.json
 
 # The top's own RTL, the partition as a black box, and the clock gate that both levels use
 TOP_RTL := $(shell python3 -c "import json; top = json.load(open('design.json'))['files']; \
@@ -25,9 +27,14 @@ TOP_RTL := $(shell python3 -c "import json; top = json.load(open('design.json'))
 .PHONY: abstract-top ir-top synth-top place-top check-top pictures-top cts-top route-top final-top check-final-top gds-top \
   clock-top early-top flow-ci-top
 
-abstract-top: $(TOP_NEEDS)
-	$(REDO) --stamp $(TOP_DIR)/abstract.stamp --inputs flow/top/clip_abstract.py $(SLICE_LEF) \
-	  --outputs $(TOP_SLICE_LEF) -- python3 flow/top/clip_abstract.py $(SLICE_LEF) --macro vsc_slice -o $(TOP_SLICE_LEF)
+abstract-top: $(TOP_NEEDS) gds-slice
+	@mkdir -p $(TOP_DIR)/views
+	$(REDO) --stamp $(TOP_DIR)/past_outline.stamp --inputs flow/top/past_outline.py $(SLICE_GDS) $(SLICE_LEF) \
+	  --outputs $(SLICE_PAST_OUTLINE) -- $(GDS_RUN) flow/top/past_outline.py -rd gds=$(abspath $(SLICE_GDS)) \
+	    -rd lef=$(abspath $(SLICE_LEF)) -rd lyt=$(KIT_DIR)/asap7/KLayout/asap7.lyt -rd out_file=$(abspath $(SLICE_PAST_OUTLINE))
+	$(REDO) --stamp $(TOP_DIR)/abstract.stamp --inputs flow/top/clip_abstract.py $(SLICE_LEF) $(SLICE_PAST_OUTLINE) \
+	  --outputs $(TOP_SLICE_LEF) -- python3 flow/top/clip_abstract.py $(SLICE_LEF) --macro vsc_slice \
+	    --past-outline $(SLICE_PAST_OUTLINE) -o $(TOP_SLICE_LEF)
 
 # $(1) is the RTL, $(2) the folder of the level's build
 define top_synthesis
