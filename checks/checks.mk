@@ -63,9 +63,23 @@ check-flat-placed:
 	python3 checks/flat_timing.py --no-spef --top-def $(TOP_PLACED_DEF) --slice-def $(SLICE_PLACED_DEF) \
 	  --slice-lef $(SLICE_ABSTRACT) --work $(CHECK_DIR)/flat_placed
 
-checks-ci: check-xprop check-scan check-targets-placed
+# Gaps under the least spacing on M1 to M3, at every edge, over each level's whole GDS
+.PHONY: check-gaps-slice check-gaps-top
+SLICE_FINAL_GDS = $(BUILD)/slice/final/vsc_slice.gds
+TOP_FINAL_GDS = $(BUILD)/top/final/vsc_top.gds
+check-gaps-slice:
+	@mkdir -p $(CHECK_DIR)
+	$(GDS_RUN) checks/metal_gaps.py -rd gds=$(abspath $(SLICE_FINAL_GDS)) -rd report=$(abspath $(CHECK_DIR)/gaps_slice.txt) \
+	  -rd threads=8
 
-checks-signoff: check-xprop check-scan-final clock-top check-targets check-flat
+check-gaps-top:
+	@mkdir -p $(CHECK_DIR)
+	$(GDS_RUN) checks/metal_gaps.py -rd gds=$(abspath $(TOP_FINAL_GDS)) -rd report=$(abspath $(CHECK_DIR)/gaps_top.txt) \
+	  -rd threads=8
+
+checks-ci: check-xprop check-scan check-targets-placed check-gaps-slice
+
+checks-signoff: check-xprop check-scan-final clock-top check-targets check-flat check-gaps-slice check-gaps-top
 
 # The edge measure of check-flat on a planted fault, which it must fail: the drop
 # buffer ahead of one partition's clock pin annotated 100 ps slow
