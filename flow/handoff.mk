@@ -60,8 +60,8 @@ handoff-slice: $(HANDOFF_NEEDS)
 	  env $(HANDOFF_SLICE_ENV) MODE=$(mode) $(PNR_RUN) flow/handoff/mode_sdc.tcl &&) true
 
 # The top: GDS and netlist as the flow made them; its parasitics, abstract (clipped to the
-# outline as the partition's is), netlist with supplies, one timing view a corner and the mode
-# constraints from sessions on the final database
+# outline as the partition's is, with the metal past the outline added back), netlist with
+# supplies, one timing view a corner and the mode constraints from sessions on the final database
 handoff-top: private PNR_THREADS := $(HANDOFF_THREADS)
 handoff-top: $(HANDOFF_NEEDS)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/vsc_top
@@ -72,7 +72,11 @@ handoff-top: $(HANDOFF_NEEDS)
 	  --settings PNR_THREADS=$(PNR_THREADS) -- \
 	  env $(HANDOFF_TOP_ENV) LEF_OUT=$(abspath $(HANDOFF_WORK)/vsc_top/vsc_top.lef) \
 	    SPEF_OUT=$(abspath $(HANDOFF_TOP)/vsc_top.spef) $(PNR_RUN) flow/handoff/layout.tcl
-	python3 flow/top/clip_abstract.py $(HANDOFF_WORK)/vsc_top/vsc_top.lef --macro vsc_top -o $(HANDOFF_TOP)/vsc_top.lef
+	$(GDS_RUN) flow/top/past_outline.py -rd gds=$(abspath $(TOP_FINAL)/vsc_top.gds) \
+	  -rd lef=$(abspath $(HANDOFF_WORK)/vsc_top/vsc_top.lef) -rd lyt=$(KIT_DIR)/asap7/KLayout/asap7.lyt \
+	  -rd out_file=$(abspath $(HANDOFF_WORK)/vsc_top/vsc_top_past_outline.json)
+	python3 flow/top/clip_abstract.py $(HANDOFF_WORK)/vsc_top/vsc_top.lef --macro vsc_top \
+	  --past-outline $(HANDOFF_WORK)/vsc_top/vsc_top_past_outline.json -o $(HANDOFF_TOP)/vsc_top.lef
 	@$(foreach corner,$(CORNERS),$(REDO) --stamp $(HANDOFF_WORK)/vsc_top/timing_$(corner).stamp \
 	  --log $(HANDOFF_WORK)/vsc_top/timing_$(corner).log \
 	  --inputs flow/handoff/timing_view.tcl flow/common/libraries.tcl $(TOP_SDC) $(TOP_FINAL)/vsc_top.odb \

@@ -35,6 +35,8 @@ def clip(lines, macro, past=None):
             pin = words[1]
         elif pin and words == ["END", pin]:
             pin = None
+        elif pin and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+            pin = None
         elif pin and words[:1] == ["LAYER"]:
             layer = words[1]
         elif pin and RECT.match(line):
@@ -86,7 +88,8 @@ def past_obstructions(past, size, pins):
         sys.exit(f"clip_abstract: the shapes past the outline were read for an outline of "
                  f"{past['outline_um']} um, not {size}")
 
-    # A shape past the outline that meets a pin on its layer would close the pin to the router
+    # A shape past the outline that meets a signal pin on its layer would close the pin to the
+    # router. The supply pins are the grid's own metal.
     for layer, boxes in past["layers"].items():
         for x0, y0, x1, y1 in boxes:
             for px0, py0, px1, py1 in pins.get(layer, []):

@@ -28,13 +28,19 @@ if not found:
 width, height = float(found.group(1)), float(found.group(2))
 outline = pya.Region(pya.DBox(0, 0, width, height).to_itype(dbu))
 
+# Only shapes that reach into a 1 um frame around the outline are read
+frame = [pya.DBox(-1, -1, width + 1, 0), pya.DBox(-1, height, width + 1, height + 1),
+         pya.DBox(-1, -1, 0, height + 1), pya.DBox(width, -1, width + 1, height + 1)]
+
 past = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = names.get((info.layer, info.datatype))
     if name is None:
         continue
-    region = pya.Region(top.begin_shapes_rec(index))
+    region = pya.Region()
+    for box in frame:
+        region.insert(top.begin_shapes_rec_overlapping(index, box.to_itype(dbu)))
     region.merge()
     outside = region - outline
     if outside.is_empty():
@@ -50,6 +56,6 @@ for index in layout.layer_indexes():
     past[name] = sorted(boxes)
 
 with open(out_file, "w") as handle:
-    json.dump({"gds": gds, "outline_um": [width, height], "layers": past}, handle, indent=1)
+    json.dump({"gds": gds.split("/")[-1], "outline_um": [width, height], "layers": past}, handle, indent=1)
 summary = ", ".join(f"{name} {len(boxes)}" for name, boxes in sorted(past.items()))
 print(f"past_outline: {top.name} has shapes past its outline on {summary or 'no layer'}")
