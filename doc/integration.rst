@@ -33,7 +33,10 @@ Release 1.2
 Release 1.2 takes power back without changing what the chip sees at the
 block's ports, and mends the register crossing under a stopped clock. Its
 figures come from the sign-off of commit e61374c (run 55, see the README).
-For the chip the changes are these:
+Commit 686ee02 corrects an M3 spacing fault in release 1.2's top GDS, with
+the wiring of two nets moved and the same figures, and both abstracts now
+carry the metal that stands past their outlines (release notes, Top spacing
+correction after release 1.2). For the chip the changes are these:
 
 - Power on the sustained workload at TT: 116.9 mW for each partition against
   146.3 mW in release 1.1, and 502.7 mW for the block against 620.5 mW. The
@@ -757,7 +760,8 @@ block, and the top's netlist instantiates ``vsc_slice`` by name.
    * - LEF abstract
      - ``vsc_top.lef``
      - Outline, 532 signal pins, VDD and VSS pins, and obstructions on M1 to
-       M9, clipped to the outline
+       M9, clipped to the outline, with the layout's own metal past the
+       outline added back in its exact shape
    * - Liberty
      - ``vsc_top_SS.lib``, ``vsc_top_TT.lib``, ``vsc_top_FF.lib``
      - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
@@ -797,6 +801,15 @@ routes over a partition on M7 and above only. It
 leaves out the inner wiring, antenna data for the pins, the M5 straps and the
 M1 and M2 rails as supply pins, a clock use on ``clk`` (it is a signal pin),
 and symmetry and site.
+
+The partition's GDS holds metal past its north and south edges: the row rails
+on M1 and M2 (9 nm past) and the grid's via stacks on them up to M5 (17 nm on
+M3, 23 nm on M5), with their cuts. These shapes are read from the GDS and
+added to the abstract as obstructions of their exact shape, so that the top's
+router keeps its spacing to them while the clock pin stays open. The top's
+abstract is made the same way from the top's GDS, whose rails, via stacks and
+M9 straps also stand up to 23 nm past its north and south edges. A neighbour
+of the block must keep its spacing to those obstructions.
 
 The header queues in the top and the level-0 and level-1 register files in
 the partitions have typical-only views in the kit. Every corner uses them with

@@ -1,6 +1,27 @@
 Turquoise-VSC releases
 ======================
 
+Top spacing correction after release 1.2
+----------------------------------------
+
+Release 1.2's top GDS holds one M3 gap of 14 nm at (45.69, 272.14) um, under
+the kit's least spacing of 18 nm. A via pad of the top stands below a supply
+via stack of ``u_slice0``, whose M3 pad reaches 17 nm past the partition's
+south edge. The top's copy of the partition's abstract had its obstructions
+clipped to the outline, so the router did not see that metal, and sign-off's
+DRC passed because its deck reads a fifth of the die's windows and drops
+spacing markers at short edges (run record Top spacing).
+
+Commit c438fa2 adds the partition's metal past its outline to the top's copy
+of the abstract as obstructions of its exact shape, and commit 686ee02 does
+the same for the top's own hand-off abstract. The top's router moved the
+wiring of two nets beside that place. The RTL, both final netlists, the
+partition's layout, the ports and every figure that sign-off records are
+release 1.2's. ``make signoff`` of 686ee02 in a clean clone (run 60) gave
+SIGNOFF PASS at both levels with every own check passing, including the new
+check for gaps under 18 nm on M1 to M3 over each whole GDS. The chip should
+take the top's GDS and both abstracts from 686ee02 or later.
+
 Release 1.2
 -----------
 

@@ -599,3 +599,33 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - top 141,850 um2
      - `Register crossing <register_crossing.rst>`_
+   * - 59
+     - vsc_top
+     - ``signoff run --only drc --seed 1`` on the top's GDS of d7c0696 (release 1.2's layouts, rebuilt from a clean checkout): PASS in 63 minutes, 356 of 1,776 windows, one of them over the M3 gap of 14 nm at (45.69, 272.14) um, which the deck did not flag; the project's gap check failed on the same GDS with that one place
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 judged (631,610 stock markers)
+     - top 141,850 um2
+     - `Top spacing <top_spacing.rst>`_
+   * - 60
+     - vsc_slice, vsc_top
+     - make signoff of 686ee02 (the top's abstract with the partition's metal past its outline) in a clean clone with an empty build folder: SIGNOFF PASS at both levels, 28 and 29 checks; every own check passed, the gap checks over both whole GDSs included; partition DEF byte-identical to d7c0696's rebuild, top DEF with two nets rewired; recorded figures equal run 55's
+     - +16.2 (partition), +6.9 (top), sign-off
+     - 0.00
+     - +12.4 (partition FF), +7.1 (top FF), sign-off
+     - 0
+     - 0
+     - 62,779 and 16,739 cells
+     - `Top spacing <top_spacing.rst>`_
+   * - 62
+     - vsc_slice, vsc_top
+     - continuous integration dry run of 686ee02 from a clean clone with an empty build folder, an empty HOME and a bare PATH, beside run 61: 7 of 7 steps in 1,191 s; the gap check passed on the partition's GDS; final DEFs of both levels byte-identical to run 60's; top mutants passed
+     - +10.37 (partition), +10.47 (top), flow
+     - 0.00
+     - +13.11 (partition FF), +8.78 (top), flow
+     - 0
+     - 0
+     - top 141,850 um2
+     - `Top spacing <top_spacing.rst>`_

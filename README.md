@@ -17,23 +17,31 @@ under its reset, and full scan of the register port's handshake synchronizers.
 One `make signoff` of commit e61374c gave SIGNOFF PASS at `vsc_slice` and
 `vsc_top`, and every own check passed (run 55). In the same folder `signoff
 run --release` then passed at both levels (29 and 30 checks, lock and record
-included) on commit b4421d9, which adds that run's records; later commits add
-documents and records only. The specification, the interface specification,
-the design review, the integration notes and the release notes are in doc/,
-and tools/README.rst lists the tools that run each step. Every run that
-decided something has a record in runs/.
+included) on commit b4421d9, which adds that run's records.
+
+Release 1.2's top GDS holds one M3 gap of 14 nm at (45.69, 272.14) um, under
+the kit's 18 nm, which sign-off's DRC does not flag: its deck reads a fifth of
+the die's windows and drops spacing markers at short edges. The top's copy of
+the partition's abstract had hidden the partition's metal past its outline
+from the router. Commit c438fa2 corrects the top's layout, and the top's
+router moved the wiring of two nets beside that place. One `make signoff` of
+commit 686ee02 in a clean clone then gave SIGNOFF PASS at both levels with
+every own check passing (run 60), the new gap check over both whole GDSs
+included (run record Top spacing). The specification, the interface
+specification, the design review, the integration notes and the release notes
+are in doc/, and tools/README.rst lists the tools that run each step. Every
+run that decided something has a record in runs/.
 
 ## Targets and results
 
-The figures come from run 55 (run table in runs/README.rst), a `make signoff`
-of commit e61374c in a clean checkout. Its build folder held the layouts that
-the same flow had built from earlier commits whose layout inputs equal
-e61374c's, so its make found every layout stage current by content and ran the
-hand-off views, both sign-off runs and the own checks (exit 0 after 93
-minutes). A clean clone of e61374c with an empty build folder then rebuilt
-both levels in continuous integration's run (run 56), and its placed and final
-DEFs of both levels are byte-identical to run 55's. Where the source names a
-project check, the figure comes from that check on the same layouts. Release
+The figures come from run 60 (run table in runs/README.rst), a `make signoff`
+of commit 686ee02 in a clean clone with an empty build folder, which rebuilt
+both levels to GDS and hand-off views and ran both sign-off runs and the own
+checks (exit 0 after 109 minutes). Its partition's final DEF is byte-identical
+to a rebuild of d7c0696, whose layout inputs are release 1.2's, and its top's
+differs from that rebuild in the wiring of two nets. Every figure that
+sign-off recorded in runs/signoff.csv equals run 55's. Where the source names
+a project check, the figure comes from that check on the same layouts. Release
 1.1's figures are those of its partition and of its top before the counter
 clear's ECO, from the closure run of 0117f4f. The ECO's top of release 1.1 had
 setup +19.0 ps and hold +3.8 ps at TT, and the same power.
@@ -59,7 +67,8 @@ setup +19.0 ps and hold +3.8 ps at TT, and the same power.
 | Partition starting utilization | 62% | **58.1%** (pending) | | 62.0% | `make check-targets` |
 | Die | about 1.3:1, at most 33,750 and 170,800 um2 | 400.0 x 84.2 um | 470.4 x 362.9 um (1.296:1) | the same | sign-off goals |
 | Channels between partitions | at most 12 um | | 6.48 um | 6.48 um | `make check-targets` |
-| DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
+| DRC, LVS, routing | clean | clean (DRC in 74 of 369 windows) | clean (DRC in 356 of 1,776 windows) | clean | sign-off drc, lvs, routing |
+| Gaps under 18 nm on M1 to M3, whole GDS | none | none | none | not measured | `make check-gaps-slice`, `make check-gaps-top` |
 | Coverage of lines and branches | at least 90% | 100% / 100% | 99.7% / 98.5% | the same | sign-off coverage |
 | Mutants caught, all and control | at least 85% and 70% | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20; 27 of 30, 19 of 20 | sign-off mutants |
 | Full scan | every flop but the reset synchronizers' two stages | 19,579 flops on 4 chains | 5,372 of 5,378 flops on 4 chains, the 6 others the reset synchronizers' | 5,370 of 5,378 at the top | `make check-top`, `make check-scan-final` |
@@ -67,6 +76,13 @@ setup +19.0 ps and hold +3.8 ps at TT, and the same power.
 
 Closed on this branch:
 
+- The top's M3 gap of 14 nm at the south edge of `u_slice0`. The top's copy
+  of the partition's abstract now carries the partition's metal past its
+  outline (row rails and grid via stacks, up to 23 nm) as obstructions of
+  its exact shape, and the top's hand-off abstract carries the top's own.
+  `make check-gaps-slice` and `make check-gaps-top` measure every gap under
+  18 nm on M1 to M3 over each whole GDS, where the deck drops short edges
+  and reads sampled windows; both pass (run record Top spacing).
 - Release 1.2's power recovery. The power breakdown of release 1.1 by unit
   and group came first (run record Power). Each partition has 204 clock gates
   for register groups that hold on most cycles, below the lanes' gates, and
@@ -121,8 +137,19 @@ Open:
   which no output can show (run record Mutation runs). The earlier draw's 1,
   23 and 28 (datapath bits that an output could show) stay listed as
   weaknesses of the testbench.
-- The hand-off manifest of run 55 marks its commit dirty, because the run's
-  own log files stood untracked in the checkout. No tracked file differed.
+- Sign-off's DRC at the top reads 356 of the die's 1,776 windows of 10 um,
+  and its deck misses gaps at short edges on M1 to M3. The project's gap
+  check covers the least spacing of 18 nm on those layers over the whole of
+  both GDSs, and no more: every other rule is judged in the sampled windows
+  only. No pending row stands for this, because sign-off allows a row only
+  over an item that fails.
+- The design rule manual's M3 tip-to-side rule (S.2, 25 nm from an edge of
+  36 nm or less) is broken at 21,688 places of the top's GDS, 4,875 in each
+  partition and 2,188 in the top's own grid, each the 34 nm end of a supply
+  via stack's M3 pad 21 nm beside an M3 wire. The technology LEF gives the
+  router and the grid 18 nm there, the deck cannot flag the rule, and the
+  flow's stock gcd design shows the same pattern. Measured by a scratch
+  script on the final GDSs; it stays open (run record Top spacing).
 
 ## Earlier releases
 
@@ -145,12 +172,12 @@ mutants), the flow at full size through detailed routing at both levels with
 the checks of each final layout, the early sign-off checks on each placed
 layout, the equivalence proofs of both final netlists, and the project's own
 checks on the placed designs. The function steps run beside the layout steps.
-Continuous integration passed the last landing, commit 03a09d8 with the
-register crossing fix and its records, in 1,352 s (22.5 minutes), within the
-aim of 30 minutes. A dry run on a clean clone of e61374c, with an empty HOME
-and a bare PATH, passed all seven steps in 1,220 s (20.3 minutes) while run 55
-shared the machine (run 56), and one of 9744c32, which adds only records and
-documents, passed them in 1,467 s (run 58).
+Continuous integration passed the last landing, commit d7c0696, in 1,319 s
+(22.0 minutes), within the aim of 30 minutes. A dry run on a clean clone of
+686ee02, with the gap check on the partition's GDS in the own checks, an
+empty HOME and a bare PATH, passed all seven steps in 1,191 s (19.9 minutes)
+while a sign-off run shared the machine (run 62), and its final DEFs of both
+levels are byte-identical to run 60's.
 
 | Target | What it does |
 |---|---|
