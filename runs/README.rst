@@ -619,6 +619,16 @@ ideal clocks and placement parasitics, so they are estimates.
      - 0
      - 62,779 and 16,739 cells
      - `Top spacing <top_spacing.rst>`_
+   * - 61
+     - vsc_slice, vsc_top
+     - ``signoff run --release`` on 686ee02 in run 60's folder, each with an --out of its own: SIGNOFF PASS at both levels, 29 and 30 checks, lock and record included, figures as run 60's (33 and 34 minutes)
+     - +16.2 (partition), +6.9 (top), sign-off
+     - 0.00
+     - +12.4 (partition FF), +7.1 (top FF), sign-off
+     - 0
+     - 0
+     - 62,779 and 16,739 cells
+     - `Top spacing <top_spacing.rst>`_
    * - 62
      - vsc_slice, vsc_top
      - continuous integration dry run of 686ee02 from a clean clone with an empty build folder, an empty HOME and a bare PATH, beside run 61: 7 of 7 steps in 1,191 s; the gap check passed on the partition's GDS; final DEFs of both levels byte-identical to run 60's; top mutants passed
