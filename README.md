@@ -27,7 +27,8 @@ from the router. Commit c438fa2 corrects the top's layout, and the top's
 router moved the wiring of two nets beside that place. One `make signoff` of
 commit 686ee02 in a clean clone then gave SIGNOFF PASS at both levels with
 every own check passing (run 60), the new gap check over both whole GDSs
-included (run record Top spacing). The specification, the interface
+included (run record Top spacing), and `signoff run --release` then passed at
+both levels in the same folder (run 61). The specification, the interface
 specification, the design review, the integration notes and the release notes
 are in doc/, and tools/README.rst lists the tools that run each step. Every
 run that decided something has a record in runs/.
