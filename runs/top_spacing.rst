@@ -99,6 +99,26 @@ that changed; the partition's layout is unchanged.
      - 1 (M3, 14.0 nm)
      - 0
 
+``make signoff`` of 686ee02 in a clean clone (run 60) then gave SIGNOFF PASS
+at both levels with every own check passing, and every figure that sign-off
+recorded equals release 1.2's. The gap check passed on both GDSs:
+
+::
+
+    gaps: /var/cache/vsc-rel11/main/build/top/final/vsc_top.gds, cell vsc_top, gaps under 18 nm on M1, M2, M3, whole layout
+    gaps: M1 0 places under 18 nm (138 s)
+    gaps: M2 0 places under 18 nm (38 s)
+    gaps: M3 0 places under 18 nm (43 s)
+    gaps: pass, 0 faults
+
+``signoff run --release`` passed at both levels in the same folder (run 61).
+Sign-off's DRC still reads 356 of the top's 1,776 windows. Two runs of the
+flow's deck over the whole top GDS of c438fa2 were tried, one with every rule
+and one with the metal and via rules less those that stock blocks break. They
+were stopped after 45 and 90 minutes, in the front-end rules and in the V1
+rules, before they reported, so no rule beyond the gap check has been judged
+over the whole die.
+
 Not fixed, and not measured by sign-off
 ----------------------------------------
 
